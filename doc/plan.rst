@@ -1,0 +1,355 @@
+Adjacent-channel interference canceller
+=======================================
+
+The block cancels adjacent-channel leakage in one Wi-Fi 7 receive chain. It takes one 12-bit I/Q
+sample per cycle from the ADC, splits off the lower and upper adjacent channels as references,
+subtracts their leakage image and their third-order intermodulation from the desired channel, and
+sends the desired channel, decimated by two, to the baseband. A sign-error LMS engine adapts the
+taps on captured samples of each adjacent packet's legacy training field. A backoff unit asks the RF
+front end for attenuation before adjacent power clips the ADC. The chip carries eight copies, one per
+receive chain.
+
+The block is implemented flat as one level, ``aci`` (top module ``aci``), in ASAP7 through
+OpenROAD-flow-scripts. What is seen at the ports and registers is given in the interface
+specification (doc/interface.rst). This document gives the structure, the arithmetic, the timing
+and the physical plan.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - use
+   * - ``adc_w``
+     - port ``adc_w``
+     - 833.333 ps
+     - ADC full rate, wide mode (320 MHz channels)
+   * - ``adc_n``
+     - port ``adc_n``
+     - 1666.667 ps
+     - ADC half-rate output, narrow mode (160 MHz channels)
+   * - ``core``
+     - clock mux output
+     - 833.333 ps in ``wide``, 1666.667 ps in ``narrow``
+     - every unit except the baseband side of the two FIFOs
+   * - ``bb_clk``
+     - port ``bb_clk``
+     - 1250 ps
+     - baseband link, asynchronous to every other clock
+   * - ``scan_clk``
+     - port ``scan_clk``
+     - 5000 ps
+     - scan shift only
+
+The three sign-off modes share one layout and one clock tree. In ``wide`` the ``core`` clock comes
+from ``adc_w``, in ``narrow`` from ``adc_n``, and in ``shift`` every register runs on ``scan_clk``
+with ``test_mode`` and ``scan_en`` at 1. The datapath is the same in both functional modes, because
+every frequency in it scales with the sample rate. Narrow mode carries 160 MHz channels at 600 MS/s,
+so the mixing tables, filters and decimation are exact at both rates. Only the training window,
+counted in core cycles from a register, differs between the modes.
+
+Setup uncertainty is 3% of each clock's period and hold uncertainty is 8 ps. On-chip variation is
+5% early and late on cells and nets, and 10% on the SRAMs, whose Liberty view is typical only.
+
+Clock mux and switching
+-----------------------
+
+The ``core`` clock is the OR of three gated branches. The ``adc_w`` and ``adc_n`` branches each use a
+library ICG cell whose enable comes from a two-flop synchronizer clocked by that branch's own clock.
+The input of each synchronizer is its select (``select_narrow`` for the narrow branch, its inverse for
+the wide branch) ANDed with the other branch's last synchronizer stage being 0. A switch therefore
+turns the old branch off on the old clock's falling phase, and the new branch starts only after the
+new clock has seen the old branch off. The ICG latches close while their clock is high, so the old
+branch's last pulse is always complete and the new branch's first pulse is always whole. The scan
+branch gates ``scan_clk`` with the static ``test_mode``, which also forces both functional enables
+off. The mux control flops have asynchronous reset from ``rst_n``, so a reset turns both functional
+branches off even when no clock runs.
+
+``select_narrow`` is a ``core`` register fed by ``mode_narrow`` through a two-flop synchronizer. It
+changes at most once in 8 ``core`` cycles, and it stops with ``core`` during the gap of a switch, so
+a switch is always complete before the select can change again. While the core reset is active the
+select follows ``mode_narrow`` directly, so the block starts in either mode with the other ADC clock
+stopped.
+
+The switch sequence (wide to narrow, narrow to wide is symmetric):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - event
+     - time
+   * - 1
+     - ``mode_narrow`` changes
+     - 0
+   * - 2
+     - the core synchronizer and the select register take it
+     - 3 ``core`` cycles
+   * - 3
+     - the old branch synchronizer drops its enable, the ICG closes after the current pulse
+     - 2 cycles of the old clock
+   * - 4
+     - the new branch synchronizer sees the old branch off and raises its enable
+     - 2 cycles of the new clock
+   * - 5
+     - first full pulse of the new clock at ``core``
+     - 1 cycle of the new clock
+
+The total is at most about 6 ``adc_n`` cycles, within the specification's 8 cycles of the slower
+clock. Samples that arrive during the gap are not taken. The sample index and the mixing phases
+continue with the ``core`` cycles, and a switch aborts a training in progress.
+
+Static timing selects the live branch by case analysis on the idle branches' ICG outputs, never on
+the live ICG's enable, so the live ICG keeps its clock-gating check. The ``bb_clk`` tree root is a
+static two-way selector that gives ``scan_clk`` in ``shift``. Other clock gates (LMS engine, capture
+and replay registers, configuration registers) are ICG cells behind the ``clock_gate`` wrapper with
+their test enable on ``scan_en``.
+
+Resets
+------
+
+``rst_n`` resets the core side, including the clock mux, and ``bb_rst_n`` the baseband side. Both
+are asynchronous and active low. Each clock domain has its own reset synchronizer behind the
+``reset_sync`` wrapper, which asserts asynchronously and releases synchronously. All other
+registers use synchronous reset, because the ASAP7 scan flops have no asynchronous reset.
+
+``core`` stops while ``rst_n`` is low, and a synchronous reset acts only while its clock runs. The
+core reset synchronizer therefore holds its output for 16 ``core`` edges, counted from the first
+edge after ``rst_n`` rises, so every synchronous reset in the core sees 16 edges. The baseband reset
+synchronizer releases after 2 ``bb_clk`` edges, because ``bb_clk`` runs during ``bb_rst_n``.
+
+Each side of a FIFO between ``core`` and ``bb_clk`` raises an in-reset flag asynchronously, and the
+other side reads that flag through a two-flop synchronizer. A side stays in flush, with its
+pointers at zero and accepting no transfer, while its own reset or the other side's flag is active.
+Neither side therefore trusts a pointer from before the other side's reset.
+
+The minimum reset lengths follow from these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - derivation
+   * - ``rst_n``
+     - 4 ns
+     - The mux must see the reset while its clocks run low for a full phase of the slower ADC
+       clock (833 ps in ``narrow``), and the baseband side must see the core flag through its
+       synchronizer (2 ``bb_clk`` edges, 2.5 ns) before the 16 ``core`` edges of release begin.
+   * - ``bb_rst_n``
+     - 4 ns
+     - The core side must see the baseband flag through its synchronizer. The flag lasts the low
+       time plus 2 ``bb_clk`` edges (6.5 ns at least), which is more than 3 ``adc_n`` cycles, so a
+       two-flop synchronizer in ``narrow`` always catches it.
+
+What a reset of one domain alone does is given in the interface specification.
+
+Data path
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``adc_input``
+     - port registers for ``adc_i``, ``adc_q``, ``adc_valid``, stream start
+   * - ``band_splitter``
+     - desired-channel halfband and decimation, down-mix of each adjacent channel, reference
+       halfband and decimation, reference channel filter, remix to the image offset
+   * - ``estimator``
+     - per reference: power floor, short-window power, envelope, packet detector
+   * - ``canceller``
+     - complex FIR per reference (``TAPS - 2`` linear and 2 third-order taps), time-shared between
+       the references on alternate cycles, subtraction from the delayed desired channel
+   * - ``lms_engine``
+     - replay, own FIR copy, error, sign-error update, the tap registers used by both FIRs,
+       training control
+   * - ``capture_buffer``
+     - eight 256x64 SRAMs in two ping-pong halves, capture writes, replay reads
+   * - ``coefficient_store``
+     - two 256x128 SRAMs, tap load, LMS write-back, configuration set writes
+   * - ``backoff``
+     - raw ADC magnitude, attack and release, 6-bit attenuation code
+   * - ``config_parser``
+     - ``bb_clk`` to ``core`` FIFO with packet tracking, packet decoder, register file
+   * - ``output_packer``
+     - residual packing, two samples a word, ``core`` to ``bb_clk`` FIFO
+   * - ``clock_mux``, ``clock_select``, ``reset_sync``, ``clock_gate``, ``sync_2ff``,
+       ``async_fifo``
+     - clocking and crossing wrappers around library cells
+
+The sizing parameter is ``TAPS``, the taps per reference (4 to 8): ``TAPS - 2`` linear taps and 2
+third-order taps.
+
+Arithmetic
+~~~~~~~~~~
+
+The reference model fixes every width, rounding and saturation below, and the RTL matches it bit
+for bit. All values are two's complement integers. ``rnd(v, s)`` is ``(v + 2^(s-1)) >> s`` with an
+arithmetic shift (round half up), ``satN(v)`` clamps to the signed N-bit range, and ``v >>> s`` is an
+arithmetic shift right (floor). A complex product of ``(ai, aq)`` and ``(bi, bq)`` is
+``(ai*bi - aq*bq, ai*bq + aq*bi)``, computed exactly. Sums are exact before their one rounding.
+
+**Stream start.** The input sample index ``n`` is 0 for the first sample with ``adc_valid`` high
+that the port register captures after the core reset ends. From then on the block takes a sample
+every ``core`` cycle, and a sample with ``adc_valid`` low enters as zero. Before the start every
+history, integrator and delay line is zero, and ``x[n]`` is zero for ``n < 0``.
+
+**Desired channel.** ``x[n] = (adc_i, adc_q)``. With the 19-tap halfband ``hb``::
+
+    hb = 9, 0, -103, 0, 418, 0, -1272, 0, 5041, 8192, 5041, 0, -1272, 0, 418, 0, -103, 0, 9
+    d[m] = sat16(rnd(sum(k = 0..18) hb[k] * x[2m - k], 11))
+
+**Down-mix.** The mixing tables hold ``round(2047 cos(2 pi a p / 15))`` and
+``round(2047 sin(2 pi a p / 15))``, ties away from zero, for ``p = 0..14``::
+
+    c4 = 2047, -214, -2002, 633, 1870, -1024, -1656, 1370, 1370, -1656, -1024, 1870, 633, -2002, -214
+    s4 = 0, 2036, -426, -1947, 833, 1773, -1203, -1521, 1521, 1203, -1773, -833, 1947, 426, -2036
+    c7 = 2047, -2002, 1870, -1656, 1370, -1024, 633, -214, -214, 633, -1024, 1370, -1656, 1870, -2002
+    s7 = 0, 426, -833, 1203, -1521, 1773, -1947, 2036, -2036, 1947, -1773, 1521, -1203, 833, -426
+
+With ``p = n mod 15``, the upper channel (+320 MHz in ``wide``) is moved to zero by
+``e^(-j 2 pi 4n / 15)`` and the lower by ``e^(+j 2 pi 4n / 15)``::
+
+    uU[n] = sat14(rnd(xi c4[p] + xq s4[p], 10)),  sat14(rnd(xq c4[p] - xi s4[p], 10))
+    uL[n] = sat14(rnd(xi c4[p] - xq s4[p], 10)),  sat14(rnd(xq c4[p] + xi s4[p], 10))
+
+**Reference decimation and channel filter.** For each reference, the same halfband at the input
+rate, then a 21-tap channel filter ``cf`` at the decimated rate::
+
+    v[m] = sat16(rnd(sum(k = 0..18) hb[k] * u[2m - k], 12))
+    cf = 0, 55, 0, -214, 0, 576, 0, -1415, 0, 5096, 8188, 5096, 0, -1415, 0, 576, 0, -214, 0, 55, 0
+    f[m] = sat16(rnd(sum(k = 0..20) cf[k] * v[m - k], 14))
+
+The channel filter passes offsets up to 120 MHz with less than 0.7 dB of loss and rejects offsets
+of 200 MHz and more by at least 60 dB (``wide``, half these offsets in ``narrow``). A reference
+therefore holds its own adjacent channel and none of the desired channel's content beyond 200 MHz
+from the adjacent centre, so a desired packet does not enter the references.
+
+**Remix.** The upper reference's leakage lies at -280 MHz in the decimated desired stream and the
+lower's at +280 MHz. With ``q = m mod 15``::
+
+    rU[m] = sat16(rnd(fi c7[q] + fq s7[q], 11)),  sat16(rnd(fq c7[q] - fi s7[q], 11))
+    rL[m] = sat16(rnd(fi c7[q] - fq s7[q], 11)),  sat16(rnd(fq c7[q] + fi s7[q], 11))
+
+**FIR operands and third-order basis.** For each reference ``t`` (0 lower, 1 upper)::
+
+    o[m]  = sat12(rnd(r[m], 4))                       per component
+    p[m]  = rnd(oi[m]^2 + oq[m]^2, 11)                unsigned, at most 4096
+    b[m]  = sat12(rnd(oi[m] p[m], 12)),  sat12(rnd(oq[m] p[m], 12))
+
+**Canceller.** With the taps ``w[t][k]`` (16-bit I and Q, 1.0 = 8192) and ``L = TAPS - 2``::
+
+    acc[t][m] = sum(k = 0..L-1) w[t][k] o[t][m - k] + sum(j = 0..1) w[t][L + j] b[t][m - 3 - j]
+    y[t][m]   = rnd(acc[t][m], 9)
+    e[m]      = sat16(d[m - 12] - y[0][m] - y[1][m])
+
+The bulk delay of 12 decimated samples centres the taps on the references' leakage, because the
+reference path has 10 decimated samples more group delay than the desired path. When
+``cancel_enable`` is 0, ``y`` is taken as 0. The residual ``e[m]`` is the output sample ``m``.
+
+**Records.** While reference ``t`` trains, the capture record of sample ``m`` is
+``r[t][m]`` and ``g[m] = sat16(d[m - 12] - y[1 - t][m])``, the desired sample less the other
+reference's current estimate.
+
+**LMS update.** A replay pass reads records ``n = 0, 1, ...`` in order. ``o``, ``p`` and ``b`` are
+formed from the record's reference as above, and every history term before the first record of a
+pass is zero. With the taps ``w`` of the training reference::
+
+    ye[n]  = rnd(sum over taps as in the canceller, 9)
+    err[n] = g[n] - ye[n]                              exact
+    si = -1 if err_i[n] < 0 else +1,  sq likewise
+    linear tap k:      z = o[n - k]
+    third-order tap j: z = b[n - 3 - j]
+    w <- sat16(w + ((si zi + sq zq) >>> mu)),  sat16(w + ((sq zi - si zq) >>> mu))   for (wi, wq)
+
+``mu`` is the ``MU_SHIFT`` register. ``err[n]`` is computed with taps that hold every update from
+records ``n - 6`` and earlier of the same half and none later. The two passes over one half are one
+continuous sequence for this rule, and every update of one half lands before the next half's first
+record.
+
+Training
+~~~~~~~~
+
+The estimator works on each reference's operands ``o[m]``::
+
+    a[m] = max(|oi[m]|, |oq[m]|)
+    pw[m] = oi[m]^2 + oq[m]^2
+    S[m] = S[m-1] + ((pw[m] - S[m-1]) >>> 3)                      short-window power
+    P[m] = P[m-1] + ((pw[m] - P[m-1]) >>> POWER_SHIFT)            power floor, held while packet[m-1]
+    E[m] = max(a[m], E[m-1] - (E[m-1] >>> DECAY_SHIFT))           envelope
+    packet[m] = S[m] > (P[m] << DETECT_SHIFT) and E[m] >= ENVELOPE_MIN
+
+A detection on reference ``t`` is a rising edge of ``packet``. When no training is active and
+``train_enable`` is set, it starts a training of reference ``t`` at ``m_det``. If both references
+detect at the same ``m``, the lower one trains. A detection during a training is ignored, and a
+reference whose packet is still present needs ``packet`` to fall and rise again before it can start
+another training.
+
+Capture takes ``B = floor(TRAIN_CYCLES / 2048)`` blocks of 1,024 records. Block ``b`` holds the
+records of samples ``m_det + 16 + 1024 b + j``, ``j = 0..1023``, and goes into half ``b mod 2``.
+Record ``j`` of a half lives in SRAM ``j mod 4`` of that half at word ``j / 4``, so capture writes
+each SRAM every eighth cycle and replay reads each SRAM every fourth cycle. A half passes to the
+replay side when its block is complete, and the replay starts within 8 cycles. The first pass
+replays all 1,024 records, and the second pass, when ``two_passes`` is set, follows at once and
+stops 16 records short. The half then returns to capture before the block after next begins, so no
+block is ever skipped. The ownership model proves this.
+
+The training ends when the last block's last pass and its updates in flight are done. The training
+reference's taps are then written back to the coefficient set that was current when the training
+started. A plan change, a gain-state change, a configuration write to the set in use, a load
+command, clearing ``train_enable`` or a mode switch during a training aborts it. An abort discards
+both halves and every update in flight, and reloads the current set, so a set is trained only on
+records captured under its own plan and gain state.
+
+LMS loop latency
+~~~~~~~~~~~~~~~~
+
+The loop runs from the edge that launches a replayed record out of its SRAM to the edge after which
+the tap registers hold the update computed from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - replay register
+     - 1
+   * - multiplier
+     - 2
+   * - adder tree
+     - 2
+   * - error and sign
+     - 1
+   * - update
+     - 1
+   * - total (specification: 9 at most)
+     - 7
+
+The third-order basis needs three stages at the slow corner. The third-order taps act on delays 3
+and 4, so the basis of record ``n - 3`` is ready when record ``n`` reaches the multipliers and both
+paths take the same stages. The canceller has twice the lead, because each reference arrives every
+second cycle.
+
+Backoff latency
+~~~~~~~~~~~~~~~
+
+From the edge that captures a sample at the ADC port register to the edge that launches the
+changed code and strobe at the port: magnitude 2, compare 1, code update 1, output register 1,
+total 5 cycles against the specification's 7.
+
+Memories
+--------
+
+The capture buffer uses eight ``fakeram_256x64`` behind the ``sram_256x64`` wrapper. Half 0 is SRAMs
+0 to 3 and half 1 SRAMs 4 to 7. A half is never written and read at once. The coefficient store
+uses two ``fakeram_256x128`` behind ``sram_256x128``. SRAM ``r`` holds the taps of reference ``r``.
+Set ``s = plan * 8 + gain`` occupies words ``2s`` and ``2s + 1``, four 32-bit taps a word (tap ``k``
+in word ``2s + k / 4``, bits ``32 (k mod 4)`` upwards, I in the low half), so 192 of 256 words are
+used. The order in which requests meet on these single-port SRAMs is given in the interface
+specification and checked by the coefficient-store model.
