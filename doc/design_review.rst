@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan.
+Each finding below is a concrete case that breaks the plan as first written, with the fix taken
+and the test or run that covers it. A second reading of the plan, after the specification was
+written, added findings 10 to 14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1. The clock select reverses in mid-switch: the wide branch is already off, the narrow
+       first stage has captured 1, and ``mode_narrow`` returns to 0. The wide first stage then
+       captures 1 too, because the narrow last stage is still 0, so both enables rise and ``core``
+       shows a 16 ps low phase.
+     - serious
+     - The select that reaches the mux is a ``core`` register that changes at most once in 8
+       ``core`` cycles and stops with ``core`` during the gap, so a switch completes before the
+       select can change.
+     - Clock switch simulation (tests/switch), reversal swept across the whole switch window,
+       every pulse measured; bench run ``switch``.
+   * - 2. Power-up in narrow with ``adc_w`` stopped. The wide synchronizer's last stage powers up
+       at 1, a synchronous reset cannot clear it without an ``adc_w`` edge, and ``core`` never
+       starts.
+     - serious
+     - Asynchronous reset on the mux control flops, and the select follows ``mode_narrow`` while
+       the core reset is active.
+     - Bench run ``startup``, the start-up cases of the clock switch simulation, the four-state
+       reset simulation.
+   * - 3. ``rst_n`` stops ``core``, and a reset synchronizer that releases after two of its own
+       edges gives the synchronous resets two edges. The baseband side meanwhile leaves its flush,
+       reads a stale Gray write pointer and sends three old words.
+     - serious
+     - The core reset synchronizer holds for 16 ``core`` edges. Each FIFO side raises an
+       asynchronous in-reset flag, and the other side stays in flush while it sees that flag.
+     - Bench run ``resets`` (each reset alone in mid-traffic, an access in the first cycle after
+       each reset, minimum length alone and together, from random starts and in each cycle of a
+       crossing); the FIFO unit test (tests/fifo).
+   * - 4. The third-order basis (two multiplications in series, three stages at the slow corner)
+       was left out of the LMS loop budget, which then becomes 8 to 12 cycles.
+     - serious
+     - The third-order taps act on delays 3 and 4, so the basis is ready when the record reaches
+       the multipliers. The loop is 7 cycles.
+     - LMS loop latency measurement on the RTL (tests/units/lms_loop); placed timing of the loop
+       at the slow corner.
+   * - 5. An LVT clock path gives about 376 ps of insertion delay with the mux, over the 350 ps
+       target.
+     - serious
+     - Budget split into pin to mux 20 ps, mux 60 ps, tree and gates 240 ps, margin 30 ps, with
+       SLVT mux cells and clock buffers and LVT or RVT flops.
+     - The skew and insertion script in each mode and corner, and the SLVT count.
+   * - 6. With two replay passes a half is back with capture at cycle 4096 at best, and one
+       registered cycle of handover makes every third block miss.
+     - moderate
+     - The second pass stops 16 records short.
+     - Capture and replay ownership model (model/murphi); bench runs ``training`` and
+       ``narrow_training``, which compare words that depend on every block.
+   * - 7. Set 0 is current after reset, the host writes set 0 and then writes 0 to ``PLAN``.
+       Neither plan nor gain changes, so the taps keep their reset values, and a training writes
+       them back over the host's set.
+     - moderate
+     - The current set loads when the core reset ends, on a plan or gain change, after a set
+       write to the current set, on a load command and after an aborted training.
+     - Bench run ``config``; the coefficient-store model.
+   * - 8. A hand-built clock trunk with gated branches is not balanced by the tree builder (84 ps
+       of skew with 72 gates).
+     - moderate
+     - No hand-built trunk. The builder balances the whole tree from the mux output with each
+       clock gate at its branch root.
+     - The skew and insertion script.
+   * - 9. A registered complex 12x16 multiply is about 3,300 cells, so a tap step is about 7,000
+       cells and the block about 62,000 at six taps, not 50,000.
+     - moderate
+     - Unit sizes rebased, and ``TAPS`` set from the first synthesis count.
+     - Trial synthesis count (runs/).
+   * - 10. A desired-channel tone at +100 MHz passes the reference halfband at over half
+       amplitude and aliases into the upper reference at +100 MHz, so the canceller learns to
+       remove the wanted signal.
+     - serious
+     - Each reference gets a 21-tap channel filter after its decimation, rejecting offsets of
+       200 MHz and more by 60 dB.
+     - Reference model filter response; bench runs ``workload`` and ``training`` on the filtered
+       references.
+   * - 11. A gain change in the fourth block of a training loads the new gain's set, the engine
+       goes on adapting it on records captured at the old gain, and writes the result into the
+       new gain's set.
+     - serious
+     - Any tap load cause during a training (plan or gain change, set write to the current set,
+       load command) aborts it, discards both halves and the updates in flight, and loads the
+       current set. Nothing is written back.
+     - Bench run ``gain_abort``; the ownership model's abort cases.
+   * - 12. A reset of one domain in mid-packet leaves the configuration decoder out of step: after
+       a core reset it takes payload as a header, after a baseband reset it takes a header as
+       payload.
+     - serious
+     - The baseband side counts packet lengths and tags each header word through the FIFO. The
+       decoder drops unflagged words while waiting for a header, and returns to its header state
+       on the baseband reset flag.
+     - Bench run ``resets`` (packets cut by each reset).
+   * - 13. An idle ADC clock that rests high keeps its ICG latch at its power-up value, which can
+       hold ``core`` high after power-up.
+     - serious
+     - A stopped ADC clock must rest low from power-up on, stated in the interface specification.
+     - Assertion in the testbench's clock generators; bench run ``startup``.
+   * - 14. After a core reset the front end keeps its old attenuation, while the block assumes
+       code 0 and uses gain state 0.
+     - moderate
+     - One strobe with code 0 is sent in the first cycle after every core reset.
+     - Bench run ``backoff``, with a non-zero code before the reset.
