@@ -121,6 +121,8 @@ Integration requirements
   ``core`` high and stop the block.
 - ``rst_n`` and ``bb_rst_n`` are low for at least 4 ns (plan, Resets).
 - ``test_mode`` is 0 in functional operation and changes only while ``rst_n`` is low.
+- ``mode_narrow`` does not change while ``rst_n`` is low or during the 16 ``core`` edges after it.
+  The pin drives the mux directly in that time, so a reversal there could enable both branches.
 
 Sample stream
 -------------
@@ -191,8 +193,9 @@ words.
      - any
      - ignored with its payload
 
-A packet whose length field differs from its opcode's length, or a set write to a set above 95, is
-ignored with its payload. The baseband side counts each packet's length from its header, so the
+A set write takes its set index from ``address[7:0]`` and ignores ``address[15:8]``. A packet
+whose length field differs from its opcode's length, or a set write to a set above 95, is ignored
+with its payload. The baseband side counts each packet's length from its header, so the
 word after the last payload word is always taken as a header. This framing survives a reset of
 either side:
 
@@ -217,7 +220,9 @@ Registers
 ---------
 
 Registers are written by register-write packets and cannot be read back. A write to an address not
-listed is ignored. Every register takes its reset value when the core reset is active.
+listed is ignored. A register takes the bits of ``data`` listed below and ignores the rest, and the
+``PLAN`` limit applies to ``data[3:0]``. Every register takes its reset value when the core reset is
+active.
 
 .. list-table::
    :header-rows: 1
@@ -304,8 +309,10 @@ reset, whether or not the sample stream has started. In each cycle, in this orde
    ``min(63, code + ATTACK_STEP)``, the holdoff count is set to ``ATTACK_HOLDOFF``, the release
    count to 0, and a strobe is sent.
 2. Otherwise the holdoff count, if not 0, falls by 1. If ``a < RELEASE_LEVEL`` and the code is
-   above 0, the release count rises by 1, else it becomes 0. When the release count reaches
-   ``HOLD_CYCLES``, it becomes 0, the code falls by 1 and a strobe is sent.
+   above 0, the release count rises by 1, else it becomes 0. When the code is above 0 and the
+   release count is then ``HOLD_CYCLES`` or more, the count becomes 0, the code falls by 1 and a
+   strobe is sent. A ``HOLD_CYCLES`` of 0 therefore acts as 1, and a lowered ``HOLD_CYCLES`` acts in
+   the next cycle.
 
 A strobe is sent with the new code exactly 5 cycles after the edge that captured the sample at the
 port register. An attack that does not change the code (at 63) still sends a strobe.
@@ -371,7 +378,7 @@ Where requests meet
        reset values, the current set (plan 0, gain 0) is loaded, one strobe with code 0 is sent,
        and the sample stream restarts at word 0 with the first valid ADC sample
    * - baseband reset alone, in mid-traffic
-     - ``cfg_ready`` and ``smp_valid`` are low while ``bb_rst_n`` is low and for 2 ``bb_clk``
+     - ``cfg_ready`` and ``smp_valid`` are low while ``bb_rst_n`` is low and for 16 ``bb_clk``
        edges after it, both FIFOs are flushed, words in flight are lost, a partly received packet
        is dropped; the core goes on, and the stream continues with the next whole word made after
        the flush

@@ -99,8 +99,10 @@ The switch sequence (wide to narrow, narrow to wide is symmetric):
      - first full pulse of the new clock at ``core``
      - 1 cycle of the new clock
 
-The total is at most about 6 ``adc_n`` cycles, within the specification's 8 cycles of the slower
-clock. Samples that arrive during the gap are not taken. The sample index and the mixing phases
+The clock switch simulation measured at most 6.5 ``adc_n`` cycles from narrow to wide and 5.5 from
+wide to narrow, within the specification's 8 cycles of the slower clock, and a longest gap at
+``core`` of 4.6 ns. After a reversal in mid-switch the mux settles on the final mode within 13
+``adc_n`` cycles of the last change of ``mode_narrow``. Samples that arrive during the gap are not taken. The sample index and the mixing phases
 continue with the ``core`` cycles, and a switch aborts a training in progress.
 
 Static timing selects the live branch by case analysis on the idle branches' ICG outputs, never on
@@ -120,7 +122,13 @@ registers use synchronous reset, because the ASAP7 scan flops have no asynchrono
 ``core`` stops while ``rst_n`` is low, and a synchronous reset acts only while its clock runs. The
 core reset synchronizer therefore holds its output for 16 ``core`` edges, counted from the first
 edge after ``rst_n`` rises, so every synchronous reset in the core sees 16 edges. The baseband reset
-synchronizer releases after 2 ``bb_clk`` edges, because ``bb_clk`` runs during ``bb_rst_n``.
+synchronizer also holds for 16 ``bb_clk`` edges. ``bb_clk`` runs during ``bb_rst_n``, but the core
+side must see the baseband flag and clear its pointer before the baseband side leaves its flush.
+In the worst case the flag rises as a wide-to-narrow switch begins its gap. The first ``adc_n`` edge
+then comes up to 6.25 ns later, the core flushes 2 edges after that and clears its pointer one edge
+later (9.6 ns), and the cleared pointer reaches the baseband side 3 ``bb_clk`` edges later (about
+13.3 ns). A 2-edge hold passed the FIFO reset test from 8 ns of low time and failed at 4 ns, and 16
+edges (20 ns) cover the worst case at any low time.
 
 Each side of a FIFO between ``core`` and ``bb_clk`` raises an in-reset flag asynchronously, and the
 other side reads that flag through a two-flop synchronizer. A side stays in flush, with its
@@ -142,9 +150,9 @@ The minimum reset lengths follow from these counts:
        synchronizer (2 ``bb_clk`` edges, 2.5 ns) before the 16 ``core`` edges of release begin.
    * - ``bb_rst_n``
      - 4 ns
-     - The core side must see the baseband flag through its synchronizer. The flag lasts the low
-       time plus 2 ``bb_clk`` edges (6.5 ns at least), which is more than 3 ``adc_n`` cycles, so a
-       two-flop synchronizer in ``narrow`` always catches it.
+     - The core side must see the baseband flag through its synchronizer and clear its pointer.
+       The flag lasts the low time plus 16 ``bb_clk`` edges (24 ns at least), against 13.3 ns in
+       the worst case above. The 4 ns only cover the asynchronous assertion with margin.
 
 What a reset of one domain alone does is given in the interface specification.
 
@@ -255,7 +263,8 @@ reference path has 10 decimated samples more group delay than the desired path. 
 
 **Records.** While reference ``t`` trains, the capture record of sample ``m`` is
 ``r[t][m]`` and ``g[m] = sat16(d[m - 12] - y[1 - t][m])``, the desired sample less the other
-reference's current estimate.
+reference's current estimate. This ``y`` is the one that the canceller subtracts, so it is 0 while
+``cancel_enable`` is 0.
 
 **LMS update.** A replay pass reads records ``n = 0, 1, ...`` in order. ``o``, ``p`` and ``b`` are
 formed from the record's reference as above, and every history term before the first record of a
@@ -291,7 +300,15 @@ detect at the same ``m``, the lower one trains. A detection during a training is
 reference whose packet is still present needs ``packet`` to fall and rise again before it can start
 another training.
 
-Capture takes ``B = floor(TRAIN_CYCLES / 2048)`` blocks of 1,024 records. Block ``b`` holds the
+Note that the floor shifts make both integrators settle in steps. In silence ``P`` falls by one a
+sample once it is below ``2^POWER_SHIFT``, and ``E`` stops at ``2^DECAY_SHIFT - 1``. After a packet
+that began over a floor of a few tens, ``P`` can reach 0 before ``S`` does, so ``packet`` can fall
+and rise again in silence. This is the specified behaviour, and the RTL must not filter it.
+
+Capture takes ``B = floor(TRAIN_CYCLES / 2048)`` blocks of 1,024 records. When ``B`` is 0, a
+detection starts no training. The training takes ``B``, ``two_passes``, ``MU_SHIFT`` and the
+current set when it starts, so a later write to ``TRAIN_CYCLES``, ``CONTROL`` bit 2 or ``MU_SHIFT``
+acts from the next training. Block ``b`` holds the
 records of samples ``m_det + 16 + 1024 b + j``, ``j = 0..1023``, and goes into half ``b mod 2``.
 Record ``j`` of a half lives in SRAM ``j mod 4`` of that half at word ``j / 4``, so capture writes
 each SRAM every eighth cycle and replay reads each SRAM every fourth cycle. A half passes to the
@@ -306,6 +323,14 @@ started. A plan change, a gain-state change, a configuration write to the set in
 command, clearing ``train_enable`` or a mode switch during a training aborts it. An abort discards
 both halves and every update in flight, and reloads the current set, so a set is trained only on
 records captured under its own plan and gain state.
+
+The test vectors leave out every output word from ``m_det`` to
+``m_det + 16 + 1024 B + R / 2 + 64``, where ``R`` is 1,024 or 2,032 records of the last block's
+passes, and from 64 samples before a load's cause to 32 samples after it. These windows hold only
+if the path from the ADC port register to the canceller's tap multipliers is shorter than 128
+``core`` cycles and the path from the port register to the capture write is shorter than 100. A load or abort that comes from a configuration word lies in a stretch of zero input,
+where the output is zero whatever the taps, so it needs no window. A detection within 32 samples of
+a training's end is free in the specification, and the vectors never contain one.
 
 LMS loop latency
 ~~~~~~~~~~~~~~~~
@@ -353,3 +378,52 @@ Set ``s = plan * 8 + gain`` occupies words ``2s`` and ``2s + 1``, four 32-bit ta
 in word ``2s + k / 4``, bits ``32 (k mod 4)`` upwards, I in the low half), so 192 of 256 words are
 used. The order in which requests meet on these single-port SRAMs is given in the interface
 specification and checked by the coefficient-store model.
+
+Cancellation depth by tap count
+-------------------------------
+
+The figures below come from the reference model, not from the RTL. The desired channel is
+band-limited noise at 100 LSB RMS. OFDM-like packets of 330 LSB RMS arrive first on the upper and
+then on the lower adjacent channel. The front end adds a 3% gain and 2 degree phase imbalance, a
+compressive third-order term of 1% at 600 LSB, and 12-bit quantization. Both references train from
+zero taps with ``TRAIN_CYCLES`` at 9600, two passes and ``ENVELOPE_MIN`` at 192. The depth is the
+ratio of the adjacent channels' share of the output power without and with the trained taps, over
+1,800 decimated samples after both trainings, averaged over four seeds. Every seed lies within
+0.7 dB of the mean. The table was made with ``python3 model/depth.py``.
+
+.. list-table:: depth in dB (model figure)
+   :header-rows: 1
+
+   * - ``TAPS``
+     - ``MU_SHIFT`` 3
+     - ``MU_SHIFT`` 4
+     - ``MU_SHIFT`` 8
+   * - 4
+     - 6.5
+     - 6.2
+     - 1.1
+   * - 5
+     - 11.8
+     - 8.3
+     - 3.1
+   * - 6
+     - 17.5
+     - 16.8
+     - 6.9
+   * - 7
+     - 19.1
+     - 18.0
+     - 3.9
+   * - 8
+     - 16.9
+     - 16.0
+     - 5.2
+
+Most of the leakage is the part of each adjacent channel that passes the desired halfband's
+transition band and folds into the decimated stream. Its response is centred on a tap delay of 2,
+so ``TAPS`` 4, whose linear taps sit on delays 0 and 1, removes little of it. At the reset value of
+``MU_SHIFT`` the taps do not converge within one training at these levels, and ``TAPS`` 8 ends
+below 7 within this window. The floor shift in the update pulls every tap by half a step per
+update. With round half up in that place the model gains 3 to 6 dB for ``TAPS`` 5 to 8, but the
+specification keeps the floor shift. The third-order basis scales as ``o^3 / 2^23``, so it matters only for references
+near full scale and adds nothing at these levels.
