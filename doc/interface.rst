@@ -250,7 +250,7 @@ active.
    * - 0x0003
      - ``MU_SHIFT``
      - 3:0
-     - 8
+     - 4
      - LMS step, as a right shift
    * - 0x0004
      - ``DETECT_SHIFT``

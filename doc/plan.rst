@@ -379,6 +379,38 @@ in word ``2s + k / 4``, bits ``32 (k mod 4)`` upwards, I in the low half), so 19
 used. The order in which requests meet on these single-port SRAMs is given in the interface
 specification and checked by the coefficient-store model.
 
+Protocol models
+---------------
+
+Capture and replay ownership and the coefficient-store request order were model-checked in Murphi
+(``make model``, with rumur) before the RTL of ``capture_buffer`` and ``coefficient_store`` was
+written. The message model covers capture, replay and training control with 32 records a block
+and scaled windows. The pipeline model covers the request flags, the arbiter, the SRAM words and
+the tap registers cycle by cycle, with two sets, one-bit taps and the trained reference only. A
+warm-up of 6 cycles stands in for the 2,048 cycles from a detection to the first tap update. Both
+check ownership, data, order and deadlock, and each also runs on deliberately broken copies that
+must fail on a named check.
+
+The models fixed the following rules, which the RTL follows:
+
+- A block's half is handed to replay within 15 cycles of the start of the next block, counted from
+  that block's first capture write, or 17 cycles from its own last write. ``free`` is a registered
+  message and capture reads only its own record of ownership. The RTL hands over in 2 cycles.
+- A set write to the set in use aborts a training when its payload is staged, not when the write
+  completes. Otherwise the write-back of that training can land after the host's data.
+- The write-back keeps its own set register, loaded when the write-back is requested, because a
+  new training can start before the write-back is served.
+- Every load or write-back pending at a detection is done within 7 cycles, long before the first
+  tap update, so a load raised in the cycle of a detection does not abort that training.
+- ``TRAIN_CYCLES``, ``two_passes``, ``MU_SHIFT`` and the current set are taken when a training
+  starts and held until it ends.
+- A set write raised in the same cycle as a load counts as the earlier request.
+- An abort clears capture, replay and the update pipeline at once, cancels a write-back that
+  would be requested in that cycle, and reloads the current set.
+
+The pipeline model with both references (12.8 million states) passed once in 35 minutes and is
+not part of ``make model``.
+
 Cancellation depth by tap count
 -------------------------------
 
@@ -421,9 +453,9 @@ ratio of the adjacent channels' share of the output power without and with the t
 
 Most of the leakage is the part of each adjacent channel that passes the desired halfband's
 transition band and folds into the decimated stream. Its response is centred on a tap delay of 2,
-so ``TAPS`` 4, whose linear taps sit on delays 0 and 1, removes little of it. At the reset value of
-``MU_SHIFT`` the taps do not converge within one training at these levels, and ``TAPS`` 8 ends
-below 7 within this window. The floor shift in the update pulls every tap by half a step per
+so ``TAPS`` 4, whose linear taps sit on delays 0 and 1, removes little of it. A step of
+``MU_SHIFT`` 8 does not converge within one training at these levels, so the reset value of
+``MU_SHIFT`` is 4. The floor shift in the update pulls every tap by half a step per
 update. With round half up in that place the model gains 3 to 6 dB for ``TAPS`` 5 to 8, but the
 specification keeps the floor shift. The third-order basis scales as ``o^3 / 2^23``, so it matters only for references
 near full scale and adds nothing at these levels.
