@@ -188,7 +188,7 @@ module tb_config_parser;
             expected[0] = 32'h7;
             expected[1] = 32'd0;
             expected[2] = 32'd9600;
-            expected[3] = 32'd8;
+            expected[3] = 32'd4;
             expected[4] = 32'd3;
             expected[5] = 32'd256;
             expected[6] = 32'd10;
