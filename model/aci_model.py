@@ -423,7 +423,7 @@ class Result:
     pass
 
 
-def simulate(valid, adc_i, adc_q, words, taps=6, config_delay=2, load_delay=LOAD_LIMIT, keep_trace=False):
+def simulate(valid, adc_i, adc_q, words, taps=4, config_delay=2, load_delay=LOAD_LIMIT, keep_trace=False):
     valid = np.asarray(valid, dtype=np.int64)
     adc_i = np.asarray(adc_i, dtype=np.int64)
     adc_q = np.asarray(adc_q, dtype=np.int64)
@@ -700,7 +700,7 @@ def main(arguments):
     trace = commands.add_parser("trace", help="write per-stage hex traces of one case")
     trace.add_argument("--case", required=True)
     trace.add_argument("--out", required=True)
-    trace.add_argument("--taps", type=int, default=6)
+    trace.add_argument("--taps", type=int, default=4)
     trace.add_argument("--cases", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                        "..", "tests", "cases"))
     options = parser.parse_args(arguments)

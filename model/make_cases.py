@@ -538,7 +538,7 @@ def generated_here(folder, name):
 def main(arguments):
     parser = argparse.ArgumentParser(prog="make_cases.py")
     parser.add_argument("--check", action="store_true", help="compare a fresh run with the committed cases")
-    parser.add_argument("--taps", type=int, default=6)
+    parser.add_argument("--taps", type=int, default=4)
     parser.add_argument("--out", default=CASES)
     options = parser.parse_args(arguments)
 

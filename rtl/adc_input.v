@@ -12,14 +12,21 @@ module adc_input (
     output reg         stream_valid
 );
 
-    // port registers
+    // port registers; a sample taken during the reset is marked invalid
     always @(posedge clk) begin
         raw_i <= adc_i;
         raw_q <= adc_q;
-        raw_valid <= adc_valid;
     end
 
-    // the stream starts at the first valid sample after reset, and invalid samples enter as zero
+    always @(posedge clk) begin
+        if (reset) begin
+            raw_valid <= 1'b0;
+        end else begin
+            raw_valid <= adc_valid;
+        end
+    end
+
+    // stream start and zero fill
     always @(posedge clk) begin
         if (reset) begin
             sample_i <= 12'd0;

@@ -15,91 +15,98 @@ module backoff (
 
     reg  [11:0] magnitude_i;
     reg  [11:0] magnitude_q;
-    reg  [12:0] magnitude;
-    reg         attack_hit;
-    reg         release_hit;
+    reg  [11:0] magnitude;
+    reg         attack;
+    reg         quiet;
     reg  [5:0]  code;
-    reg         code_strobe;
     reg  [7:0]  holdoff;
     reg  [15:0] release_count;
+    reg  [15:0] release_limit;
+    reg         release_never;
+    reg         strobe;
     reg         announce;
 
     wire [6:0]  raised;
-    wire        attack;
-    wire        release_done;
+    wire        counting;
+    wire        release_now;
 
-    // magnitude, two stages
+    // magnitude, |-2048| = 2048 fits 12 unsigned bits
     always @(posedge clk) begin
-        magnitude_i <= raw_i[11] ? (~raw_i + 12'd1) : raw_i;
-        magnitude_q <= raw_q[11] ? (~raw_q + 12'd1) : raw_q;
-        if (!raw_valid) begin
+        if (reset) begin
             magnitude_i <= 12'd0;
             magnitude_q <= 12'd0;
-        end
-    end
-
-    // 0x800 negated is 0x800, read as 2048 by the extra top bit
-    always @(posedge clk) begin
-        if (magnitude_i == 12'h800 || magnitude_q == 12'h800) begin
-            magnitude <= 13'd2048;
-        end else if (magnitude_i > magnitude_q) begin
-            magnitude <= {1'b0, magnitude_i};
+            magnitude <= 12'd0;
         end else begin
-            magnitude <= {1'b0, magnitude_q};
+            magnitude_i <= !raw_valid ? 12'd0 : raw_i[11] ? 12'd0 - raw_i : raw_i;
+            magnitude_q <= !raw_valid ? 12'd0 : raw_q[11] ? 12'd0 - raw_q : raw_q;
+            magnitude <= (magnitude_i > magnitude_q) ? magnitude_i : magnitude_q;
         end
     end
 
     // compare
     always @(posedge clk) begin
-        attack_hit <= magnitude >= {1'b0, attack_level};
-        release_hit <= magnitude < {1'b0, release_level};
+        if (reset) begin
+            attack <= 1'b0;
+            quiet <= 1'b0;
+        end else begin
+            attack <= magnitude >= attack_level;
+            quiet <= magnitude < release_level;
+        end
+    end
+
+    // the release compare uses HOLD_CYCLES - 1 a cycle ahead, so the count needs one adder
+    always @(posedge clk) begin
+        if (reset) begin
+            release_limit <= 16'd0;
+            release_never <= 1'b1;
+        end else begin
+            release_limit <= hold_cycles - 16'd1;
+            release_never <= hold_cycles == 16'd0;
+        end
     end
 
     // code update
     assign raised = {1'b0, code} + {1'b0, attack_step};
-    assign attack = attack_hit && (holdoff == 8'd0);
-    assign release_done = release_hit && (code != 6'd0) && (release_count + 16'd1 >= hold_cycles);
+    assign counting = quiet & (code != 6'd0);
+    assign release_now = counting & ~release_never & (release_count == release_limit);
 
     always @(posedge clk) begin
         if (reset) begin
             code <= 6'd0;
-            code_strobe <= 1'b0;
             holdoff <= 8'd0;
             release_count <= 16'd0;
-            announce <= 1'b1;
+            strobe <= 1'b0;
+        end else if (attack && holdoff == 8'd0) begin
+            code <= raised[6] ? 6'd63 : raised[5:0];
+            holdoff <= attack_holdoff;
+            release_count <= 16'd0;
+            strobe <= 1'b1;
         end else begin
-            announce <= 1'b0;
-            code_strobe <= announce;
-            if (attack) begin
-                code <= raised[6] ? 6'd63 : raised[5:0];
-                code_strobe <= 1'b1;
-                holdoff <= attack_holdoff;
-                release_count <= 16'd0;
-            end else begin
-                if (holdoff != 8'd0) begin
-                    holdoff <= holdoff - 8'd1;
-                end
-                if (!release_hit || code == 6'd0) begin
-                    release_count <= 16'd0;
-                end else if (release_done) begin
-                    release_count <= 16'd0;
-                    code <= code - 6'd1;
-                    code_strobe <= 1'b1;
-                end else begin
-                    release_count <= release_count + 16'd1;
-                end
+            if (holdoff != 8'd0) begin
+                holdoff <= holdoff - 8'd1;
             end
+            if (!counting || release_now) begin
+                release_count <= 16'd0;
+            end else if (release_count != 16'hffff) begin
+                release_count <= release_count + 16'd1;
+            end
+            if (release_now) begin
+                code <= code - 6'd1;
+            end
+            strobe <= release_now;
         end
     end
 
-    // output register
+    // output register, with one strobe of code 0 after every reset
     always @(posedge clk) begin
         if (reset) begin
+            announce <= 1'b1;
             backoff_code <= 6'd0;
             backoff_strobe <= 1'b0;
         end else begin
+            announce <= 1'b0;
             backoff_code <= code;
-            backoff_strobe <= code_strobe;
+            backoff_strobe <= strobe | announce;
         end
     end
 

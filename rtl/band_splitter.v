@@ -4,155 +4,142 @@ module band_splitter (
     input  wire [11:0] sample_i,
     input  wire [11:0] sample_q,
     input  wire        stream_valid,
-    output reg  [31:0] desired,
-    output wire        desired_valid,
-    output wire [31:0] reference,
+    output wire [31:0] reference_data,
+    output wire        reference_upper,
     output wire        reference_valid,
-    output wire        reference_upper
+    output wire [31:0] desired_data
 );
 
-    reg  [3:0]  phase;
-    reg         odd;
+    reg  [14:1]   started;
+    reg           odd;
+    reg  [3:0]    mix_phase;
+    reg  [3:0]    remix_phase;
+    reg  [15:0]   desired_i;
+    reg  [32*5-1:0] desired_line;
 
-    wire [27:0] mixed_upper;
-    wire [27:0] mixed_lower;
-    reg  [2:0]  mixed_valid;
-    reg  [2:0]  mixed_even;
-    reg         mixed_valid_q;
-    reg         mixed_even_q;
+    wire [15:0]   desired_result;
+    wire [13:0]   upper_i;
+    wire [13:0]   upper_q;
+    wire [13:0]   lower_i;
+    wire [13:0]   lower_q;
+    wire [15:0]   decimated_i;
+    wire [15:0]   decimated_q;
+    wire [15:0]   filtered_i;
+    wire [15:0]   filtered_q;
+    wire [15:0]   remixed_i;
+    wire [15:0]   remixed_q;
+    wire [15:0]   unused_i;
+    wire [15:0]   unused_q;
 
-    wire [31:0] desired_decimated;
-    wire        desired_decimated_valid;
-    wire [31:0] upper_decimated;
-    wire        upper_decimated_valid;
-    wire [31:0] lower_decimated;
-    wire        lower_decimated_valid;
-    wire [31:0] upper_filtered;
-    wire        upper_filtered_valid;
-    wire [31:0] lower_filtered;
-    wire        lower_filtered_valid;
-
-    reg  [31:0] desired_delay [0:6];
-
-    integer k;
-
-    assign desired_valid = reference_valid & ~reference_upper;
-
-    // sample phase, 0 for the first sample of the stream
+    // cycles since the stream start: started[k] is set k cycles after sample 0
     always @(posedge clk) begin
         if (reset) begin
-            phase <= 4'd0;
+            started <= 14'd0;
             odd <= 1'b0;
-        end else if (stream_valid) begin
-            phase <= (phase == 4'd14) ? 4'd0 : phase + 4'd1;
-            odd <= ~odd;
+            mix_phase <= 4'd0;
+            remix_phase <= 4'd0;
+        end else begin
+            started <= {started[13:1], stream_valid};
+            odd <= stream_valid & ~odd;
+            if (!stream_valid || mix_phase == 4'd14) begin
+                mix_phase <= 4'd0;
+            end else begin
+                mix_phase <= mix_phase + 4'd1;
+            end
+            if (started[11] && !odd) begin
+                remix_phase <= (remix_phase == 4'd14) ? 4'd0 : remix_phase + 4'd1;
+            end
         end
     end
 
-    // desired channel
-    halfband_decimator #(.WIDTH(12), .SHIFT(11)) u_desired (
+    // desired channel: I on even cycles, Q one cycle later
+    halfband_decimator #(.IN_WIDTH(12), .SHIFT(11)) u_desired (
         .clk(clk),
         .reset(reset),
-        .sample_i(sample_i),
-        .sample_q(sample_q),
-        .sample_valid(stream_valid),
-        .sample_even(~odd),
-        .result(desired_decimated),
-        .result_valid(desired_decimated_valid)
+        .first_data(sample_i),
+        .second_data(sample_q),
+        .even(~odd),
+        .result(desired_result)
     );
 
-    // adjacent channels to zero
-    mixer u_mixer (
-        .clk(clk),
-        .sample_i(sample_i),
-        .sample_q(sample_q),
-        .phase(phase),
-        .upper(mixed_upper),
-        .lower(mixed_lower)
-    );
-
+    // d[m] leaves with r[0][m], nine cycles after its Q half
     always @(posedge clk) begin
         if (reset) begin
-            mixed_valid <= 3'b000;
-            mixed_even <= 3'b000;
-            mixed_valid_q <= 1'b0;
-            mixed_even_q <= 1'b0;
+            desired_i <= 16'd0;
+            desired_line <= {32*5{1'b0}};
         end else begin
-            mixed_valid <= {mixed_valid[1:0], stream_valid};
-            mixed_even <= {mixed_even[1:0], ~odd};
-            mixed_valid_q <= mixed_valid[2];
-            mixed_even_q <= mixed_even[2];
+            if (!odd) begin
+                desired_i <= desired_result;
+            end
+            if (started[5] && odd) begin
+                desired_line <= {desired_line[32*4-1:0], desired_result, desired_i};
+            end
         end
     end
 
-    halfband_decimator #(.WIDTH(14), .SHIFT(12)) u_upper_decimator (
+    assign desired_data = desired_line[32*4 +: 32];
+
+    // down-mix, e^(-j 2 pi 4n/15) for the upper channel and e^(+j 2 pi 4n/15) for the lower
+    mixer #(.IN_WIDTH(12), .FREQUENCY(4), .SHIFT(10), .OUT_WIDTH(14), .DUAL(1)) u_down_mix (
         .clk(clk),
-        .reset(reset),
-        .sample_i(mixed_upper[13:0]),
-        .sample_q(mixed_upper[27:14]),
-        .sample_valid(mixed_valid_q),
-        .sample_even(mixed_even_q),
-        .result(upper_decimated),
-        .result_valid(upper_decimated_valid)
+        .data_i(sample_i),
+        .data_q(sample_q),
+        .phase(mix_phase),
+        .conjugate(1'b0),
+        .plus_i(upper_i),
+        .plus_q(upper_q),
+        .minus_i(lower_i),
+        .minus_q(lower_q)
     );
 
-    halfband_decimator #(.WIDTH(14), .SHIFT(12)) u_lower_decimator (
+    // reference halfbands, lower on odd cycles and upper on the next
+    halfband_decimator #(.IN_WIDTH(14), .SHIFT(12)) u_decimate_i (
         .clk(clk),
         .reset(reset),
-        .sample_i(mixed_lower[13:0]),
-        .sample_q(mixed_lower[27:14]),
-        .sample_valid(mixed_valid_q),
-        .sample_even(mixed_even_q),
-        .result(lower_decimated),
-        .result_valid(lower_decimated_valid)
+        .first_data(lower_i),
+        .second_data(upper_i),
+        .even(odd),
+        .result(decimated_i)
     );
 
-    channel_filter u_upper_filter (
+    halfband_decimator #(.IN_WIDTH(14), .SHIFT(12)) u_decimate_q (
         .clk(clk),
         .reset(reset),
-        .sample(upper_decimated),
-        .sample_valid(upper_decimated_valid),
-        .result(upper_filtered),
-        .result_valid(upper_filtered_valid)
+        .first_data(lower_q),
+        .second_data(upper_q),
+        .even(odd),
+        .result(decimated_q)
     );
 
-    channel_filter u_lower_filter (
+    channel_filter u_filter_i (
         .clk(clk),
         .reset(reset),
-        .sample(lower_decimated),
-        .sample_valid(lower_decimated_valid),
-        .result(lower_filtered),
-        .result_valid(lower_filtered_valid)
+        .sample(decimated_i),
+        .result(filtered_i)
     );
 
-    // leakage image offsets, lower and upper on alternate cycles
-    remixer u_remixer (
+    channel_filter u_filter_q (
         .clk(clk),
         .reset(reset),
-        .lower(lower_filtered),
-        .upper(upper_filtered),
-        .sample_valid(lower_filtered_valid),
-        .result(reference),
-        .result_valid(reference_valid),
-        .result_upper(reference_upper)
+        .sample(decimated_q),
+        .result(filtered_q)
     );
 
-    // the reference path is 14 cycles longer, so the desired sample waits 7 decimated samples
-    always @(posedge clk) begin
-        if (reset) begin
-            for (k = 0; k < 7; k = k + 1) begin
-                desired_delay[k] <= 32'd0;
-            end
-            desired <= 32'd0;
-        end else begin
-            if (desired_decimated_valid) begin
-                desired_delay[0] <= desired_decimated;
-                for (k = 1; k < 7; k = k + 1) begin
-                    desired_delay[k] <= desired_delay[k-1];
-                end
-            end
-            desired <= desired_delay[6];
-        end
-    end
+    // remix to the image offset, conjugate for the lower reference
+    mixer #(.IN_WIDTH(16), .FREQUENCY(7), .SHIFT(11), .OUT_WIDTH(16), .DUAL(0)) u_remix (
+        .clk(clk),
+        .data_i(filtered_i),
+        .data_q(filtered_q),
+        .phase(remix_phase),
+        .conjugate(odd),
+        .plus_i(remixed_i),
+        .plus_q(remixed_q),
+        .minus_i(unused_i),
+        .minus_q(unused_q)
+    );
+
+    assign reference_data = {remixed_q, remixed_i};
+    assign reference_upper = odd;
+    assign reference_valid = started[14];
 
 endmodule

@@ -1,123 +1,138 @@
-module mixer (
-    input  wire        clk,
-    input  wire [11:0] sample_i,
-    input  wire [11:0] sample_q,
-    input  wire [3:0]  phase,
-    output reg  [27:0] upper,
-    output reg  [27:0] lower
+module mixer #(
+    parameter IN_WIDTH = 12,
+    parameter FREQUENCY = 4,
+    parameter SHIFT = 10,
+    parameter OUT_WIDTH = 14,
+    parameter DUAL = 1
+) (
+    input  wire                 clk,
+    input  wire [IN_WIDTH-1:0]  data_i,
+    input  wire [IN_WIDTH-1:0]  data_q,
+    input  wire [3:0]           phase,
+    input  wire                 conjugate,
+    output wire [OUT_WIDTH-1:0] plus_i,
+    output wire [OUT_WIDTH-1:0] plus_q,
+    output wire [OUT_WIDTH-1:0] minus_i,
+    output wire [OUT_WIDTH-1:0] minus_q
 );
 
-    reg  signed [11:0] data_i;
-    reg  signed [11:0] data_q;
-    reg  signed [11:0] cosine;
-    reg  signed [11:0] sine;
+    localparam WIDTH = IN_WIDTH + 13;
+    localparam DIGITS = (IN_WIDTH + 1) / 2;
+    localparam [WIDTH-1:0] ROUND = 1 << (SHIFT - 1);
+    localparam [WIDTH-1:0] ROUND_NEGATED = (1 << (SHIFT - 1)) + 2;
 
-    reg  signed [17:0] ic_high;
-    reg  signed [18:0] ic_low;
-    reg  signed [17:0] qs_high;
-    reg  signed [18:0] qs_low;
-    reg  signed [17:0] qc_high;
-    reg  signed [18:0] qc_low;
-    reg  signed [17:0] is_high;
-    reg  signed [18:0] is_low;
-
-    reg  signed [24:0] upper_i;
-    reg  signed [24:0] upper_q;
-    reg  signed [24:0] lower_i;
-    reg  signed [24:0] lower_q;
-
-    wire signed [24:0] round_upper_i;
-    wire signed [24:0] round_upper_q;
-    wire signed [24:0] round_lower_i;
-    wire signed [24:0] round_lower_q;
-    wire [13:0]        clamp_upper_i;
-    wire [13:0]        clamp_upper_q;
-    wire [13:0]        clamp_lower_i;
-    wire [13:0]        clamp_lower_q;
-
-    // 2047 cos and sin of 2 pi 4 p / 15
-    function signed [11:0] cosine_table;
+    // round(2047 cos(2 pi f p / 15)) and round(2047 sin(2 pi f p / 15))
+    function [11:0] cosine;
         input [3:0] index;
-        case (index)
-            4'd0: cosine_table = 12'sd2047;
-            4'd1: cosine_table = -12'sd214;
-            4'd2: cosine_table = -12'sd2002;
-            4'd3: cosine_table = 12'sd633;
-            4'd4: cosine_table = 12'sd1870;
-            4'd5: cosine_table = -12'sd1024;
-            4'd6: cosine_table = -12'sd1656;
-            4'd7: cosine_table = 12'sd1370;
-            4'd8: cosine_table = 12'sd1370;
-            4'd9: cosine_table = -12'sd1656;
-            4'd10: cosine_table = -12'sd1024;
-            4'd11: cosine_table = 12'sd1870;
-            4'd12: cosine_table = 12'sd633;
-            4'd13: cosine_table = -12'sd2002;
-            default: cosine_table = -12'sd214;
-        endcase
+        begin
+            case (index)
+                4'd0: cosine = 12'd2047;
+                4'd1: cosine = (FREQUENCY == 4) ? -12'sd214 : -12'sd2002;
+                4'd2: cosine = (FREQUENCY == 4) ? -12'sd2002 : 12'd1870;
+                4'd3: cosine = (FREQUENCY == 4) ? 12'd633 : -12'sd1656;
+                4'd4: cosine = (FREQUENCY == 4) ? 12'd1870 : 12'd1370;
+                4'd5: cosine = -12'sd1024;
+                4'd6: cosine = (FREQUENCY == 4) ? -12'sd1656 : 12'd633;
+                4'd7: cosine = (FREQUENCY == 4) ? 12'd1370 : -12'sd214;
+                4'd8: cosine = (FREQUENCY == 4) ? 12'd1370 : -12'sd214;
+                4'd9: cosine = (FREQUENCY == 4) ? -12'sd1656 : 12'd633;
+                4'd10: cosine = -12'sd1024;
+                4'd11: cosine = (FREQUENCY == 4) ? 12'd1870 : 12'd1370;
+                4'd12: cosine = (FREQUENCY == 4) ? 12'd633 : -12'sd1656;
+                4'd13: cosine = (FREQUENCY == 4) ? -12'sd2002 : 12'd1870;
+                4'd14: cosine = (FREQUENCY == 4) ? -12'sd214 : -12'sd2002;
+                default: cosine = 12'd0;
+            endcase
+        end
     endfunction
 
-    function signed [11:0] sine_table;
+    function [11:0] sine;
         input [3:0] index;
-        case (index)
-            4'd0: sine_table = 12'sd0;
-            4'd1: sine_table = 12'sd2036;
-            4'd2: sine_table = -12'sd426;
-            4'd3: sine_table = -12'sd1947;
-            4'd4: sine_table = 12'sd833;
-            4'd5: sine_table = 12'sd1773;
-            4'd6: sine_table = -12'sd1203;
-            4'd7: sine_table = -12'sd1521;
-            4'd8: sine_table = 12'sd1521;
-            4'd9: sine_table = 12'sd1203;
-            4'd10: sine_table = -12'sd1773;
-            4'd11: sine_table = -12'sd833;
-            4'd12: sine_table = 12'sd1947;
-            4'd13: sine_table = 12'sd426;
-            default: sine_table = -12'sd2036;
-        endcase
+        begin
+            case (index)
+                4'd0: sine = 12'd0;
+                4'd1: sine = (FREQUENCY == 4) ? 12'd2036 : 12'd426;
+                4'd2: sine = (FREQUENCY == 4) ? -12'sd426 : -12'sd833;
+                4'd3: sine = (FREQUENCY == 4) ? -12'sd1947 : 12'd1203;
+                4'd4: sine = (FREQUENCY == 4) ? 12'd833 : -12'sd1521;
+                4'd5: sine = 12'd1773;
+                4'd6: sine = (FREQUENCY == 4) ? -12'sd1203 : -12'sd1947;
+                4'd7: sine = (FREQUENCY == 4) ? -12'sd1521 : 12'd2036;
+                4'd8: sine = (FREQUENCY == 4) ? 12'd1521 : -12'sd2036;
+                4'd9: sine = (FREQUENCY == 4) ? 12'd1203 : 12'd1947;
+                4'd10: sine = -12'sd1773;
+                4'd11: sine = (FREQUENCY == 4) ? -12'sd833 : 12'd1521;
+                4'd12: sine = (FREQUENCY == 4) ? 12'd1947 : -12'sd1203;
+                4'd13: sine = (FREQUENCY == 4) ? 12'd426 : 12'd833;
+                4'd14: sine = (FREQUENCY == 4) ? -12'sd2036 : -12'sd426;
+                default: sine = 12'd0;
+            endcase
+        end
     endfunction
 
-    always @(posedge clk) begin
-        data_i <= sample_i;
-        data_q <= sample_q;
-        cosine <= cosine_table(phase);
-        sine <= sine_table(phase);
-    end
+    wire [11:0]            table_cosine;
+    wire [11:0]            table_sine;
+    wire [3*DIGITS-1:0]    digits_i;
+    wire [3*DIGITS-1:0]    digits_q;
+    wire [2*WIDTH-1:0]     pair_ic;
+    wire [2*WIDTH-1:0]     pair_qs;
+    wire [2*WIDTH-1:0]     pair_qc;
+    wire [2*WIDTH-1:0]     pair_is;
 
-    // split products, high six bits of the table value signed and low six unsigned
-    always @(posedge clk) begin
-        ic_high <= data_i * $signed(cosine[11:6]);
-        ic_low <= data_i * $signed({1'b0, cosine[5:0]});
-        qs_high <= data_q * $signed(sine[11:6]);
-        qs_low <= data_q * $signed({1'b0, sine[5:0]});
-        qc_high <= data_q * $signed(cosine[11:6]);
-        qc_low <= data_q * $signed({1'b0, cosine[5:0]});
-        is_high <= data_i * $signed(sine[11:6]);
-        is_low <= data_i * $signed({1'b0, sine[5:0]});
-    end
+    reg  [2*WIDTH-1:0]     pair_ic_q;
+    reg  [2*WIDTH-1:0]     pair_qs_q;
+    reg  [2*WIDTH-1:0]     pair_qc_q;
+    reg  [2*WIDTH-1:0]     pair_is_q;
 
-    // shift by -320 MHz for the upper channel, +320 MHz for the lower
-    always @(posedge clk) begin
-        upper_i <= (ic_high <<< 6) + ic_low + (qs_high <<< 6) + qs_low;
-        upper_q <= (qc_high <<< 6) + qc_low - (is_high <<< 6) - is_low;
-        lower_i <= (ic_high <<< 6) + ic_low - (qs_high <<< 6) - qs_low;
-        lower_q <= (qc_high <<< 6) + qc_low + (is_high <<< 6) + is_low;
-    end
+    // conjugate mixing uses the negated sine
+    assign table_cosine = cosine(phase);
+    assign table_sine = conjugate ? 12'd0 - sine(phase) : sine(phase);
 
-    assign round_upper_i = (upper_i + 25'sd512) >>> 10;
-    assign round_upper_q = (upper_q + 25'sd512) >>> 10;
-    assign round_lower_i = (lower_i + 25'sd512) >>> 10;
-    assign round_lower_q = (lower_q + 25'sd512) >>> 10;
+    booth_encoder #(.WIDTH(IN_WIDTH)) u_digits_i (.multiplier(data_i), .digits(digits_i));
+    booth_encoder #(.WIDTH(IN_WIDTH)) u_digits_q (.multiplier(data_q), .digits(digits_q));
 
-    saturate #(.WIDTH(25), .OUT(14)) u_clamp_upper_i (.value(round_upper_i), .result(clamp_upper_i));
-    saturate #(.WIDTH(25), .OUT(14)) u_clamp_upper_q (.value(round_upper_q), .result(clamp_upper_q));
-    saturate #(.WIDTH(25), .OUT(14)) u_clamp_lower_i (.value(round_lower_i), .result(clamp_lower_i));
-    saturate #(.WIDTH(25), .OUT(14)) u_clamp_lower_q (.value(round_lower_q), .result(clamp_lower_q));
+    mixer_product #(.DIGITS(DIGITS), .WIDTH(WIDTH)) u_ic (.digits(digits_i), .coefficient(table_cosine), .pair(pair_ic));
+    mixer_product #(.DIGITS(DIGITS), .WIDTH(WIDTH)) u_qs (.digits(digits_q), .coefficient(table_sine), .pair(pair_qs));
+    mixer_product #(.DIGITS(DIGITS), .WIDTH(WIDTH)) u_qc (.digits(digits_q), .coefficient(table_cosine), .pair(pair_qc));
+    mixer_product #(.DIGITS(DIGITS), .WIDTH(WIDTH)) u_is (.digits(digits_i), .coefficient(table_sine), .pair(pair_is));
 
     always @(posedge clk) begin
-        upper <= {clamp_upper_q, clamp_upper_i};
-        lower <= {clamp_lower_q, clamp_lower_i};
+        pair_ic_q <= pair_ic;
+        pair_qs_q <= pair_qs;
+        pair_qc_q <= pair_qc;
+        pair_is_q <= pair_is;
     end
+
+    // (i c + q s, q c - i s) and, for the dual mixer, (i c - q s, q c + i s)
+    mixer_output #(.WIDTH(WIDTH), .SHIFT(SHIFT), .OUT_WIDTH(OUT_WIDTH)) u_plus_i (
+        .clk(clk),
+        .rows({pair_ic_q, pair_qs_q, ROUND}),
+        .result(plus_i)
+    );
+
+    mixer_output #(.WIDTH(WIDTH), .SHIFT(SHIFT), .OUT_WIDTH(OUT_WIDTH)) u_plus_q (
+        .clk(clk),
+        .rows({pair_qc_q, ~pair_is_q, ROUND_NEGATED}),
+        .result(plus_q)
+    );
+
+    generate
+        if (DUAL != 0) begin : g_minus
+            mixer_output #(.WIDTH(WIDTH), .SHIFT(SHIFT), .OUT_WIDTH(OUT_WIDTH)) u_minus_i (
+                .clk(clk),
+                .rows({pair_ic_q, ~pair_qs_q, ROUND_NEGATED}),
+                .result(minus_i)
+            );
+
+            mixer_output #(.WIDTH(WIDTH), .SHIFT(SHIFT), .OUT_WIDTH(OUT_WIDTH)) u_minus_q (
+                .clk(clk),
+                .rows({pair_qc_q, pair_is_q, ROUND}),
+                .result(minus_q)
+            );
+        end else begin : g_single
+            assign minus_i = {OUT_WIDTH{1'b0}};
+            assign minus_q = {OUT_WIDTH{1'b0}};
+        end
+    endgenerate
 
 endmodule

@@ -1,0 +1,178 @@
+module estimator (
+    input  wire        clk,
+    input  wire        reset,
+    input  wire [31:0] reference_data,
+    input  wire        reference_upper,
+    input  wire        reference_valid,
+    input  wire [2:0]  detect_shift,
+    input  wire [11:0] envelope_min,
+    input  wire [3:0]  power_shift,
+    input  wire [3:0]  decay_shift,
+    output reg         detect,
+    output reg         detect_upper,
+    output reg  [5:0]  detect_index
+);
+
+    wire [11:0] high_i;
+    wire [11:0] high_q;
+    wire        round_i;
+    wire        round_q;
+    wire [17:0] digits_i;
+    wire [17:0] digits_q;
+    wire [7*25-1:0] rows_i;
+    wire [7*25-1:0] rows_q;
+    wire [2*25-1:0] square_pair;
+    wire [24:0] power_sum;
+
+    reg  [11:0] operand_i;
+    reg  [11:0] operand_q;
+    reg  [2:0]  tag_1;
+    reg  [11:0] magnitude_i;
+    reg  [11:0] magnitude_q;
+    reg  [2*25-1:0] square_rows;
+    reg  [2:0]  tag_2;
+    reg  [11:0] amplitude;
+    reg  [23:0] power;
+    reg  [2:0]  tag_3;
+    reg  [5:0]  sample_index;
+
+    reg  [23:0] short_power [0:1];
+    reg  [23:0] floor_power [0:1];
+    reg  [11:0] envelope [0:1];
+    reg         packet [0:1];
+
+    wire        current;
+    wire [23:0] short_old;
+    wire [23:0] floor_old;
+    wire [11:0] envelope_old;
+    wire [30:0] threshold;
+    wire        packet_now;
+
+    reg  [24:0] short_change;
+    reg  [24:0] floor_change;
+    reg  [11:0] envelope_decayed;
+    reg  [11:0] amplitude_4;
+    reg         hold_floor;
+    reg         tag_4;
+    reg         valid_4;
+
+    wire [24:0] short_step;
+    wire [24:0] floor_step;
+
+    // o = sat12(rnd(r, 4))
+    assign high_i = reference_data[15:4];
+    assign high_q = reference_data[31:20];
+    assign round_i = reference_data[3] & ~(high_i == 12'h7ff);
+    assign round_q = reference_data[19] & ~(high_q == 12'h7ff);
+
+    always @(posedge clk) begin
+        operand_i <= high_i + {11'd0, round_i};
+        operand_q <= high_q + {11'd0, round_q};
+    end
+
+    // |o| and o^2
+    booth_encoder #(.WIDTH(12)) u_digits_i (.multiplier(operand_i), .digits(digits_i));
+    booth_encoder #(.WIDTH(12)) u_digits_q (.multiplier(operand_q), .digits(digits_q));
+
+    booth_rows #(.MULTIPLICAND_WIDTH(12), .DIGITS(6), .WIDTH(25)) u_rows_i (
+        .multiplicand(operand_i),
+        .digits(digits_i),
+        .rows(rows_i)
+    );
+
+    booth_rows #(.MULTIPLICAND_WIDTH(12), .DIGITS(6), .WIDTH(25)) u_rows_q (
+        .multiplicand(operand_q),
+        .digits(digits_q),
+        .rows(rows_q)
+    );
+
+    carry_save_tree #(.ROWS(14), .WIDTH(25)) u_tree (
+        .rows({rows_i, rows_q}),
+        .result(square_pair)
+    );
+
+    always @(posedge clk) begin
+        magnitude_i <= operand_i[11] ? 12'd0 - operand_i : operand_i;
+        magnitude_q <= operand_q[11] ? 12'd0 - operand_q : operand_q;
+        square_rows <= square_pair;
+    end
+
+    assign power_sum = square_rows[24:0] + square_rows[49:25];
+
+    always @(posedge clk) begin
+        amplitude <= (magnitude_i > magnitude_q) ? magnitude_i : magnitude_q;
+        power <= power_sum[23:0];
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            tag_1 <= 3'd0;
+            tag_2 <= 3'd0;
+            tag_3 <= 3'd0;
+        end else begin
+            tag_1 <= {reference_valid & reference_upper, reference_valid & ~reference_upper, reference_valid};
+            tag_2 <= tag_1;
+            tag_3 <= tag_2;
+        end
+    end
+
+    // first half of the update: packet[m - 1] from the stored state, and the differences
+    assign current = tag_3[2];
+    assign short_old = short_power[current];
+    assign floor_old = floor_power[current];
+    assign envelope_old = envelope[current];
+    assign threshold = {7'd0, floor_old} << detect_shift;
+    assign packet_now = ({7'd0, short_old} > threshold) & (envelope_old >= envelope_min);
+
+    always @(posedge clk) begin
+        short_change <= {1'b0, power} - {1'b0, short_old};
+        floor_change <= {1'b0, power} - {1'b0, floor_old};
+        envelope_decayed <= envelope_old - (envelope_old >> decay_shift);
+        amplitude_4 <= amplitude;
+        hold_floor <= packet_now;
+        tag_4 <= current;
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            valid_4 <= 1'b0;
+            sample_index <= 6'd0;
+            detect <= 1'b0;
+            detect_upper <= 1'b0;
+            detect_index <= 6'd0;
+        end else begin
+            valid_4 <= tag_3[0];
+            if (tag_3[2]) begin
+                sample_index <= sample_index + 6'd1;
+            end
+            detect <= tag_3[0] & packet_now & ~packet[current];
+            detect_upper <= current;
+            detect_index <= sample_index - 6'd1;
+        end
+    end
+
+    // second half: S, P, E and packet of this reference
+    assign short_step = $signed(short_change) >>> 3;
+    assign floor_step = $signed(floor_change) >>> power_shift;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            short_power[0] <= 24'd0;
+            short_power[1] <= 24'd0;
+            floor_power[0] <= 24'd0;
+            floor_power[1] <= 24'd0;
+            envelope[0] <= 12'd0;
+            envelope[1] <= 12'd0;
+            packet[0] <= 1'b0;
+            packet[1] <= 1'b0;
+        end else if (valid_4) begin
+            short_power[tag_4] <= short_power[tag_4] + short_step[23:0];
+            if (!hold_floor) begin
+                floor_power[tag_4] <= floor_power[tag_4] + floor_step[23:0];
+            end
+            envelope[tag_4] <= (amplitude_4 > envelope_decayed) ? amplitude_4 : envelope_decayed;
+            packet[tag_4] <= hold_floor;
+        end
+    end
+
+endmodule

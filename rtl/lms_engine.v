@@ -1,0 +1,323 @@
+module lms_engine #(
+    parameter TAPS = 6
+) (
+    input  wire                 clk,
+    input  wire                 reset,
+    input  wire                 scan_en,
+
+    input  wire                 train_enable,
+    input  wire                 two_passes,
+    input  wire [3:0]           mu_shift,
+    input  wire [15:0]          train_cycles,
+    input  wire                 select_narrow,
+    input  wire [6:0]           current_set,
+
+    input  wire                 load_request,
+    input  wire                 load_write,
+    input  wire                 load_word,
+    input  wire [127:0]         load_data0,
+    input  wire [127:0]         load_data1,
+
+    input  wire                 detect,
+    input  wire                 detect_upper,
+    input  wire [5:0]           detect_index,
+    input  wire [63:0]          record,
+    input  wire                 record_valid,
+    output wire                 record_upper,
+    output wire [2*TAPS*32-1:0] taps,
+
+    output reg  [63:0]          capture_record,
+    output wire                 capture_valid,
+    output wire                 capture_last,
+    output wire                 training_abort,
+
+    input  wire [63:0]          replay_record,
+    input  wire                 replay_valid,
+    input  wire                 replay_first,
+    input  wire                 replay_done,
+
+    output wire                 writeback_request,
+    output wire                 writeback_reference,
+    output wire [6:0]           writeback_set,
+    output reg  [255:0]         writeback_taps,
+    output wire                 reload_request,
+    input  wire                 writeback_accept,
+
+    output wire                 training_active
+);
+
+    localparam LINEAR = TAPS - 2;
+
+    wire                 training_reference;
+    wire [3:0]           training_mu;
+    wire                 replay_enable;
+    wire                 abort_training;
+    wire                 drained;
+    wire                 datapath_enable;
+    wire                 datapath_clk;
+    wire                 updates_pending;
+
+    wire [TAPS*32-1:0]   lower_taps;
+    wire [TAPS*32-1:0]   upper_taps;
+    wire [TAPS*32-1:0]   training_taps;
+    wire [TAPS*32-1:0]   updated_taps;
+
+    wire                 accept;
+    wire                 first;
+    wire [11:0]          high_i;
+    wire [11:0]          high_q;
+    wire                 round_i;
+    wire                 round_q;
+    wire [11:0]          previous_i;
+    wire [11:0]          previous_q;
+    wire [11:0]          basis_i;
+    wire [11:0]          basis_q;
+    wire [TAPS*24-1:0]   operands;
+    wire [TAPS*2-1:0]    carries;
+    wire [22:0]          estimate_i;
+    wire [22:0]          estimate_q;
+    wire [29:0]          new_linear;
+    wire [29:0]          new_cubic;
+
+    reg  [23:0]          cubic_delay;
+    reg  [6:2]           valid_pipe;
+    reg  [5:2]           first_pipe;
+    reg  [31:0]          desired_pipe [2:5];
+    reg  [23:0]          linear_pipe [3:5];
+    reg  [23:0]          cubic_pipe [2:5];
+    reg  [30*LINEAR-1:0] linear_window;
+    reg  [59:0]          cubic_window;
+    reg                  negative_i;
+    reg                  negative_q;
+
+    training_control u_training_control (
+        .clk(clk),
+        .reset(reset),
+        .train_enable(train_enable),
+        .mu_shift(mu_shift),
+        .train_cycles(train_cycles),
+        .select_narrow(select_narrow),
+        .current_set(current_set),
+        .load_request(load_request),
+        .detect(detect),
+        .detect_upper(detect_upper),
+        .detect_index(detect_index),
+        .record_valid(record_valid),
+        .replay_done(replay_done),
+        .updates_pending(updates_pending),
+        .writeback_accept(writeback_accept),
+        .training_reference(training_reference),
+        .training_mu(training_mu),
+        .training_set(writeback_set),
+        .capture_enable(capture_valid),
+        .capture_last_enable(capture_last),
+        .replay_enable(replay_enable),
+        .abort_training(abort_training),
+        .training_abort(training_abort),
+        .reload_request(reload_request),
+        .drained(drained),
+        .writeback_request(writeback_request),
+        .datapath_enable(datapath_enable),
+        .training_active(training_active)
+    );
+
+    assign writeback_reference = training_reference;
+    assign record_upper = training_reference;
+
+    // the replay datapath only runs while a training is in progress
+    clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(datapath_enable),
+        .test_enable(scan_en),
+        .gated_clk(datapath_clk)
+    );
+
+    tap_registers #(.TAPS(TAPS)) u_tap_registers (
+        .clk(clk),
+        .reset(reset),
+        .load_write(load_write),
+        .load_word(load_word),
+        .load_data0(load_data0),
+        .load_data1(load_data1),
+        .update_write(valid_pipe[6]),
+        .update_reference(training_reference),
+        .update_taps(updated_taps),
+        .taps0(lower_taps),
+        .taps1(upper_taps)
+    );
+
+    assign taps = {upper_taps, lower_taps};
+    assign training_taps = training_reference ? upper_taps : lower_taps;
+
+    always @(posedge datapath_clk) begin
+        capture_record <= record;
+    end
+
+    // replay register stage: operands for record n
+    assign accept = replay_valid & replay_enable;
+    assign first = replay_first;
+    assign high_i = replay_record[15:4];
+    assign high_q = replay_record[31:20];
+    assign round_i = replay_record[3] & ~(high_i == 12'h7ff);
+    assign round_q = replay_record[19] & ~(high_q == 12'h7ff);
+
+    third_order_basis u_basis (
+        .clk(datapath_clk),
+        .reset(reset),
+        .advance(accept),
+        .clear(first),
+        .reference_i(replay_record[15:0]),
+        .reference_q(replay_record[31:16]),
+        .operand_i(previous_i),
+        .operand_q(previous_q),
+        .basis_i(basis_i),
+        .basis_q(basis_q)
+    );
+
+    // history before the first record of a pass reads as zero
+    genvar k;
+    generate
+        for (k = 0; k < LINEAR; k = k + 1) begin : g_linear
+            wire [23:0] operand;
+
+            if (k == 0) begin : g_newest
+                assign operand = {high_q, high_i};
+                assign carries[1:0] = {round_q, round_i};
+            end else if (k == 1) begin : g_previous
+                assign operand = first ? 24'd0 : {previous_q, previous_i};
+                assign carries[2*k +: 2] = 2'b00;
+            end else begin : g_older
+                reg [23:0] history;
+
+                always @(posedge datapath_clk) begin
+                    if (accept) begin
+                        history <= g_linear[k-1].operand;
+                    end
+                end
+
+                assign operand = first ? 24'd0 : history;
+                assign carries[2*k +: 2] = 2'b00;
+            end
+
+            assign operands[24*k +: 24] = operand;
+        end
+    endgenerate
+
+    always @(posedge datapath_clk) begin
+        if (accept) begin
+            cubic_delay <= {basis_q, basis_i};
+        end
+    end
+
+    assign operands[24*LINEAR +: 24] = {basis_q, basis_i};
+    assign operands[24*(LINEAR+1) +: 24] = first ? 24'd0 : cubic_delay;
+    assign carries[2*LINEAR +: 4] = 4'b0000;
+
+    // multiplier 2, adder tree 2
+    complex_fir #(.TAPS(TAPS)) u_fir (
+        .clk(datapath_clk),
+        .taps(training_taps),
+        .operands(operands),
+        .carries(carries),
+        .estimate_i(estimate_i),
+        .estimate_q(estimate_q)
+    );
+
+    // per-record tags; an abort drops every update in flight
+    always @(posedge clk) begin
+        if (reset || abort_training) begin
+            valid_pipe <= 5'd0;
+        end else begin
+            valid_pipe <= {valid_pipe[5:2], accept};
+        end
+    end
+
+    assign updates_pending = |valid_pipe;
+
+    always @(posedge datapath_clk) begin
+        first_pipe <= {first_pipe[4:2], first};
+        desired_pipe[2] <= replay_record[63:32];
+        desired_pipe[3] <= desired_pipe[2];
+        desired_pipe[4] <= desired_pipe[3];
+        desired_pipe[5] <= desired_pipe[4];
+        cubic_pipe[2] <= {basis_q, basis_i};
+        cubic_pipe[3] <= cubic_pipe[2];
+        cubic_pipe[4] <= cubic_pipe[3];
+        cubic_pipe[5] <= cubic_pipe[4];
+        linear_pipe[3] <= {previous_q, previous_i};
+        linear_pipe[4] <= linear_pipe[3];
+        linear_pipe[5] <= linear_pipe[4];
+    end
+
+    // error and sign: err < 0 exactly when g < rnd(acc, 9)
+    always @(posedge datapath_clk) begin
+        negative_i <= $signed({{7{desired_pipe[5][15]}}, desired_pipe[5][15:0]}) < $signed(estimate_i);
+        negative_q <= $signed({{7{desired_pipe[5][31]}}, desired_pipe[5][31:16]}) < $signed(estimate_q);
+    end
+
+    // update operands of record n, kept as (zi + zq) >>> mu and (zi - zq) >>> mu
+    lms_step u_linear_step (
+        .operand(linear_pipe[5]),
+        .mu(training_mu),
+        .step(new_linear)
+    );
+
+    lms_step u_cubic_step (
+        .operand(cubic_pipe[5]),
+        .mu(training_mu),
+        .step(new_cubic)
+    );
+
+    generate
+        if (LINEAR > 1) begin : g_window
+            always @(posedge datapath_clk) begin
+                if (valid_pipe[5]) begin
+                    linear_window <= {first_pipe[5] ? {30*(LINEAR-1){1'b0}} : linear_window[30*(LINEAR-1)-1:0], new_linear};
+                end
+            end
+        end else begin : g_single
+            always @(posedge datapath_clk) begin
+                if (valid_pipe[5]) begin
+                    linear_window <= new_linear;
+                end
+            end
+        end
+    endgenerate
+
+    always @(posedge datapath_clk) begin
+        if (valid_pipe[5]) begin
+            cubic_window <= {first_pipe[5] ? 30'd0 : cubic_window[29:0], new_cubic};
+        end
+    end
+
+    // update
+    generate
+        for (k = 0; k < TAPS; k = k + 1) begin : g_update
+            wire [29:0] step;
+
+            if (k < LINEAR) begin : g_linear_step
+                assign step = linear_window[30*k +: 30];
+            end else begin : g_cubic_step
+                assign step = cubic_window[30*(k-LINEAR) +: 30];
+            end
+
+            tap_update u_tap_update (
+                .tap(training_taps[32*k +: 32]),
+                .step(step),
+                .negative_i(negative_i),
+                .negative_q(negative_q),
+                .updated(updated_taps[32*k +: 32])
+            );
+        end
+    endgenerate
+
+    // write-back copy, taken once the last update has landed
+    always @(posedge clk) begin
+        if (reset) begin
+            writeback_taps <= 256'd0;
+        end else if (drained) begin
+            writeback_taps <= {{(8-TAPS)*32{1'b0}}, training_taps};
+        end
+    end
+
+endmodule

@@ -1,0 +1,40 @@
+module tap_update (
+    input  wire [31:0] tap,
+    input  wire [29:0] step,
+    input  wire        negative_i,
+    input  wire        negative_q,
+    output wire [31:0] updated
+);
+
+    wire [13:0] sum_shifted;
+    wire        sum_remainder;
+    wire [13:0] difference_shifted;
+    wire        difference_remainder;
+    wire        same_sign;
+    wire [13:0] step_i;
+    wire [13:0] step_q;
+    wire        remainder_i;
+    wire        remainder_q;
+    wire [16:0] total_i;
+    wire [16:0] total_q;
+
+    assign sum_shifted = step[13:0];
+    assign sum_remainder = step[14];
+    assign difference_shifted = step[28:15];
+    assign difference_remainder = step[29];
+
+    // wi += (si zi + sq zq) >>> mu, wq += (sq zi - si zq) >>> mu
+    assign same_sign = negative_i == negative_q;
+    assign step_i = same_sign ? sum_shifted : difference_shifted;
+    assign step_q = same_sign ? difference_shifted : sum_shifted;
+    assign remainder_i = same_sign ? sum_remainder : difference_remainder;
+    assign remainder_q = same_sign ? difference_remainder : sum_remainder;
+
+    // (-x) >>> mu = ~(x >>> mu) + 1 when no bits were shifted out, else ~(x >>> mu)
+    assign total_i = {tap[15], tap[15:0]} + {{3{step_i[13] ^ negative_i}}, step_i ^ {14{negative_i}}} + {16'd0, negative_i & ~remainder_i};
+    assign total_q = {tap[31], tap[31:16]} + {{3{step_q[13] ^ negative_q}}, step_q ^ {14{negative_q}}} + {16'd0, negative_q & ~remainder_q};
+
+    assign updated[15:0] = (total_i[16] != total_i[15]) ? {total_i[16], {15{~total_i[16]}}} : total_i[15:0];
+    assign updated[31:16] = (total_q[16] != total_q[15]) ? {total_q[16], {15{~total_q[16]}}} : total_q[15:0];
+
+endmodule

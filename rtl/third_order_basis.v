@@ -1,0 +1,173 @@
+module third_order_basis (
+    input  wire        clk,
+    input  wire        reset,
+    input  wire        advance,
+    input  wire        clear,
+    input  wire [15:0] reference_i,
+    input  wire [15:0] reference_q,
+    output wire [11:0] operand_i,
+    output wire [11:0] operand_q,
+    output wire [11:0] basis_i,
+    output wire [11:0] basis_q
+);
+
+    localparam SQUARE_WIDTH = 25;
+    localparam SQUARE_ROWS = 17;
+    localparam SQUARE_SPLIT = 2;
+    localparam PRODUCT_WIDTH = 26;
+    localparam PRODUCT_ROWS = 8;
+    localparam PRODUCT_SPLIT = 8;
+
+    wire [11:0] high_i;
+    wire [11:0] high_q;
+    wire        round_i;
+    wire        round_q;
+    wire [17:0] high_digits_i;
+    wire [17:0] high_digits_q;
+    wire [7*SQUARE_WIDTH-1:0] square_rows_i;
+    wire [7*SQUARE_WIDTH-1:0] square_rows_q;
+    wire [SQUARE_WIDTH-1:0]   round_row_i;
+    wire [SQUARE_WIDTH-1:0]   round_row_q;
+    wire [SQUARE_SPLIT*SQUARE_WIDTH-1:0] square_partial;
+
+    reg  [11:0] operand_i_q;
+    reg  [11:0] operand_q_q;
+    reg  [SQUARE_SPLIT*SQUARE_WIDTH-1:0] square_rows_q1;
+
+    wire [2*SQUARE_WIDTH-1:0] square_pair;
+    wire [SQUARE_WIDTH-1:0]   square_sum;
+    wire [12:0]               power;
+    wire [17:0]               operand_digits_i;
+    wire [17:0]               operand_digits_q;
+    wire [7*PRODUCT_WIDTH-1:0] product_rows_i;
+    wire [7*PRODUCT_WIDTH-1:0] product_rows_q;
+    wire [PRODUCT_SPLIT*PRODUCT_WIDTH-1:0] product_partial_i;
+    wire [PRODUCT_SPLIT*PRODUCT_WIDTH-1:0] product_partial_q;
+
+    reg  [PRODUCT_SPLIT*PRODUCT_WIDTH-1:0] product_rows_i_q;
+    reg  [PRODUCT_SPLIT*PRODUCT_WIDTH-1:0] product_rows_q_q;
+
+    wire [2*PRODUCT_WIDTH-1:0] product_pair_i;
+    wire [2*PRODUCT_WIDTH-1:0] product_pair_q;
+    wire [PRODUCT_WIDTH-1:0]   product_i;
+    wire [PRODUCT_WIDTH-1:0]   product_q;
+
+    reg  [11:0] basis_i_q;
+    reg  [11:0] basis_q_q;
+    reg  [2:0]  live;
+
+    // o = hi + c, where c is the rounding carry unless hi is already the largest value
+    assign high_i = reference_i[15:4];
+    assign high_q = reference_q[15:4];
+    assign round_i = reference_i[3] & ~(high_i == 12'h7ff);
+    assign round_q = reference_q[3] & ~(high_q == 12'h7ff);
+
+    // squares from hi and c, o^2 = hi^2 + c (2 hi + 1)
+    booth_encoder #(.WIDTH(12)) u_high_digits_i (.multiplier(high_i), .digits(high_digits_i));
+    booth_encoder #(.WIDTH(12)) u_high_digits_q (.multiplier(high_q), .digits(high_digits_q));
+
+    booth_rows #(.MULTIPLICAND_WIDTH(12), .DIGITS(6), .WIDTH(SQUARE_WIDTH)) u_square_i (
+        .multiplicand(high_i),
+        .digits(high_digits_i),
+        .rows(square_rows_i)
+    );
+
+    booth_rows #(.MULTIPLICAND_WIDTH(12), .DIGITS(6), .WIDTH(SQUARE_WIDTH)) u_square_q (
+        .multiplicand(high_q),
+        .digits(high_digits_q),
+        .rows(square_rows_q)
+    );
+
+    assign round_row_i = {{(SQUARE_WIDTH-13){high_i[11] & round_i}}, high_i & {12{round_i}}, round_i};
+    assign round_row_q = {{(SQUARE_WIDTH-13){high_q[11] & round_q}}, high_q & {12{round_q}}, round_q};
+
+    carry_save_tree #(.ROWS(SQUARE_ROWS), .WIDTH(SQUARE_WIDTH), .OUTPUT_ROWS(SQUARE_SPLIT)) u_square_tree (
+        .rows({square_rows_i, square_rows_q, round_row_i, round_row_q, 25'd1024}),
+        .result(square_partial)
+    );
+
+    always @(posedge clk) begin
+        if (advance) begin
+            operand_i_q <= high_i + {11'd0, round_i};
+            operand_q_q <= high_q + {11'd0, round_q};
+            square_rows_q1 <= square_partial;
+        end
+    end
+
+    // p = rnd(oi^2 + oq^2, 11), then the rows of o p
+    carry_save_tree #(.ROWS(SQUARE_SPLIT), .WIDTH(SQUARE_WIDTH)) u_square_final (
+        .rows(square_rows_q1),
+        .result(square_pair)
+    );
+
+    assign square_sum = square_pair[SQUARE_WIDTH-1:0] + square_pair[2*SQUARE_WIDTH-1:SQUARE_WIDTH];
+    assign power = square_sum[23:11];
+
+    booth_encoder #(.WIDTH(12)) u_operand_digits_i (.multiplier(operand_i_q), .digits(operand_digits_i));
+    booth_encoder #(.WIDTH(12)) u_operand_digits_q (.multiplier(operand_q_q), .digits(operand_digits_q));
+
+    booth_rows #(.MULTIPLICAND_WIDTH(14), .DIGITS(6), .WIDTH(PRODUCT_WIDTH)) u_product_i (
+        .multiplicand({1'b0, power}),
+        .digits(operand_digits_i),
+        .rows(product_rows_i)
+    );
+
+    booth_rows #(.MULTIPLICAND_WIDTH(14), .DIGITS(6), .WIDTH(PRODUCT_WIDTH)) u_product_q (
+        .multiplicand({1'b0, power}),
+        .digits(operand_digits_q),
+        .rows(product_rows_q)
+    );
+
+    carry_save_tree #(.ROWS(PRODUCT_ROWS), .WIDTH(PRODUCT_WIDTH), .OUTPUT_ROWS(PRODUCT_SPLIT)) u_product_partial_i (
+        .rows({product_rows_i, 26'd2048}),
+        .result(product_partial_i)
+    );
+
+    carry_save_tree #(.ROWS(PRODUCT_ROWS), .WIDTH(PRODUCT_WIDTH), .OUTPUT_ROWS(PRODUCT_SPLIT)) u_product_partial_q (
+        .rows({product_rows_q, 26'd2048}),
+        .result(product_partial_q)
+    );
+
+    always @(posedge clk) begin
+        if (advance) begin
+            product_rows_i_q <= product_partial_i;
+            product_rows_q_q <= product_partial_q;
+        end
+    end
+
+    // b = rnd(o p, 12), which never leaves 12 bits because p is at most 4096
+    carry_save_tree #(.ROWS(PRODUCT_SPLIT), .WIDTH(PRODUCT_WIDTH)) u_product_final_i (
+        .rows(product_rows_i_q),
+        .result(product_pair_i)
+    );
+
+    carry_save_tree #(.ROWS(PRODUCT_SPLIT), .WIDTH(PRODUCT_WIDTH)) u_product_final_q (
+        .rows(product_rows_q_q),
+        .result(product_pair_q)
+    );
+
+    assign product_i = product_pair_i[PRODUCT_WIDTH-1:0] + product_pair_i[2*PRODUCT_WIDTH-1:PRODUCT_WIDTH];
+    assign product_q = product_pair_q[PRODUCT_WIDTH-1:0] + product_pair_q[2*PRODUCT_WIDTH-1:PRODUCT_WIDTH];
+
+    always @(posedge clk) begin
+        if (advance) begin
+            basis_i_q <= product_i[23:12];
+            basis_q_q <= product_q[23:12];
+        end
+    end
+
+    // samples older than the last clear read as zero
+    always @(posedge clk) begin
+        if (reset) begin
+            live <= 3'b000;
+        end else if (advance) begin
+            live <= {live[1] & ~clear, live[0] & ~clear, 1'b1};
+        end
+    end
+
+    assign operand_i = operand_i_q;
+    assign operand_q = operand_q_q;
+    assign basis_i = (live[2] & ~clear) ? basis_i_q : 12'd0;
+    assign basis_q = (live[2] & ~clear) ? basis_q_q : 12'd0;
+
+endmodule
