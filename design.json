@@ -31,9 +31,7 @@
     "rtl/packet_decoder.v",
     "rtl/packet_tracker.v",
     "rtl/register_file.v",
-    "rtl/remixer.v",
     "rtl/reset_sync.v",
-    "rtl/saturate.v",
     "rtl/sram_256x128.v",
     "rtl/sram_256x64.v",
     "rtl/sync_2ff.v",
@@ -99,7 +97,8 @@
       "+test=switch",
       "+test=backpressure",
       "+test=resets",
-      "+test=startup"
+      "+test=startup",
+      "+test=startup +start=wide"
     ]
   },
   "spec": "doc/plan.rst",

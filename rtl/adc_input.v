@@ -12,7 +12,7 @@ module adc_input (
     output reg         stream_valid
 );
 
-    // port registers; a sample taken during the reset is marked invalid
+    // port registers, a sample taken during the reset is marked invalid
     always @(posedge clk) begin
         raw_i <= adc_i;
         raw_q <= adc_q;

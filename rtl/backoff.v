@@ -22,7 +22,7 @@ module backoff (
     reg  [7:0]  holdoff;
     reg  [15:0] release_count;
     reg  [15:0] release_limit;
-    reg         release_never;
+    reg         release_always;
     reg         strobe;
     reg         announce;
 
@@ -54,21 +54,22 @@ module backoff (
         end
     end
 
-    // the release compare uses HOLD_CYCLES - 1 a cycle ahead, so the count needs one adder
+    // count + 1 >= HOLD_CYCLES is tested as count >= HOLD_CYCLES - 1, formed a cycle ahead so
+    // that the update stage holds one adder. HOLD_CYCLES = 0 releases whenever the code is above 0.
     always @(posedge clk) begin
         if (reset) begin
             release_limit <= 16'd0;
-            release_never <= 1'b1;
+            release_always <= 1'b1;
         end else begin
             release_limit <= hold_cycles - 16'd1;
-            release_never <= hold_cycles == 16'd0;
+            release_always <= hold_cycles == 16'd0;
         end
     end
 
     // code update
     assign raised = {1'b0, code} + {1'b0, attack_step};
     assign counting = quiet & (code != 6'd0);
-    assign release_now = counting & ~release_never & (release_count == release_limit);
+    assign release_now = (code != 6'd0) & (release_always | (counting & (release_count >= release_limit)));
 
     always @(posedge clk) begin
         if (reset) begin

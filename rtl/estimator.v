@@ -26,14 +26,14 @@ module estimator (
 
     reg  [11:0] operand_i;
     reg  [11:0] operand_q;
-    reg  [2:0]  tag_1;
+    reg  [1:0]  tag_1;
     reg  [11:0] magnitude_i;
     reg  [11:0] magnitude_q;
     reg  [2*25-1:0] square_rows;
-    reg  [2:0]  tag_2;
+    reg  [1:0]  tag_2;
     reg  [11:0] amplitude;
     reg  [23:0] power;
-    reg  [2:0]  tag_3;
+    reg  [1:0]  tag_3;
     reg  [5:0]  sample_index;
 
     reg  [23:0] short_power [0:1];
@@ -106,18 +106,18 @@ module estimator (
 
     always @(posedge clk) begin
         if (reset) begin
-            tag_1 <= 3'd0;
-            tag_2 <= 3'd0;
-            tag_3 <= 3'd0;
+            tag_1 <= 2'd0;
+            tag_2 <= 2'd0;
+            tag_3 <= 2'd0;
         end else begin
-            tag_1 <= {reference_valid & reference_upper, reference_valid & ~reference_upper, reference_valid};
+            tag_1 <= {reference_valid & reference_upper, reference_valid};
             tag_2 <= tag_1;
             tag_3 <= tag_2;
         end
     end
 
-    // first half of the update: packet[m - 1] from the stored state, and the differences
-    assign current = tag_3[2];
+    // packet[m - 1] from the stored state, and the differences
+    assign current = tag_3[1];
     assign short_old = short_power[current];
     assign floor_old = floor_power[current];
     assign envelope_old = envelope[current];
@@ -142,7 +142,7 @@ module estimator (
             detect_index <= 6'd0;
         end else begin
             valid_4 <= tag_3[0];
-            if (tag_3[2]) begin
+            if (tag_3[1]) begin
                 sample_index <= sample_index + 6'd1;
             end
             detect <= tag_3[0] & packet_now & ~packet[current];

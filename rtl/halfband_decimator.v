@@ -30,7 +30,7 @@ module halfband_decimator #(
         end
     end
 
-    // even cycle: first stream at x[2m - k]; next cycle: second stream one sample older
+    // the first stream on even cycles, the second one cycle later and so one sample older
     assign window = even ? {first_history, first_data} : second_history;
 
     genvar k;

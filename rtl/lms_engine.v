@@ -49,6 +49,7 @@ module lms_engine #(
     localparam LINEAR = TAPS - 2;
 
     wire                 training_reference;
+    wire                 training_started;
     wire [3:0]           training_mu;
     wire                 replay_enable;
     wire                 abort_training;
@@ -107,6 +108,7 @@ module lms_engine #(
         .updates_pending(updates_pending),
         .writeback_accept(writeback_accept),
         .training_reference(training_reference),
+        .training_started(training_started),
         .training_mu(training_mu),
         .training_set(writeback_set),
         .capture_enable(capture_valid),
@@ -139,21 +141,22 @@ module lms_engine #(
         .load_word(load_word),
         .load_data0(load_data0),
         .load_data1(load_data1),
+        .training_start(training_started),
+        .training_reference(training_reference),
         .update_write(valid_pipe[6]),
-        .update_reference(training_reference),
         .update_taps(updated_taps),
         .taps0(lower_taps),
-        .taps1(upper_taps)
+        .taps1(upper_taps),
+        .training_taps(training_taps)
     );
 
     assign taps = {upper_taps, lower_taps};
-    assign training_taps = training_reference ? upper_taps : lower_taps;
 
     always @(posedge datapath_clk) begin
         capture_record <= record;
     end
 
-    // replay register stage: operands for record n
+    // operands of record n in the replay register
     assign accept = replay_valid & replay_enable;
     assign first = replay_first;
     assign high_i = replay_record[15:4];
@@ -223,7 +226,7 @@ module lms_engine #(
         .estimate_q(estimate_q)
     );
 
-    // per-record tags; an abort drops every update in flight
+    // record tags, cleared by an abort so that no update in flight lands
     always @(posedge clk) begin
         if (reset || abort_training) begin
             valid_pipe <= 5'd0;
@@ -232,7 +235,7 @@ module lms_engine #(
         end
     end
 
-    assign updates_pending = |valid_pipe;
+    assign updates_pending = (|valid_pipe) | accept;
 
     always @(posedge datapath_clk) begin
         first_pipe <= {first_pipe[4:2], first};
@@ -249,7 +252,7 @@ module lms_engine #(
         linear_pipe[5] <= linear_pipe[4];
     end
 
-    // error and sign: err < 0 exactly when g < rnd(acc, 9)
+    // err < 0 exactly when g < rnd(acc, 9)
     always @(posedge datapath_clk) begin
         negative_i <= $signed({{7{desired_pipe[5][15]}}, desired_pipe[5][15:0]}) < $signed(estimate_i);
         negative_q <= $signed({{7{desired_pipe[5][31]}}, desired_pipe[5][31:16]}) < $signed(estimate_q);

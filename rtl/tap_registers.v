@@ -7,15 +7,18 @@ module tap_registers #(
     input  wire               load_word,
     input  wire [127:0]       load_data0,
     input  wire [127:0]       load_data1,
+    input  wire               training_start,
+    input  wire               training_reference,
     input  wire               update_write,
-    input  wire               update_reference,
     input  wire [TAPS*32-1:0] update_taps,
     output wire [TAPS*32-1:0] taps0,
-    output wire [TAPS*32-1:0] taps1
+    output wire [TAPS*32-1:0] taps1,
+    output wire [TAPS*32-1:0] training_taps
 );
 
     reg [TAPS*32-1:0] lower_taps;
     reg [TAPS*32-1:0] upper_taps;
+    reg [TAPS*32-1:0] active_taps;
 
     // a load wins over an update, because a load always follows an abort
     genvar k;
@@ -37,11 +40,24 @@ module tap_registers #(
                     lower_taps[32*k +: 32] <= load_data0[32*(k%4) +: 32];
                     upper_taps[32*k +: 32] <= load_data1[32*(k%4) +: 32];
                 end else if (update_write) begin
-                    if (!update_reference) begin
+                    if (!training_reference) begin
                         lower_taps[32*k +: 32] <= update_taps[32*k +: 32];
                     end else begin
                         upper_taps[32*k +: 32] <= update_taps[32*k +: 32];
                     end
+                end
+            end
+
+            // copy of the training reference's taps, so that no reference select sits in the LMS loop
+            always @(posedge clk) begin
+                if (reset) begin
+                    active_taps[32*k +: 32] <= 32'd0;
+                end else if (load_write && word_match) begin
+                    active_taps[32*k +: 32] <= training_reference ? load_data1[32*(k%4) +: 32] : load_data0[32*(k%4) +: 32];
+                end else if (training_start) begin
+                    active_taps[32*k +: 32] <= training_reference ? upper_taps[32*k +: 32] : lower_taps[32*k +: 32];
+                end else if (update_write) begin
+                    active_taps[32*k +: 32] <= update_taps[32*k +: 32];
                 end
             end
         end
@@ -49,5 +65,6 @@ module tap_registers #(
 
     assign taps0 = lower_taps;
     assign taps1 = upper_taps;
+    assign training_taps = active_taps;
 
 endmodule

@@ -15,6 +15,8 @@ module tap_update (
     wire [13:0] step_q;
     wire        remainder_i;
     wire        remainder_q;
+    wire [17:0] carried_i;
+    wire [17:0] carried_q;
     wire [16:0] total_i;
     wire [16:0] total_q;
 
@@ -30,9 +32,12 @@ module tap_update (
     assign remainder_i = same_sign ? sum_remainder : difference_remainder;
     assign remainder_q = same_sign ? difference_remainder : sum_remainder;
 
-    // (-x) >>> mu = ~(x >>> mu) + 1 when no bits were shifted out, else ~(x >>> mu)
-    assign total_i = {tap[15], tap[15:0]} + {{3{step_i[13] ^ negative_i}}, step_i ^ {14{negative_i}}} + {16'd0, negative_i & ~remainder_i};
-    assign total_q = {tap[31], tap[31:16]} + {{3{step_q[13] ^ negative_q}}, step_q ^ {14{negative_q}}} + {16'd0, negative_q & ~remainder_q};
+    // (-x) >>> mu = ~(x >>> mu) + 1 when no bits were shifted out, else ~(x >>> mu).
+    // The +1 enters as the carry in of a single adder one bit wider.
+    assign carried_i = {tap[15], tap[15:0], 1'b1} + {{3{step_i[13] ^ negative_i}}, step_i ^ {14{negative_i}}, negative_i & ~remainder_i};
+    assign carried_q = {tap[31], tap[31:16], 1'b1} + {{3{step_q[13] ^ negative_q}}, step_q ^ {14{negative_q}}, negative_q & ~remainder_q};
+    assign total_i = carried_i[17:1];
+    assign total_q = carried_q[17:1];
 
     assign updated[15:0] = (total_i[16] != total_i[15]) ? {total_i[16], {15{~total_i[16]}}} : total_i[15:0];
     assign updated[31:16] = (total_q[16] != total_q[15]) ? {total_q[16], {15{~total_q[16]}}} : total_q[15:0];

@@ -15,6 +15,7 @@ module training_control (
     input  wire        updates_pending,
     input  wire        writeback_accept,
     output reg         training_reference,
+    output reg         training_started,
     output reg  [3:0]  training_mu,
     output reg  [6:0]  training_set,
     output reg         capture_enable,
@@ -140,11 +141,13 @@ module training_control (
 
     always @(posedge clk) begin
         if (reset) begin
+            training_started <= 1'b0;
             capture_enable <= 1'b0;
             capture_last_enable <= 1'b0;
             training_abort <= 1'b0;
             reload_request <= 1'b0;
         end else begin
+            training_started <= start;
             capture_enable <= take_record & ~abort_training;
             capture_last_enable <= take_record & ~abort_training & (state == CAPTURE) & last_record;
             training_abort <= abort_training;
@@ -152,7 +155,7 @@ module training_control (
         end
     end
 
-    assign replay_enable = ((state == CAPTURE) | (state == REPLAY)) & ~abort_training;
+    assign replay_enable = ((state == CAPTURE) | (state == REPLAY) | (state == DRAIN)) & ~abort_training;
     assign drained = (state == DRAIN) & ~updates_pending & ~abort_training;
     assign datapath_enable = running | reset;
     assign training_active = state != IDLE;

@@ -54,36 +54,33 @@ module weighted_sum #(
         end
     endfunction
 
-    function integer negative_rows;
+    // Each row is an IN_WIDTH-bit field with its sign bit inverted. The constant takes away
+    // 2^p for every such sign, adds 2^j for every subtracted term and holds the rounding.
+    function [SUM_WIDTH-1:0] constant_row;
         input integer values_used;
         integer i;
         integer j;
+        reg [SUM_WIDTH-1:0] total;
         begin
-            negative_rows = 0;
+            total = {SUM_WIDTH{1'b0}};
+            total[SHIFT-1] = 1'b1;
             for (i = 0; i < values_used; i = i + 1) begin
                 for (j = 0; j < 17; j = j + 1) begin
+                    if (digit(i, j) != 0) begin
+                        total = total - ({{(SUM_WIDTH-1){1'b0}}, 1'b1} << (IN_WIDTH - 1 + j));
+                    end
                     if (digit(i, j) < 0) begin
-                        negative_rows = negative_rows + 1;
+                        total = total + ({{(SUM_WIDTH-1){1'b0}}, 1'b1} << j);
                     end
                 end
             end
-        end
-    endfunction
-
-    function [SUM_WIDTH-1:0] constant_row;
-        input integer value;
-        integer i;
-        begin
-            for (i = 0; i < SUM_WIDTH; i = i + 1) begin
-                constant_row[i] = (i < 31) ? value[i] : 1'b0;
-            end
+            constant_row = total;
         end
     endfunction
 
     localparam TERMS = rows_before(COUNT, 0);
     localparam ROWS = TERMS + 1;
     localparam SPLIT = 4;
-    localparam integer CONSTANT = (1 << (SHIFT - 1)) + negative_rows(COUNT);
 
     wire [ROWS*SUM_WIDTH-1:0]  rows;
     wire [SPLIT*SUM_WIDTH-1:0] partial;
@@ -98,21 +95,25 @@ module weighted_sum #(
     genvar j;
     generate
         for (i = 0; i < COUNT; i = i + 1) begin : g_value
-            wire [SUM_WIDTH-1:0] extended;
+            wire [IN_WIDTH-1:0]  value;
+            wire [SUM_WIDTH-1:0] added;
+            wire [SUM_WIDTH-1:0] subtracted;
 
-            assign extended = {{(SUM_WIDTH-IN_WIDTH){values[IN_WIDTH*(i+1)-1]}}, values[IN_WIDTH*i +: IN_WIDTH]};
+            assign value = values[IN_WIDTH*i +: IN_WIDTH];
+            assign added = {{(SUM_WIDTH-IN_WIDTH){1'b0}}, ~value[IN_WIDTH-1], value[IN_WIDTH-2:0]};
+            assign subtracted = {{(SUM_WIDTH-IN_WIDTH){1'b0}}, value[IN_WIDTH-1], ~value[IN_WIDTH-2:0]};
 
             for (j = 0; j < 17; j = j + 1) begin : g_digit
                 if (digit(i, j) > 0) begin : g_add
-                    assign rows[rows_before(i, j)*SUM_WIDTH +: SUM_WIDTH] = extended << j;
+                    assign rows[rows_before(i, j)*SUM_WIDTH +: SUM_WIDTH] = added << j;
                 end else if (digit(i, j) < 0) begin : g_subtract
-                    assign rows[rows_before(i, j)*SUM_WIDTH +: SUM_WIDTH] = ~(extended << j);
+                    assign rows[rows_before(i, j)*SUM_WIDTH +: SUM_WIDTH] = subtracted << j;
                 end
             end
         end
     endgenerate
 
-    assign rows[TERMS*SUM_WIDTH +: SUM_WIDTH] = constant_row(CONSTANT);
+    assign rows[TERMS*SUM_WIDTH +: SUM_WIDTH] = constant_row(COUNT);
 
     carry_save_tree #(.ROWS(ROWS), .WIDTH(SUM_WIDTH), .OUTPUT_ROWS(SPLIT)) u_partial (
         .rows(rows),

@@ -23,6 +23,7 @@ module aci_tb;
   localparam int STROBE_DELAY = 6;
   localparam int BACKOFF_LATENCY = 5;
   localparam int RESET_EDGES = 16;
+  localparam int BB_RESET_EDGES = 16;
 
   localparam int STIM_SIZE = 262144;
   localparam int EXPECT_SIZE = 65536;
@@ -220,6 +221,7 @@ module aci_tb;
   int bb_rise_edge = -100;
   int guard_from_edge = 3;
   bit no_words_wait = 1'b0;
+  bit powered = 1'b0;
   bit guard_reported = 1'b0;
 
   // verdict
@@ -400,7 +402,7 @@ module aci_tb;
       model_holdoff--;
     if (level < model_release_level && model_code > 0) begin
       model_release++;
-      if (model_release == model_hold_cycles) begin
+      if (model_release >= model_hold_cycles) begin
         model_release = 0;
         model_code--;
         expect_strobe(ticks + STROBE_DELAY, model_code);
@@ -732,8 +734,8 @@ module aci_tb;
       why = "rst_n is low";
     if (!bb_rst_n && bb_edges - bb_fall_edge >= 1)
       why = "bb_rst_n is low";
-    if (bb_rst_n && bb_edges - bb_rise_edge <= 1)
-      why = "bb_rst_n has just risen";
+    if (bb_rst_n && bb_edges - bb_rise_edge < BB_RESET_EDGES)
+      why = $sformatf("bb_rst_n rose %0d edges ago", bb_edges - bb_rise_edge);
     if (why != "" && (cfg_ready !== 1'b0 || smp_valid !== 1'b0)) begin
       if (!guard_reported)
         report_error($sformatf("cfg_ready %b, smp_valid %b while %s", cfg_ready, smp_valid, why));
@@ -922,6 +924,32 @@ module aci_tb;
     end
   endfunction
 
+  // both resets fall after time zero, so that flops with an asynchronous reset see an edge
+  task automatic power_up(bit narrow);
+    mode_narrow = narrow;
+    drive_narrow = narrow;
+    #0.5;
+    rst_n = 1'b0;
+    bb_rst_n = 1'b0;
+    core_fall_edge = bb_edges;
+    bb_fall_edge = bb_edges;
+    no_words_wait = 1'b1;
+    powered = 1'b1;
+  endtask
+
+  // mode_narrow must hold through a core reset, so a new mode is entered by a live switch first
+  task automatic switch_live(bit narrow);
+    words_mode = WORDS_FREE;
+    backoff_free = 1'b1;
+    stream_on = 1'b0;
+    wide_run = 1'b1;
+    narrow_run = 1'b1;
+    #(4.0 * NARROW_PERIOD);
+    mode_narrow = narrow;
+    drive_narrow = narrow;
+    #(16.0 * NARROW_PERIOD);
+  endtask
+
   task automatic align_random();
     @(posedge bb_clk);
     #(RESET_OFFSET + $urandom_range(0, 600) / 1000.0);
@@ -946,7 +974,11 @@ module aci_tb;
 
   task automatic start_case(string name, int step, bit start_only);
     load_case(name);
-    if (rst_n) begin
+    if (!powered)
+      power_up(case_narrow);
+    else begin
+      if (case_narrow != mode_narrow)
+        switch_live(case_narrow);
       align_random();
       reset_assert(1'b1, 1'b1);
     end
@@ -1294,8 +1326,7 @@ module aci_tb;
     real offsets [10] = '{0.3, 0.9, 1.7, 2.6, 3.5, 5.0, 6.5, 8.3, 10.0, 12.5};
     deadline_ns = 3.0e4;
     both_clocks = 1'b1;
-    mode_narrow = 1'b0;
-    drive_narrow = 1'b0;
+    power_up(1'b0);
     wide_run = 1'b1;
     #0.29;
     narrow_run = 1'b1;
@@ -1500,14 +1531,6 @@ module aci_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     void'($value$plusargs("start=%s", start_mode));
-
-    // both resets fall after time zero, so that flops with an asynchronous reset see an edge
-    #0.5;
-    rst_n = 1'b0;
-    bb_rst_n = 1'b0;
-    core_fall_edge = bb_edges;
-    bb_fall_edge = bb_edges;
-    no_words_wait = 1'b1;
 
     case (test_name)
       "workload": test_workload();

@@ -7,7 +7,6 @@ module tb_band_splitter;
     reg  [11:0] sample_q;
     reg         stream_valid;
     wire [31:0] desired;
-    wire        desired_valid;
     wire [31:0] reference;
     wire        reference_valid;
     wire        reference_upper;
@@ -22,17 +21,16 @@ module tb_band_splitter;
         .sample_i(sample_i),
         .sample_q(sample_q),
         .stream_valid(stream_valid),
-        .desired(desired),
-        .desired_valid(desired_valid),
-        .reference(reference),
+        .reference_data(reference),
+        .reference_upper(reference_upper),
         .reference_valid(reference_valid),
-        .reference_upper(reference_upper)
+        .desired_data(desired)
     );
 
     always #0.5 clk = ~clk;
 
     always @(posedge clk) begin
-        if (desired_valid) begin
+        if (reference_valid && !reference_upper) begin
             $display("D %h", desired);
         end
         if (reference_valid) begin
