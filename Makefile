@@ -1,0 +1,60 @@
+FLOW_HOME ?= /opt/orfs/flow
+WORK_HOME ?= build/aci
+RESULTS = $(WORK_HOME)/results/asap7/aci/base
+
+# the platform resets DONT_USE_CELLS, so it is given here; DFFHQx4 has no scan twin
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: synth floorplan place check-floorplan check-setup ci clean-flow
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+check-setup:
+	$(ORFS) run RUN_SCRIPT=flow/check_setup.tcl RUN_LOG_NAME_STEM=check_setup
+
+# vectors, unit tests and the bench first, then placement with scan stitched, the floorplan,
+# scan, constraint and supply checks, and the early sign-off on the placed database
+ci: check-cases unit-tests bench place
+	$(MAKE) --no-print-directory check-floorplan check-setup early
+
+# tests and sign-off
+
+PYTHON ?= python3
+SIGNOFF = signoff run signoff/aci.toml -j 8
+
+.PHONY: model check-cases unit-tests bench early
+
+model:
+	$(MAKE) -C model/murphi
+
+check-cases:
+	$(PYTHON) model/make_cases.py --check
+
+unit-tests:
+	tests/switch/run.sh
+	tests/fifo/run.sh
+	tests/units/band_splitter/run.sh
+	bash tests/units/control.sh
+
+bench:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
+
+early:
+	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/early
+
+clean-flow:
+	rm -rf $(WORK_HOME)

@@ -1,0 +1,47 @@
+export DESIGN_NAME = aci
+export DESIGN_NICKNAME = aci
+export PLATFORM = asap7
+
+export WORK_HOME ?= build/aci
+export NUM_CORES = 8
+
+# test_mode gates the clock ahead of the port reference pins, where the stock metrics search never ends
+export SKIP_REPORT_METRICS = 1
+
+export VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
+export SDC_FILE = constraints/flow.sdc
+
+# libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+# the stock full-adder map and the generic abc pass both gave slower multipliers at this size
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# floorplan
+# the outline is computed in flow/floorplan.tcl; this only seeds the first initialize_floorplan
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.6667
+export FOOTPRINT_TCL = flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+# the floorplan only strips the abc buffers; timing is repaired after the clock tree, which keeps the CI run short
+export REMOVE_ABC_BUFFERS = 1
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PDN_TCL = flow/pdn.tcl
+
+# placement
+export HOLD_SLACK_MARGIN = 10
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = flow/layer_rc.tcl

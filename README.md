@@ -1,0 +1,52 @@
+# aci: adjacent-channel interference canceller
+
+`aci` cancels adjacent-channel leakage in one Wi-Fi 7 receive chain. It takes one 12-bit I/Q sample
+per cycle from the ADC at 1.2 GS/s (600 MS/s in narrow mode), splits off the two adjacent 320 MHz
+channels as references, subtracts their leakage image and third-order intermodulation from the
+desired channel with a complex FIR per reference, and sends the desired channel, decimated by two,
+to the baseband. A sign-error LMS engine trains the taps on captured samples of each adjacent
+packet's training field, and a backoff unit asks the RF front end for attenuation before the ADC
+clips. The block is flat, in ASAP7, with ten SRAM macros, built with OpenROAD-flow-scripts.
+
+![layout](runs/layout.png)
+
+The specification is in `doc/plan.rst` (structure, arithmetic, clocking, resets, floorplan) and
+`doc/interface.rst` (ports, packets, registers, collisions). `doc/design_review.rst` keeps the
+review findings and the tests that cover them.
+
+## Status
+
+Not signed off. The design has been taken through placement; clock tree, routing and the whole
+sign-off run are the next work. Open items are listed in `signoff/pending` and `tb/pending`.
+
+## Targets and results
+
+| target | specification | result | run |
+|---|---|---|---|
+| throughput, wide | 1 sample/cycle | | |
+| throughput, narrow | 1 sample/cycle | | |
+| backoff latency | 7 cycles at most | | |
+| LMS loop latency | 9 cycles at most | | |
+| setup, slow corner, wide | met | | |
+| setup, slow corner, narrow | met | | |
+| hold, SS and FF | met | not run yet | |
+| skew | 80 ps at most | not run yet | |
+| insertion delay | 350 ps at most | not run yet | |
+| SLVT share | 32% at most | | |
+| static IR drop | 3% per rail | not run yet | |
+| clock switch | 8 slow cycles, no clipped pulse | | |
+| cells | about 50,000 | | |
+
+## Building and testing
+
+The tools are the machine's: OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys, Verilator,
+Icarus Verilog, and the `signoff` command, which is the project's sign-off and a required tool.
+rumur (Debian package `rumur`) runs the protocol models.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: vectors, unit tests, the flow through global placement, the floorplan and scan check, `signoff run --early` and `signoff run --only lock,design,bench` |
+| `make model` | the Murphi protocol models (outside CI) |
+| `make synth`, `make floorplan`, `make place` | the flow stages, into `build/aci` |
+
+`build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
