@@ -36,7 +36,7 @@ ci: check-cases unit-tests bench place
 PYTHON ?= python3
 SIGNOFF = signoff run signoff/aci.toml -j 8
 
-.PHONY: model check-cases unit-tests bench early
+.PHONY: model check-cases unit-tests bench early picture
 
 model:
 	$(MAKE) -C model/murphi
@@ -55,6 +55,11 @@ bench:
 
 early:
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/early
+
+picture:
+	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_BOXES=$(WORK_HOME)/picture_boxes.txt \
+		openroad -exit -no_init flow/layout_picture.tcl
+	$(PYTHON) flow/layout_picture.py $(WORK_HOME)/picture_boxes.txt runs/layout.png
 
 clean-flow:
 	rm -rf $(WORK_HOME)
