@@ -379,6 +379,61 @@ in word ``2s + k / 4``, bits ``32 (k mod 4)`` upwards, I in the low half), so 19
 used. The order in which requests meet on these single-port SRAMs is given in the interface
 specification and checked by the coefficient-store model.
 
+Sizes and tap count
+-------------------
+
+The first synthesis counted 143,316 cells at ``TAPS`` = 6. Every tap count lies above the planned
+50,000, so ``TAPS`` is 4, the nearest. The measured sizes replace the plan's estimates (generic
+Yosys counts per unit, the mapped total from the flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells at ``TAPS`` = 4
+   * - ``band_splitter``
+     - 25,400
+   * - ``canceller``
+     - 27,500
+   * - ``lms_engine``
+     - 30,600
+   * - ``estimator``
+     - 3,200
+   * - ``output_packer``
+     - 3,600
+   * - ``config_parser``
+     - 2,500
+   * - ``capture_buffer``
+     - 2,600
+   * - ``coefficient_store``
+     - 1,600
+   * - ``backoff``, ``adc_input``, clocking
+     - 700
+   * - total, mapped to ASAP7
+     - 117,846
+
+A tap step costs about 11,700 cells, because each complex product is four Booth multipliers with
+carry-save trees in both FIRs. The three-product form saved about 500 cells a tap in the canceller
+and could not meet the LMS loop, so both FIRs use four products. The count remains more than twice
+the plan's, and reducing it is open work (runs/trial_synthesis.rst).
+
+Floorplan
+---------
+
+The outline holds the synthesized cell area plus the SRAM area at 54%, at 1.5:1, with the core
+width on the 0.432 um site and track grid and the height on two rows. The first placement gave a
+die of 254.0 x 170.1 um. The keep-out is the south-east corner, 20% of the width by 25% of the
+height, with no rows, a placement blockage and obstructions on M1 to M4.
+
+The eight capture SRAMs stand in one row along the north edge as four face-to-face pairs, mirrored
+and unmirrored in turn, with a 14 um channel between the pins of each pair, so the capture and
+replay registers of each SRAM sit in its channel. The two coefficient SRAMs face each other on the
+west edge below that row. Macros are placed on a 2.16 um grid in y, where the 0.27 um rows and the
+0.048 um M4 pin pitch meet. The ADC pins with their clocks and ``mode_narrow`` sit in the middle of
+the south edge, the backoff pins just west of the keep-out, and the scan pins in the west part. The
+baseband streams, ``bb_clk`` and ``bb_rst_n`` sit at the east end of the north edge, on M5 and M7
+alternately so that they cross the SRAM row above the macros' M4.
+
 Protocol models
 ---------------
 

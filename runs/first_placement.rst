@@ -1,0 +1,28 @@
+First placement
+===============
+
+The whole design at ``TAPS`` = 4 went through synthesis, the floorplan, the power grid, scan swap,
+global placement with scan stitching, and detailed placement (``make place``, 8 threads). The
+outline came out at 254.0 x 170.1 um from 14,667 um2 of cells and 8,427 um2 of SRAM at 54%, and
+the placed design holds 111,549 cells at 57.8% utilization. Global placement took 12.8 minutes.
+The floorplan check passed: keep-out empty, pins on their edges, macros R0 or MY, M2 to M7.
+
+Scan gave 15,144 scan flops in eight chains. The seven ``core`` chains hold 2,056 or 2,057 flops
+each, and the ``bb_clk`` chain 751. Because no chain may cross between the two trees, the eight
+chains cannot be balanced within 10%.
+
+Timing in ``wide`` at the slow corner, with the placed parasitics and ideal clocks
+(``constraints/wide.sdc``, OpenROAD after ``estimate_parasitics -placement``)::
+
+   worst slack max -113.82
+   tns max -91445.79
+
+   u_lms_engine.u_fir.g_tap[0].u_multiplier.pair_qi_q[16]$_DFF_P_/D   780.35  894.17 -113.82 (VIOLATED)
+   u_lms_engine.u_fir.g_tap[0].u_multiplier.pair_qi_q[6]$_DFF_P_/D    785.17  898.44 -113.27 (VIOLATED)
+
+The worst path starts at the training reference select in the LMS engine, which fans out through
+five buffers to the Booth digits of every tap multiplier, and then runs through the first
+multiplier stage. The baseband paths have 118 ps to spare. The target for this stage is a WNS no
+worse than -42 ps in ``wide``, so the placed timing is open. The select needs its own register copy
+per multiplier, and the first multiplier stage one compression level less, before the next
+placement. Timing in ``narrow`` was not measured in this run.

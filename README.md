@@ -16,26 +16,29 @@ review findings and the tests that cover them.
 
 ## Status
 
-Not signed off. The design has been taken through placement; clock tree, routing and the whole
-sign-off run are the next work. Open items are listed in `signoff/pending` and `tb/pending`.
+Not signed off. The full design (`TAPS` = 4) passes every testbench run bit-exact against the
+reference model and has been taken through detailed placement. Its placed timing in wide mode and
+its cell count are open, and the clock tree, routing and the whole sign-off run are the next work.
+Open items are listed in `signoff/pending` and `tb/pending`.
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| throughput, wide | 1 sample/cycle | | |
-| throughput, narrow | 1 sample/cycle | | |
-| backoff latency | 7 cycles at most | | |
-| LMS loop latency | 9 cycles at most | | |
-| setup, slow corner, wide | met | | |
-| setup, slow corner, narrow | met | | |
+| throughput, wide | 1 sample/cycle | 1.0 | bench run `workload`, commit c29c4a2 |
+| throughput, narrow | 1 sample/cycle | 1.0 | bench run `workload`, commit c29c4a2 |
+| backoff latency | 7 cycles at most | 5 cycles | bench run `workload`, commit c29c4a2 |
+| LMS loop latency | 9 cycles at most | 7 cycles | tests/units/lms_loop, commit c29c4a2 |
+| clock switch | 8 slow cycles, no clipped pulse | 6.5 `adc_n` cycles, no pulse under 416.7 ps (RTL only) | tests/switch, commit b175979 |
+| setup, slow corner, wide | met | WNS -113.8 ps, TNS -91,446 ps after placement (open) | runs/first_placement.rst |
+| setup, slow corner, narrow | met | not measured yet | |
 | hold, SS and FF | met | not run yet | |
-| skew | 80 ps at most | not run yet | |
-| insertion delay | 350 ps at most | not run yet | |
-| SLVT share | 32% at most | | |
+| skew | 80 ps at most | not run yet (no clock tree) | |
+| insertion delay | 350 ps at most | not run yet (no clock tree) | |
+| SLVT share | 32% at most | 20.1% at synthesis | runs/trial_synthesis.rst |
 | static IR drop | 3% per rail | not run yet | |
-| clock switch | 8 slow cycles, no clipped pulse | | |
-| cells | about 50,000 | | |
+| cells | about 50,000 | 117,846 at synthesis, 111,549 placed, TAPS 4 (open) | runs/trial_synthesis.rst |
+| outline | 1.5:1 at 54% | 254.0 x 170.1 um, 57.8% after placement | runs/first_placement.rst |
 
 ## Building and testing
 
@@ -45,7 +48,7 @@ rumur (Debian package `rumur`) runs the protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: vectors, unit tests, the flow through global placement, the floorplan and scan check, `signoff run --early` and `signoff run --only lock,design,bench` |
+| `make ci` | the test command, run by `.ci/run`: vectors, unit tests, the flow through global placement, the floorplan and scan check, `signoff run --early` and `signoff run --only lock,design,bench` |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow stages, into `build/aci` |
 
