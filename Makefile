@@ -36,7 +36,7 @@ ci: check-cases unit-tests bench place
 PYTHON ?= python3
 SIGNOFF = signoff run signoff/aci.toml -j 8
 
-.PHONY: model check-cases unit-tests bench early picture
+.PHONY: model check-cases unit-tests bench early picture desired-tone
 
 model:
 	$(MAKE) -C model/murphi
@@ -55,6 +55,10 @@ bench:
 
 early:
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/early
+
+# a listed miss, kept out of ci until the channel filter is steeper
+desired-tone:
+	$(PYTHON) tests/units/band_splitter/desired_tone.py
 
 picture:
 	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_BOXES=$(WORK_HOME)/picture_boxes.txt \
