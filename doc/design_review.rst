@@ -83,9 +83,11 @@ written, added findings 10 to 14.
        remove the wanted signal.
      - serious
      - Each reference gets a 21-tap channel filter after its decimation, rejecting offsets of
-       200 MHz and more by 60 dB.
-     - Reference model filter response; bench runs ``workload`` and ``training`` on the filtered
-       references.
+       200 MHz and more by 60 dB. Desired content up to 100 MHz stays 63 dB below the desired
+       channel in the references, but a tone at 140 MHz still reaches the upper one at -22.6 dB,
+       so the outer 40 MHz of the desired channel remain open.
+     - Desired-tone test (tests/units/band_splitter/desired_tone.py, failing at 140 MHz); band
+       splitter unit test, bit-exact with the model.
    * - 11. A gain change in the fourth block of a training loads the new gain's set, the engine
        goes on adapting it on records captured at the old gain, and writes the result into the
        new gain's set.
