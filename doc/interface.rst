@@ -145,9 +145,11 @@ The output sample ``m`` is the residual ``e[m]``. Word ``j`` holds samples ``2j`
 
 Word 0 carries samples 0 and 1 of the stream that started with the first valid ADC sample after
 the core reset (plan, Arithmetic). One word is made every 4 ``core`` cycles, so the link carries
-300 Mword/s in ``wide`` and 150 Mword/s in ``narrow``. The ``core`` to ``bb_clk`` FIFO holds 16
-words. A word that finds the FIFO full is discarded, and the stream continues, in order, with the
-next word that fits. ``smp_ready`` can therefore be low for up to 16 word periods without loss.
+300 Mword/s in ``wide`` and 150 Mword/s in ``narrow``. The ``core`` to ``bb_clk`` path holds 20 words (a 16-word FIFO, a one-word holding register on the
+``core`` side and a 3-word output queue). A word that finds it full is discarded, and the stream
+continues, in order, with the next word that fits. Because freed entries reach the ``core`` side
+through the pointer synchronizer, ``smp_ready`` can be low for up to 14 word periods without loss
+in ``wide``, which the testbench checks.
 
 Configuration packets
 ---------------------
