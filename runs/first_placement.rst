@@ -25,4 +25,11 @@ five buffers to the Booth digits of every tap multiplier, and then runs through 
 multiplier stage. The baseband paths have 118 ps to spare. The target for this stage is a WNS no
 worse than -42 ps in ``wide``, so the placed timing is open. The select needs its own register copy
 per multiplier, and the first multiplier stage one compression level less, before the next
-placement. Timing in ``narrow`` was not measured in this run.
+placement.
+
+In ``narrow`` (``constraints/narrow.sdc``, same database and setting) timing is met::
+
+   worst slack max 74.44
+   tns max 0.00
+
+Its worst path is a bounded crossing into the configuration decoder, not a ``core`` path.

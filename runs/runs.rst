@@ -41,8 +41,8 @@ synthesized standard-cell and SRAM area.
    * - first placement, TAPS 4
      - c29c4a2
      - detailed placement
-     - -113.8 (wide)
-     - -91,446 (wide)
+     - -113.8 (wide), +74.4 (narrow)
+     - -91,446 (wide), 0 (narrow)
      - not run
      - 0.194 at the end of global placement
      - not run

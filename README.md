@@ -31,7 +31,7 @@ Open items are listed in `signoff/pending` and `tb/pending`.
 | LMS loop latency | 9 cycles at most | 7 cycles | tests/units/lms_loop, commit c29c4a2 |
 | clock switch | 8 slow cycles, no clipped pulse | 6.5 `adc_n` cycles, no pulse under 416.7 ps (RTL only) | tests/switch, commit b175979 |
 | setup, slow corner, wide | met | WNS -113.8 ps, TNS -91,446 ps after placement (open) | runs/first_placement.rst |
-| setup, slow corner, narrow | met | not measured yet | |
+| setup, slow corner, narrow | met | WNS +74.4 ps, TNS 0 after placement | runs/first_placement.rst |
 | hold, SS and FF | met | not run yet | |
 | skew | 80 ps at most | not run yet (no clock tree) | |
 | insertion delay | 350 ps at most | not run yet (no clock tree) | |
