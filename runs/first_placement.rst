@@ -1,7 +1,8 @@
 First placement
 ===============
 
-The whole design at ``TAPS`` = 4 went through synthesis, the floorplan, the power grid, scan swap,
+The whole design at ``TAPS`` = 4, with the datapath RTL as it stood between commits c483de4 and
+c29c4a2, went through synthesis, the floorplan, the power grid, scan swap,
 global placement with scan stitching, and detailed placement (``make place``, 8 threads). The
 outline came out at 254.0 x 170.1 um from 14,667 um2 of cells and 8,427 um2 of SRAM at 54%, and
 the placed design holds 111,549 cells at 57.8% utilization. Global placement took 12.8 minutes.
@@ -33,3 +34,8 @@ In ``narrow`` (``constraints/narrow.sdc``, same database and setting) timing is 
    tns max 0.00
 
 Its worst path is a bounded crossing into the configuration decoder, not a ``core`` path.
+
+The CI target, run on a clean checkout of the later RTL with an empty home folder, rebuilt the flow
+through detailed placement. It gave a die of 257.5 x 172.3 um and 15,273 scan flops in chains of
+2,074 or 2,075 (core) and 751 (``bb_clk``), and the floorplan and constraint checks passed. Its
+timing was not measured.

@@ -39,7 +39,7 @@ synthesized standard-cell and SRAM area.
      - 23,665
      - trial_synthesis.rst
    * - first placement, TAPS 4
-     - c29c4a2
+     - working tree between c483de4 and c29c4a2
      - detailed placement
      - -113.8 (wide), +74.4 (narrow)
      - -91,446 (wide), 0 (narrow)
@@ -47,4 +47,14 @@ synthesized standard-cell and SRAM area.
      - 0.194 at the end of global placement
      - not run
      - 23,659
+     - first_placement.rst
+   * - clean-checkout CI run, TAPS 4
+     - this commit's parent
+     - detailed placement, floorplan and setup checks
+     - not timed
+     - not timed
+     - not run
+     - not recorded
+     - not run
+     - die 257.5 x 172.3 um
      - first_placement.rst
