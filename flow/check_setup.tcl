@@ -59,4 +59,4 @@ foreach failure $failures {
 if {[llength $failures]} {
   exit 1
 }
-utl::report "check_setup: constraints and supplies clean in every mode"
+utl::report "check_setup: constraints, placement and supplies clean"

@@ -23,7 +23,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
-# the stock full-adder map and the generic abc pass both gave slower multipliers at this size
+# the multipliers map faster without the stock full-adder cells and the generic abc pass;
+# synthesis stays flat so that the constraints can name the flat instances
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 

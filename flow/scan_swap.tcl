@@ -1,7 +1,8 @@
+source flow/lookup.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-source flow/lookup.tcl
+# synchronizers stay plain flops
 set synchronizers [synchronizer_flops $::env(RESULTS_DIR)/1_2_yosys.v]
 
 # scan_replace fails on this library, so each flop is swapped by hand; SDFH keeps the QN polarity

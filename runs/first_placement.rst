@@ -28,14 +28,46 @@ worse than -42 ps in ``wide``, so the placed timing is open. The select needs it
 per multiplier, and the first multiplier stage one compression level less, before the next
 placement.
 
-In ``narrow`` (``constraints/narrow.sdc``, same database and setting) timing is met::
-
-   worst slack max 74.44
-   tns max 0.00
-
-Its worst path is a bounded crossing into the configuration decoder, not a ``core`` path.
+In ``narrow`` (``constraints/narrow.sdc``, same database and setting) the worst slack over all
+groups is +74.4 ps, which is the group of bounded crossings into the configuration decoder. The
+``core`` paths have +549 ps in ``narrow``.
 
 The CI target, run on a clean checkout of the later RTL with an empty home folder, rebuilt the flow
 through detailed placement. It gave a die of 257.5 x 172.3 um and 15,273 scan flops in chains of
 2,074 or 2,075 (core) and 751 (``bb_clk``), and the floorplan and constraint checks passed. Its
-timing was not measured.
+synthesis counted 115,049 cells (15.8% SLVT) and placement 117,621. Timing after detailed
+placement, per clock (slow corner, ideal clocks, no timing repair yet):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, clock
+     - WNS (ps)
+     - TNS (ps)
+     - failing endpoints
+   * - wide, core
+     - -106.4
+     - -70,252
+     - 1,868
+   * - wide, bb_clk
+     - +109.0
+     - 0
+     - 0
+   * - wide, adc_w (ADC inputs)
+     - +683.7
+     - 0
+     - 0
+   * - crossing and asynchronous-input bounds
+     - +109.4
+     - 0
+     - 0
+   * - narrow, core
+     - +549.0
+     - 0
+     - 0
+
+The failing endpoints lie in the canceller (759), the LMS engine (602), the output packer (237),
+the configuration parser (226) and the band splitter (44). The worst path now runs from the
+canceller's reference select (``upper_pipe[0]``) into the first stage of the tap-0 multiplier, a
+high-fanout select in the same stage as the Booth digits. The flow part of ``make ci`` took 34.5
+minutes, over the 20-minute aim.

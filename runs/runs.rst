@@ -41,8 +41,8 @@ synthesized standard-cell and SRAM area.
    * - first placement, TAPS 4
      - working tree between c483de4 and c29c4a2
      - detailed placement
-     - -113.8 (wide), +74.4 (narrow)
-     - -91,446 (wide), 0 (narrow)
+     - -113.8 (wide)
+     - -91,446 (wide)
      - not run
      - 0.194 at the end of global placement
      - not run
@@ -51,8 +51,8 @@ synthesized standard-cell and SRAM area.
    * - clean-checkout CI run, TAPS 4
      - this commit's parent
      - detailed placement, floorplan and setup checks
-     - not timed
-     - not timed
+     - -106.4 (wide), +549.0 (narrow core)
+     - -70,252 (wide), 0 (narrow)
      - not run
      - not recorded
      - not run

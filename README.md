@@ -30,15 +30,15 @@ Open items are listed in `signoff/pending` and `tb/pending`.
 | backoff latency | 7 cycles at most | 5 cycles | bench run `workload`, commit c29c4a2 |
 | LMS loop latency | 9 cycles at most | 7 cycles | tests/units/lms_loop, commit c29c4a2 |
 | clock switch | 8 slow cycles, no clipped pulse | 6.5 `adc_n` cycles, no pulse under 416.7 ps (RTL only) | tests/switch, commit b175979 |
-| setup, slow corner, wide | met | WNS -113.8 ps, TNS -91,446 ps after placement (open) | runs/first_placement.rst |
-| setup, slow corner, narrow | met | WNS +74.4 ps, TNS 0 after placement | runs/first_placement.rst |
+| setup, slow corner, wide | met | WNS -106.4 ps, TNS -70,252 ps after placement (open) | runs/first_placement.rst |
+| setup, slow corner, narrow | met | `core` WNS +549.0 ps, TNS 0 after placement | runs/first_placement.rst |
 | hold, SS and FF | met | not run yet | |
 | skew | 80 ps at most | not run yet (no clock tree) | |
 | insertion delay | 350 ps at most | not run yet (no clock tree) | |
-| SLVT share | 32% at most | 20.1% at synthesis | runs/trial_synthesis.rst |
+| SLVT share | 32% at most | 15.8% at synthesis, 8.8% after placement | runs/first_placement.rst |
 | static IR drop | 3% per rail | not run yet | |
-| cells | about 50,000 | 117,846 at synthesis, 111,549 placed, TAPS 4 (open) | runs/trial_synthesis.rst |
-| outline | 1.5:1 at 54% | 254.0 x 170.1 um, 57.8% after placement | runs/first_placement.rst |
+| cells | about 50,000 | 115,049 at synthesis, 117,621 placed, TAPS 4 (open) | runs/first_placement.rst |
+| outline | 1.5:1 at 54% | 257.5 x 172.3 um, 57.8% after placement | runs/first_placement.rst |
 
 ## Building and testing
 
