@@ -19,7 +19,7 @@ review findings and the tests that cover them.
 Not signed off. The full design (`TAPS` = 4) passes every testbench run bit-exact against the
 reference model and has been taken through detailed placement. Its placed timing in wide mode and
 its cell count are open, and the clock tree, routing and the whole sign-off run are the next work.
-Open items are listed in `signoff/pending` and `tb/pending`.
+Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -48,7 +48,7 @@ rumur (Debian package `rumur`) runs the protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: vectors, unit tests, the flow through global placement, the floorplan and scan check, `signoff run --early` and `signoff run --only lock,design,bench` |
+| `make ci` | the test command, run by `.ci/run`: vectors, unit tests, `signoff run --only lock,design,bench,mutants`, the flow through detailed placement, the floorplan, scan and constraint checks, and `signoff run --early` on the placed database |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow stages, into `build/aci` |
 
