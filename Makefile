@@ -65,5 +65,18 @@ picture:
 		openroad -exit -no_init flow/layout_picture.tcl
 	$(PYTHON) flow/layout_picture.py $(WORK_HOME)/picture_boxes.txt runs/layout.png
 
+# one unit placed alone, for quick timing work
+UNIT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/unit.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=build/units/$(UNIT) UNIT=$(UNIT) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: unit-place unit-timing
+
+unit-place:
+	$(UNIT_ORFS) place
+
+unit-timing:
+	$(UNIT_ORFS) run RUN_SCRIPT=flow/unit_timing.tcl RUN_LOG_NAME_STEM=unit_timing
+
 clean-flow:
 	rm -rf $(WORK_HOME)

@@ -6,7 +6,13 @@ set db [ord::get_db]
 set synchronizers [synchronizer_flops $::env(RESULTS_DIR)/1_2_yosys.v]
 
 # scan_replace fails on this library, so each flop is swapped by hand; SDFH keeps the QN polarity
-set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_port [$block findBTerm scan_en]
+if {$scan_port ne "NULL"} {
+  set scan_enable [$scan_port getNet]
+} else {
+  # a unit placed alone has no scan port; its enables share one undriven net
+  set scan_enable [odb::dbNet_create $block unit_scan_en]
+}
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
