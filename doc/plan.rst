@@ -119,6 +119,13 @@ are asynchronous and active low. Each clock domain has its own reset synchronize
 ``reset_sync`` wrapper, which asserts asynchronously and releases synchronously. All other
 registers use synchronous reset, because the ASAP7 scan flops have no asynchronous reset.
 
+The core synchronizer duplicates its last stage once per unit, the clock mux included, and each
+copy drives the reset of its own unit only. The copies clear asynchronously with ``rst_n`` like the
+other stages and release on the same edge that a single last stage would, so every unit leaves
+reset in the same cycle and the release time is unchanged. A short reset net per unit leaves room
+for a synchronous reset at the end of a logic cone. The baseband synchronizer keeps a single last
+stage, because its reset reaches only the baseband halves of the two FIFO units.
+
 ``core`` stops while ``rst_n`` is low, and a synchronous reset acts only while its clock runs. The
 core reset synchronizer therefore holds its output for 16 ``core`` edges, counted from the first
 edge after ``rst_n`` rises, so every synchronous reset in the core sees 16 edges. The baseband reset

@@ -28,7 +28,17 @@ module aci #(
 );
 
     wire         core;
-    wire         core_reset;
+    wire         mux_reset;
+    wire         adc_reset;
+    wire         backoff_reset;
+    wire         splitter_reset;
+    wire         estimator_reset;
+    wire         canceller_reset;
+    wire         lms_reset;
+    wire         capture_reset;
+    wire         store_reset;
+    wire         parser_reset;
+    wire         packer_reset;
     wire         select_narrow;
     wire         bb_root;
     wire         bb_reset;
@@ -108,7 +118,7 @@ module aci #(
         .test_mode(test_mode),
         .mode_narrow(mode_narrow),
         .rst_n(rst_n),
-        .core_reset(core_reset),
+        .core_reset(mux_reset),
         .core(core),
         .select_narrow(select_narrow)
     );
@@ -120,10 +130,23 @@ module aci #(
         .clock(bb_root)
     );
 
-    reset_sync #(.HOLD(16)) u_core_reset (
+    // one last stage per unit, so that no reset net spans the core
+    reset_sync #(.HOLD(16), .COPIES(11)) u_core_reset (
         .clk(core),
         .rst_n(rst_n),
-        .reset(core_reset)
+        .reset({
+            mux_reset,
+            adc_reset,
+            backoff_reset,
+            splitter_reset,
+            estimator_reset,
+            canceller_reset,
+            lms_reset,
+            capture_reset,
+            store_reset,
+            parser_reset,
+            packer_reset
+        })
     );
 
     reset_sync #(.HOLD(16)) u_bb_reset (
@@ -135,7 +158,7 @@ module aci #(
     // adc side
     adc_input u_adc_input (
         .clk(core),
-        .reset(core_reset),
+        .reset(adc_reset),
         .adc_i(adc_i),
         .adc_q(adc_q),
         .adc_valid(adc_valid),
@@ -149,7 +172,7 @@ module aci #(
 
     backoff u_backoff (
         .clk(core),
-        .reset(core_reset),
+        .reset(backoff_reset),
         .raw_i(raw_i),
         .raw_q(raw_q),
         .raw_valid(raw_valid),
@@ -165,7 +188,7 @@ module aci #(
     // signal path
     band_splitter u_band_splitter (
         .clk(core),
-        .reset(core_reset),
+        .reset(splitter_reset),
         .sample_i(sample_i),
         .sample_q(sample_q),
         .stream_valid(stream_valid),
@@ -177,7 +200,7 @@ module aci #(
 
     estimator u_estimator (
         .clk(core),
-        .reset(core_reset),
+        .reset(estimator_reset),
         .reference_data(reference_data),
         .reference_upper(reference_upper),
         .reference_valid(reference_valid),
@@ -192,7 +215,7 @@ module aci #(
 
     canceller #(.TAPS(TAPS)) u_canceller (
         .clk(core),
-        .reset(core_reset),
+        .reset(canceller_reset),
         .cancel_enable(cancel_enable),
         .reference_data(reference_data),
         .reference_upper(reference_upper),
@@ -209,7 +232,7 @@ module aci #(
     // training
     lms_engine #(.TAPS(TAPS)) u_lms_engine (
         .clk(core),
-        .reset(core_reset),
+        .reset(lms_reset),
         .scan_en(scan_en),
         .train_enable(train_enable),
         .two_passes(two_passes),
@@ -248,7 +271,7 @@ module aci #(
 
     capture_buffer u_capture_buffer (
         .clk(core),
-        .reset(core_reset),
+        .reset(capture_reset),
         .scan_en(scan_en),
         .two_passes(two_passes),
         .capture_record(capture_record),
@@ -263,7 +286,7 @@ module aci #(
 
     coefficient_store u_coefficient_store (
         .clk(core),
-        .reset(core_reset),
+        .reset(store_reset),
         .plan(plan),
         .gain(backoff_code[5:3]),
         .load_command(load_command),
@@ -289,7 +312,7 @@ module aci #(
     // baseband link
     config_parser u_config_parser (
         .clk(core),
-        .reset(core_reset),
+        .reset(parser_reset),
         .bb_clk(bb_root),
         .bb_reset(bb_reset),
         .scan_en(scan_en),
@@ -320,7 +343,7 @@ module aci #(
 
     output_packer u_output_packer (
         .clk(core),
-        .reset(core_reset),
+        .reset(packer_reset),
         .bb_clk(bb_root),
         .bb_reset(bb_reset),
         .residual(residual),

@@ -12,6 +12,10 @@ module band_splitter (
 
     reg  [14:1]   started;
     reg           odd;
+    wire          odd_next;
+    wire [5:0]    desired_even;
+    wire [5:0]    lane_odd_i;
+    wire [5:0]    lane_odd_q;
     reg  [3:0]    mix_phase;
     reg  [3:0]    remix_phase;
     reg  [15:0]   desired_i;
@@ -35,12 +39,10 @@ module band_splitter (
     always @(posedge clk) begin
         if (reset) begin
             started <= 14'd0;
-            odd <= 1'b0;
             mix_phase <= 4'd0;
             remix_phase <= 4'd0;
         end else begin
             started <= {started[13:1], stream_valid};
-            odd <= stream_valid & ~odd;
             if (!stream_valid || mix_phase == 4'd14) begin
                 mix_phase <= 4'd0;
             end else begin
@@ -52,13 +54,66 @@ module band_splitter (
         end
     end
 
+    // phase select and its copies, one per fold lane of each halfband; keep stops synthesis
+    // merging them
+    assign odd_next = stream_valid & ~odd;
+
+    (* keep *)
+    always @(posedge clk) begin
+        if (reset) begin
+            odd <= 1'b0;
+        end else begin
+            odd <= odd_next;
+        end
+    end
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 6; lane = lane + 1) begin : g_lane
+            reg desired_copy;
+            reg copy_i;
+            reg copy_q;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (reset) begin
+                    desired_copy <= 1'b1;
+                end else begin
+                    desired_copy <= ~odd_next;
+                end
+            end
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (reset) begin
+                    copy_i <= 1'b0;
+                end else begin
+                    copy_i <= odd_next;
+                end
+            end
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (reset) begin
+                    copy_q <= 1'b0;
+                end else begin
+                    copy_q <= odd_next;
+                end
+            end
+
+            assign desired_even[lane] = desired_copy;
+            assign lane_odd_i[lane] = copy_i;
+            assign lane_odd_q[lane] = copy_q;
+        end
+    endgenerate
+
     // desired channel: I on even cycles, Q one cycle later
     halfband_decimator #(.IN_WIDTH(12), .SHIFT(11)) u_desired (
         .clk(clk),
         .reset(reset),
         .first_data(sample_i),
         .second_data(sample_q),
-        .even(~odd),
+        .even(desired_even),
         .result(desired_result)
     );
 
@@ -98,7 +153,7 @@ module band_splitter (
         .reset(reset),
         .first_data(lower_i),
         .second_data(upper_i),
-        .even(odd),
+        .even(lane_odd_i),
         .result(decimated_i)
     );
 
@@ -107,7 +162,7 @@ module band_splitter (
         .reset(reset),
         .first_data(lower_q),
         .second_data(upper_q),
-        .even(odd),
+        .even(lane_odd_q),
         .result(decimated_q)
     );
 

@@ -6,7 +6,7 @@ module halfband_decimator #(
     input  wire                reset,
     input  wire [IN_WIDTH-1:0] first_data,
     input  wire [IN_WIDTH-1:0] second_data,
-    input  wire                even,
+    input  wire [5:0]          even,
     output wire [15:0]         result
 );
 
@@ -17,8 +17,8 @@ module halfband_decimator #(
     reg  [IN_WIDTH*19-1:0] second_history;
     reg  [6*WIDTH-1:0]     folded;
 
-    wire [IN_WIDTH*19-1:0] window;
     wire [6*WIDTH-1:0]     folded_next;
+    wire [IN_WIDTH-1:0]    middle;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -30,22 +30,29 @@ module halfband_decimator #(
         end
     end
 
-    // the first stream on even cycles, the second one cycle later and so one sample older
-    assign window = even ? {first_history, first_data} : second_history;
-
+    // the first stream on even cycles, the second one cycle later and so one sample older;
+    // each lane has its own copy of the select
     genvar k;
     generate
         for (k = 0; k < 5; k = k + 1) begin : g_fold
+            wire [IN_WIDTH-1:0] first_early;
             wire [IN_WIDTH-1:0] early;
             wire [IN_WIDTH-1:0] late;
 
-            assign early = window[IN_WIDTH*(2*k) +: IN_WIDTH];
-            assign late = window[IN_WIDTH*(18-2*k) +: IN_WIDTH];
+            if (k == 0) begin : g_newest
+                assign first_early = first_data;
+            end else begin : g_older
+                assign first_early = first_history[IN_WIDTH*(2*k-1) +: IN_WIDTH];
+            end
+
+            assign early = even[k] ? first_early : second_history[IN_WIDTH*(2*k) +: IN_WIDTH];
+            assign late = even[k] ? first_history[IN_WIDTH*(17-2*k) +: IN_WIDTH] : second_history[IN_WIDTH*(18-2*k) +: IN_WIDTH];
             assign folded_next[WIDTH*k +: WIDTH] = {early[IN_WIDTH-1], early} + {late[IN_WIDTH-1], late};
         end
     endgenerate
 
-    assign folded_next[WIDTH*5 +: WIDTH] = {window[IN_WIDTH*10-1], window[IN_WIDTH*9 +: IN_WIDTH]};
+    assign middle = even[5] ? first_history[IN_WIDTH*8 +: IN_WIDTH] : second_history[IN_WIDTH*9 +: IN_WIDTH];
+    assign folded_next[WIDTH*5 +: WIDTH] = {middle[IN_WIDTH-1], middle};
 
     always @(posedge clk) begin
         folded <= folded_next;

@@ -107,6 +107,8 @@ module packet_decoder (
     end
 
     // payload staging, one gated bank per word
+    // the words have no reset, because set_write_data is read only with set_write_valid, after
+    // all eight words of the set have been written
     genvar i;
     generate
         for (i = 0; i < 8; i = i + 1) begin : g_staging
@@ -116,16 +118,12 @@ module packet_decoder (
             wire        word_enable;
             wire        word_clk;
 
-            assign word_enable = reset | (payload_taken & payload_count == INDEX);
+            assign word_enable = payload_taken & payload_count == INDEX;
 
             clock_gate u_gate (.clk(clk), .enable(word_enable), .test_enable(scan_en), .gated_clk(word_clk));
 
             always @(posedge word_clk) begin
-                if (reset) begin
-                    word <= 64'd0;
-                end else begin
-                    word <= word_data[63:0];
-                end
+                word <= word_data[63:0];
             end
 
             assign set_write_data[64 * i +: 64] = word;

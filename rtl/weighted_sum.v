@@ -81,15 +81,19 @@ module weighted_sum #(
     localparam TERMS = rows_before(COUNT, 0);
     localparam ROWS = TERMS + 1;
     localparam SPLIT = 4;
+    localparam HIGH = SUM_WIDTH - SHIFT;
+    localparam [SUM_WIDTH-1:0] CONSTANT = constant_row(COUNT);
 
     wire [ROWS*SUM_WIDTH-1:0]  rows;
     wire [SPLIT*SUM_WIDTH-1:0] partial;
     wire [2*SUM_WIDTH-1:0]     pair;
-    wire [SUM_WIDTH-1:0]       sum;
-    wire [SUM_WIDTH-SHIFT-1:0] rounded;
+    wire [SHIFT:0]             low_sum;
+    wire [HIGH-1:0]            rounded;
 
     reg  [SPLIT*SUM_WIDTH-1:0] partial_q;
-    reg  [2*SUM_WIDTH-1:0]     pair_q;
+    reg  [HIGH-1:0]            high_first;
+    reg  [HIGH-1:0]            high_second;
+    reg                        low_carry;
 
     genvar i;
     genvar j;
@@ -103,17 +107,21 @@ module weighted_sum #(
             assign added = {{(SUM_WIDTH-IN_WIDTH){1'b0}}, ~value[IN_WIDTH-1], value[IN_WIDTH-2:0]};
             assign subtracted = {{(SUM_WIDTH-IN_WIDTH){1'b0}}, value[IN_WIDTH-1], ~value[IN_WIDTH-2:0]};
 
+            // digits and row numbers are elaboration constants, so no function runs in simulation
             for (j = 0; j < 17; j = j + 1) begin : g_digit
-                if (digit(i, j) > 0) begin : g_add
-                    assign rows[rows_before(i, j)*SUM_WIDTH +: SUM_WIDTH] = added << j;
-                end else if (digit(i, j) < 0) begin : g_subtract
-                    assign rows[rows_before(i, j)*SUM_WIDTH +: SUM_WIDTH] = subtracted << j;
+                localparam integer DIGIT = digit(i, j);
+                localparam integer ROW = rows_before(i, j);
+
+                if (DIGIT > 0) begin : g_add
+                    assign rows[ROW*SUM_WIDTH +: SUM_WIDTH] = added << j;
+                end else if (DIGIT < 0) begin : g_subtract
+                    assign rows[ROW*SUM_WIDTH +: SUM_WIDTH] = subtracted << j;
                 end
             end
         end
     endgenerate
 
-    assign rows[TERMS*SUM_WIDTH +: SUM_WIDTH] = constant_row(COUNT);
+    assign rows[TERMS*SUM_WIDTH +: SUM_WIDTH] = CONSTANT;
 
     carry_save_tree #(.ROWS(ROWS), .WIDTH(SUM_WIDTH), .OUTPUT_ROWS(SPLIT)) u_partial (
         .rows(rows),
@@ -129,19 +137,23 @@ module weighted_sum #(
         .result(pair)
     );
 
+    // final add split at the rounding point: the bits below it only give a carry
+    assign low_sum = {1'b0, pair[SHIFT-1:0]} + {1'b0, pair[SUM_WIDTH +: SHIFT]};
+
     always @(posedge clk) begin
-        pair_q <= pair;
+        high_first <= pair[SHIFT +: HIGH];
+        high_second <= pair[SUM_WIDTH+SHIFT +: HIGH];
+        low_carry <= low_sum[SHIFT];
     end
 
     // rnd then saturate
-    assign sum = pair_q[SUM_WIDTH-1:0] + pair_q[2*SUM_WIDTH-1:SUM_WIDTH];
-    assign rounded = sum[SUM_WIDTH-1:SHIFT];
+    assign rounded = high_first + high_second + {{(HIGH-1){1'b0}}, low_carry};
 
     always @(posedge clk) begin
-        if (rounded[SUM_WIDTH-SHIFT-1:OUT_WIDTH-1] == {(SUM_WIDTH-SHIFT-OUT_WIDTH+1){rounded[SUM_WIDTH-SHIFT-1]}}) begin
+        if (rounded[HIGH-1:OUT_WIDTH-1] == {(HIGH-OUT_WIDTH+1){rounded[HIGH-1]}}) begin
             result <= rounded[OUT_WIDTH-1:0];
         end else begin
-            result <= {rounded[SUM_WIDTH-SHIFT-1], {(OUT_WIDTH-1){~rounded[SUM_WIDTH-SHIFT-1]}}};
+            result <= {rounded[HIGH-1], {(OUT_WIDTH-1){~rounded[HIGH-1]}}};
         end
     end
 
