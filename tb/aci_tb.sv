@@ -32,6 +32,7 @@ module aci_tb;
   localparam int JUMP_WINDOW = 128;
   localparam int SEARCH_WINDOW = 2048;
   localparam int MAX_ERRORS = 10;
+  localparam int LINK_WORDS = 16;
 
   // registers
   localparam int PLAN = 'h1;
@@ -164,6 +165,7 @@ module aci_tb;
   bit backoff_free = 1'b0;
   int watch_from_tick = 0;
   int last_code = 0;
+  int held_code = 0;
   int strobes_seen = 0;
   bit reset_strobe_wait = 1'b0;
   int reset_strobe_earliest = 0;
@@ -439,6 +441,11 @@ module aci_tb;
       else if (!backoff_free && !(stream_on && stream_index > stim_count && ticks >= stim_end_tick + STROBE_DELAY))
         report_error($sformatf("unexpected strobe with code %0d", backoff_code));
       last_code = int'(backoff_code);
+      held_code = last_code;
+    end
+    else if (backoff_code !== 6'(held_code)) begin
+      report_error($sformatf("backoff_code went from %0d to %0d without a strobe", held_code, backoff_code));
+      held_code = int'(backoff_code);
     end
     while (due_tick.size() != 0 && due_tick[0] <= ticks) begin
       report_error($sformatf("no strobe with code %0d, due %0d cycles after its sample was captured",
@@ -908,6 +915,7 @@ module aci_tb;
       rst_n = 1'b1;
       core_release_tick = ticks;
       watch_from_tick = ticks + 6;
+      held_code = 0;
       reset_strobe_wait = 1'b1;
       reset_strobe_earliest = ticks + RESET_EDGES;
       reset_strobe_latest = ticks + 48;
@@ -1100,6 +1108,34 @@ module aci_tb;
     deadline_ns = 5.0e4;
     start_case(name, 0, 1'b0);
     finish_case(0);
+  endtask
+
+  // a set write holds the decoder until both of its SRAM words are written, so each set-write
+  // packet costs it 11 core cycles or more; in narrow the link outruns the core, and the words
+  // taken on bb_clk run ahead of the decoder only by what the link buffers, under 16 words
+  task automatic set_write_pace(int packets);
+    int taken_before;
+    real first_time;
+    real spent;
+    real least;
+    taken_before = cfg_taken;
+    for (int packet = 0; packet < packets; packet++) begin
+      queue_push(header(OP_SET, 8, 40 + packet % 48, 0), 0, 1'b1);
+      repeat (8)
+        queue_push({$urandom, $urandom}, 0, 1'b0);
+    end
+    while (cfg_taken == taken_before) begin
+      @(posedge bb_clk);
+      #(RESET_OFFSET);
+    end
+    first_time = $realtime;
+    wait_config_drained();
+    spent = $realtime - first_time;
+    least = 11.0 * ((9 * packets - LINK_WORDS) / 9 - 1) * NARROW_PERIOD;
+    $display("%t  %0d set writes taken in %0.1f ns, at least %0.1f ns", $realtime, packets, spent, least);
+    if (spent < least)
+      report_error($sformatf("%0d set writes taken in %0.1f ns, faster than the decoder can finish them (%0.1f ns)",
+                             packets, spent, least));
   endtask
 
   // packets whose words would change the backoff if they were decoded as headers
@@ -1534,8 +1570,14 @@ module aci_tb;
 
     case (test_name)
       "workload": test_workload();
-      "training": test_case("wide_training");
-      "narrow_training": test_case("narrow_training");
+      "training": begin
+        test_case("wide_training");
+        test_case("retrain");
+      end
+      "narrow_training": begin
+        test_case("narrow_training");
+        set_write_pace(32);
+      end
       "config": test_config();
       "gain_abort": test_case("gain_abort");
       "backoff": test_backoff();
