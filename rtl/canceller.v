@@ -25,7 +25,9 @@ module canceller #(
     wire [11:0]        basis_i;
     wire [11:0]        basis_q;
     wire [TAPS*24-1:0] operands;
-    wire [TAPS*32-1:0] reference_taps;
+    wire [TAPS*96-1:0] lower_digits;
+    wire [TAPS*96-1:0] upper_digits;
+    wire [TAPS*96-1:0] reference_digits;
     wire [22:0]        estimate_i;
     wire [22:0]        estimate_q;
     wire [22:0]        applied_i;
@@ -42,6 +44,7 @@ module canceller #(
     reg  [32*6-1:0]    reference_history;
     reg  [32*15-1:0]   desired_history;
     reg  [4:0]         upper_pipe;
+    reg  [8*TAPS-1:0]  digit_upper;
     reg  [4:0]         valid_pipe;
     reg  [15:0]        bulk_i;
     reg  [15:0]        bulk_q;
@@ -99,13 +102,49 @@ module canceller #(
     assign operands[24*LINEAR +: 24] = basis_history[24*3 +: 24];
     assign operands[24*(LINEAR+1) +: 24] = basis_history[24*5 +: 24];
 
-    assign reference_taps = upper_pipe[0] ? taps[TAPS*32 +: TAPS*32] : taps[0 +: TAPS*32];
+    // both references encoded, so only the digits wait for the select
+    generate
+        for (k = 0; k < 2 * TAPS; k = k + 1) begin : g_encode
+            wire [23:0] digits_i;
+            wire [23:0] digits_q;
+
+            booth_encoder #(.WIDTH(16)) u_digits_i (.multiplier(taps[32*k +: 16]), .digits(digits_i));
+            booth_encoder #(.WIDTH(16)) u_digits_q (.multiplier(taps[32*k+16 +: 16]), .digits(digits_q));
+
+            // ii, qi, qq, iq
+            if (k < TAPS) begin : g_lower
+                assign lower_digits[96*k +: 96] = {digits_q, digits_q, digits_i, digits_i};
+            end else begin : g_upper
+                assign upper_digits[96*(k-TAPS) +: 96] = {digits_q, digits_q, digits_i, digits_i};
+            end
+        end
+    endgenerate
+
+    // One copy of upper_pipe[0] per 12 digits. The keep stops synthesis from merging the
+    // copies back into one register with a wide fanout.
+    genvar copy;
+    generate
+        for (copy = 0; copy < 8 * TAPS; copy = copy + 1) begin : g_select
+            (* keep *)
+            always @(posedge clk) begin
+                if (reset) begin
+                    digit_upper[copy] <= 1'b0;
+                end else begin
+                    digit_upper[copy] <= reference_upper;
+                end
+            end
+
+            assign reference_digits[12*copy +: 12] = digit_upper[copy] ? upper_digits[12*copy +: 12] : lower_digits[12*copy +: 12];
+        end
+    endgenerate
 
     complex_fir #(.TAPS(TAPS)) u_fir (
         .clk(clk),
-        .taps(reference_taps),
+        .digits(reference_digits),
+        .taps({TAPS*32{1'b0}}),
         .operands(operands),
         .carries({2*TAPS{1'b0}}),
+        .clears({TAPS{1'b0}}),
         .estimate_i(estimate_i),
         .estimate_q(estimate_q)
     );

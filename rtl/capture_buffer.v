@@ -241,7 +241,7 @@ module capture_buffer (
             reg         sram_write;
             reg  [7:0]  sram_address;
             reg         sram_read;
-            reg         selected;
+            reg  [3:0]  selected;
             reg  [63:0] write_data;
             reg  [63:0] replay_data;
             wire [63:0] read_data;
@@ -259,13 +259,25 @@ module capture_buffer (
                     sram_write <= 1'b0;
                     sram_address <= 8'd0;
                     sram_read <= 1'b0;
-                    selected <= 1'b0;
                 end else begin
                     sram_enable <= capture_hit | replay_hit;
                     sram_write <= capture_hit;
                     sram_address <= capture_hit ? record_index[9:2] : read_index[9:2];
                     sram_read <= sram_enable & ~sram_write & ~training_abort;
-                    selected <= sram_read & ~training_abort;
+                end
+            end
+
+            // Four copies of the select, one per 16 bits of the replay bus, for the LMS
+            // engine's first stage. The keep stops synthesis from merging them again.
+            genvar copy;
+            for (copy = 0; copy < 4; copy = copy + 1) begin : g_select
+                (* keep *)
+                always @(posedge clk) begin
+                    if (reset) begin
+                        selected[copy] <= 1'b0;
+                    end else begin
+                        selected[copy] <= sram_read & ~training_abort;
+                    end
                 end
             end
 
@@ -300,7 +312,7 @@ module capture_buffer (
                 end
             end
 
-            assign replay_term[i] = replay_data & {64{selected}};
+            assign replay_term[i] = replay_data & {{16{selected[3]}}, {16{selected[2]}}, {16{selected[1]}}, {16{selected[0]}}};
         end
     endgenerate
 

@@ -2,9 +2,11 @@ module complex_fir #(
     parameter TAPS = 6
 ) (
     input  wire               clk,
+    input  wire [TAPS*96-1:0] digits,
     input  wire [TAPS*32-1:0] taps,
     input  wire [TAPS*24-1:0] operands,
     input  wire [TAPS*2-1:0]  carries,
+    input  wire [TAPS-1:0]    clears,
     output reg  [22:0]        estimate_i,
     output reg  [22:0]        estimate_q
 );
@@ -28,12 +30,17 @@ module complex_fir #(
 
             complex_multiplier u_multiplier (
                 .clk(clk),
+                .digits_ii(digits[96*k +: 24]),
+                .digits_qi(digits[96*k+24 +: 24]),
+                .digits_qq(digits[96*k+48 +: 24]),
+                .digits_iq(digits[96*k+72 +: 24]),
                 .tap_i(taps[32*k +: 16]),
                 .tap_q(taps[32*k+16 +: 16]),
                 .operand_i(operands[24*k +: 12]),
                 .operand_q(operands[24*k+12 +: 12]),
                 .carry_i(carries[2*k]),
                 .carry_q(carries[2*k+1]),
+                .clear(clears[k]),
                 .product_i(products_i[2*WIDTH*k +: 2*WIDTH]),
                 .product_q(products_q[2*WIDTH*k +: 2*WIDTH])
             );

@@ -61,6 +61,7 @@ module lms_engine #(
     wire [TAPS*32-1:0]   lower_taps;
     wire [TAPS*32-1:0]   upper_taps;
     wire [TAPS*32-1:0]   training_taps;
+    wire [TAPS*96-1:0]   training_digits;
     wire [TAPS*32-1:0]   updated_taps;
 
     wire                 accept;
@@ -73,12 +74,16 @@ module lms_engine #(
     wire [11:0]          previous_q;
     wire [11:0]          basis_i;
     wire [11:0]          basis_q;
+    wire [23:0]          basis;
     wire [TAPS*24-1:0]   operands;
     wire [TAPS*2-1:0]    carries;
+    wire [TAPS-1:0]      clears;
     wire [22:0]          estimate_i;
     wire [22:0]          estimate_q;
     wire [29:0]          new_linear;
     wire [29:0]          new_cubic;
+    wire                 below_i;
+    wire                 below_q;
 
     reg  [23:0]          cubic_delay;
     reg  [6:2]           valid_pipe;
@@ -88,8 +93,10 @@ module lms_engine #(
     reg  [23:0]          cubic_pipe [2:5];
     reg  [30*LINEAR-1:0] linear_window;
     reg  [59:0]          cubic_window;
-    reg                  negative_i;
-    reg                  negative_q;
+    reg  [TAPS-1:0]      negative_i;
+    reg  [TAPS-1:0]      negative_q;
+    reg  [TAPS-1:0]      same_sign_i;
+    reg  [TAPS-1:0]      same_sign_q;
 
     training_control u_training_control (
         .clk(clk),
@@ -147,7 +154,8 @@ module lms_engine #(
         .update_taps(updated_taps),
         .taps0(lower_taps),
         .taps1(upper_taps),
-        .training_taps(training_taps)
+        .training_taps(training_taps),
+        .training_digits(training_digits)
     );
 
     assign taps = {upper_taps, lower_taps};
@@ -177,7 +185,9 @@ module lms_engine #(
         .basis_q(basis_q)
     );
 
-    // history before the first record of a pass reads as zero
+    // History before the first record of a pass reads as zero. The multipliers take the
+    // operands ungated and clear their products a cycle later, which keeps replay_first and
+    // its fanout off the multiplier inputs.
     genvar k;
     generate
         for (k = 0; k < LINEAR; k = k + 1) begin : g_linear
@@ -186,42 +196,50 @@ module lms_engine #(
             if (k == 0) begin : g_newest
                 assign operand = {high_q, high_i};
                 assign carries[1:0] = {round_q, round_i};
+                assign clears[0] = 1'b0;
             end else if (k == 1) begin : g_previous
-                assign operand = first ? 24'd0 : {previous_q, previous_i};
+                assign operand = {previous_q, previous_i};
                 assign carries[2*k +: 2] = 2'b00;
+                assign clears[k] = first_pipe[2];
             end else begin : g_older
                 reg [23:0] history;
 
                 always @(posedge datapath_clk) begin
                     if (accept) begin
-                        history <= g_linear[k-1].operand;
+                        history <= first ? 24'd0 : g_linear[k-1].operand;
                     end
                 end
 
-                assign operand = first ? 24'd0 : history;
+                assign operand = history;
                 assign carries[2*k +: 2] = 2'b00;
+                assign clears[k] = first_pipe[2];
             end
 
             assign operands[24*k +: 24] = operand;
         end
     endgenerate
 
+    assign basis = first ? 24'd0 : {basis_q, basis_i};
+
     always @(posedge datapath_clk) begin
         if (accept) begin
-            cubic_delay <= {basis_q, basis_i};
+            cubic_delay <= basis;
         end
     end
 
     assign operands[24*LINEAR +: 24] = {basis_q, basis_i};
-    assign operands[24*(LINEAR+1) +: 24] = first ? 24'd0 : cubic_delay;
+    assign operands[24*(LINEAR+1) +: 24] = cubic_delay;
     assign carries[2*LINEAR +: 4] = 4'b0000;
+    assign clears[LINEAR +: 2] = {2{first_pipe[2]}};
 
     // multiplier 2, adder tree 2
     complex_fir #(.TAPS(TAPS)) u_fir (
         .clk(datapath_clk),
+        .digits(training_digits),
         .taps(training_taps),
         .operands(operands),
         .carries(carries),
+        .clears(clears),
         .estimate_i(estimate_i),
         .estimate_q(estimate_q)
     );
@@ -243,7 +261,7 @@ module lms_engine #(
         desired_pipe[3] <= desired_pipe[2];
         desired_pipe[4] <= desired_pipe[3];
         desired_pipe[5] <= desired_pipe[4];
-        cubic_pipe[2] <= {basis_q, basis_i};
+        cubic_pipe[2] <= basis;
         cubic_pipe[3] <= cubic_pipe[2];
         cubic_pipe[4] <= cubic_pipe[3];
         cubic_pipe[5] <= cubic_pipe[4];
@@ -253,10 +271,34 @@ module lms_engine #(
     end
 
     // err < 0 exactly when g < rnd(acc, 9)
-    always @(posedge datapath_clk) begin
-        negative_i <= $signed({{7{desired_pipe[5][15]}}, desired_pipe[5][15:0]}) < $signed(estimate_i);
-        negative_q <= $signed({{7{desired_pipe[5][31]}}, desired_pipe[5][31:16]}) < $signed(estimate_q);
-    end
+    assign below_i = $signed({{7{desired_pipe[5][15]}}, desired_pipe[5][15:0]}) < $signed(estimate_i);
+    assign below_q = $signed({{7{desired_pipe[5][31]}}, desired_pipe[5][31:16]}) < $signed(estimate_q);
+
+    // The signs and their comparison start the update path, so each tap update has its own
+    // copies, and the comparison one per lane. The keep stops synthesis from merging them.
+    generate
+        for (k = 0; k < TAPS; k = k + 1) begin : g_sign
+            (* keep *)
+            always @(posedge datapath_clk) begin
+                negative_i[k] <= below_i;
+            end
+
+            (* keep *)
+            always @(posedge datapath_clk) begin
+                negative_q[k] <= below_q;
+            end
+
+            (* keep *)
+            always @(posedge datapath_clk) begin
+                same_sign_i[k] <= below_i == below_q;
+            end
+
+            (* keep *)
+            always @(posedge datapath_clk) begin
+                same_sign_q[k] <= below_i == below_q;
+            end
+        end
+    endgenerate
 
     // update operands of record n, kept as (zi + zq) >>> mu and (zi - zq) >>> mu
     lms_step u_linear_step (
@@ -307,8 +349,10 @@ module lms_engine #(
             tap_update u_tap_update (
                 .tap(training_taps[32*k +: 32]),
                 .step(step),
-                .negative_i(negative_i),
-                .negative_q(negative_q),
+                .negative_i(negative_i[k]),
+                .negative_q(negative_q[k]),
+                .same_sign_i(same_sign_i[k]),
+                .same_sign_q(same_sign_q[k]),
                 .updated(updated_taps[32*k +: 32])
             );
         end

@@ -13,12 +13,14 @@ module tap_registers #(
     input  wire [TAPS*32-1:0] update_taps,
     output wire [TAPS*32-1:0] taps0,
     output wire [TAPS*32-1:0] taps1,
-    output wire [TAPS*32-1:0] training_taps
+    output wire [TAPS*32-1:0] training_taps,
+    output wire [TAPS*96-1:0] training_digits
 );
 
     reg [TAPS*32-1:0] lower_taps;
     reg [TAPS*32-1:0] upper_taps;
     reg [TAPS*32-1:0] active_taps;
+    reg [TAPS*96-1:0] active_digits;
 
     // a load wins over an update, because a load always follows an abort
     genvar k;
@@ -49,15 +51,29 @@ module tap_registers #(
             end
 
             // copy of the training reference's taps, so that no reference select sits in the LMS loop
+            wire        active_write;
+            wire [31:0] active_next;
+            wire [47:0] active_next_digits;
+
+            assign active_write = (load_write & word_match) | training_start | update_write;
+            assign active_next = (load_write && word_match) ? (training_reference ? load_data1[32*(k%4) +: 32] : load_data0[32*(k%4) +: 32])
+                               : training_start ? (training_reference ? upper_taps[32*k +: 32] : lower_taps[32*k +: 32])
+                               : update_taps[32*k +: 32];
+
+            // booth digits for the multipliers
+            booth_encoder #(.WIDTH(16)) u_digits_i (.multiplier(active_next[15:0]), .digits(active_next_digits[23:0]));
+            booth_encoder #(.WIDTH(16)) u_digits_q (.multiplier(active_next[31:16]), .digits(active_next_digits[47:24]));
+
+            // The digits are held once per product (ii, qi, qq, iq) to halve their fanout. The
+            // keep stops synthesis from merging the copies.
+            (* keep *)
             always @(posedge clk) begin
                 if (reset) begin
                     active_taps[32*k +: 32] <= 32'd0;
-                end else if (load_write && word_match) begin
-                    active_taps[32*k +: 32] <= training_reference ? load_data1[32*(k%4) +: 32] : load_data0[32*(k%4) +: 32];
-                end else if (training_start) begin
-                    active_taps[32*k +: 32] <= training_reference ? upper_taps[32*k +: 32] : lower_taps[32*k +: 32];
-                end else if (update_write) begin
-                    active_taps[32*k +: 32] <= update_taps[32*k +: 32];
+                    active_digits[96*k +: 96] <= 96'd0;
+                end else if (active_write) begin
+                    active_taps[32*k +: 32] <= active_next;
+                    active_digits[96*k +: 96] <= {active_next_digits[47:24], active_next_digits[47:24], active_next_digits[23:0], active_next_digits[23:0]};
                 end
             end
         end
@@ -66,5 +82,6 @@ module tap_registers #(
     assign taps0 = lower_taps;
     assign taps1 = upper_taps;
     assign training_taps = active_taps;
+    assign training_digits = active_digits;
 
 endmodule

@@ -3,6 +3,8 @@ module tap_update (
     input  wire [29:0] step,
     input  wire        negative_i,
     input  wire        negative_q,
+    input  wire        same_sign_i,
+    input  wire        same_sign_q,
     output wire [31:0] updated
 );
 
@@ -10,7 +12,6 @@ module tap_update (
     wire        sum_remainder;
     wire [13:0] difference_shifted;
     wire        difference_remainder;
-    wire        same_sign;
     wire [13:0] step_i;
     wire [13:0] step_q;
     wire        remainder_i;
@@ -26,11 +27,11 @@ module tap_update (
     assign difference_remainder = step[29];
 
     // wi += (si zi + sq zq) >>> mu, wq += (sq zi - si zq) >>> mu
-    assign same_sign = negative_i == negative_q;
-    assign step_i = same_sign ? sum_shifted : difference_shifted;
-    assign step_q = same_sign ? difference_shifted : sum_shifted;
-    assign remainder_i = same_sign ? sum_remainder : difference_remainder;
-    assign remainder_q = same_sign ? difference_remainder : sum_remainder;
+    // same_sign_i and same_sign_q are copies of negative_i == negative_q, one per lane
+    assign step_i = same_sign_i ? sum_shifted : difference_shifted;
+    assign step_q = same_sign_q ? difference_shifted : sum_shifted;
+    assign remainder_i = same_sign_i ? sum_remainder : difference_remainder;
+    assign remainder_q = same_sign_q ? difference_remainder : sum_remainder;
 
     // (-x) >>> mu = ~(x >>> mu) + 1 when no bits were shifted out, else ~(x >>> mu).
     // The +1 enters as the carry in of a single adder one bit wider.

@@ -13,7 +13,7 @@ module third_order_basis (
 
     localparam SQUARE_WIDTH = 25;
     localparam SQUARE_ROWS = 17;
-    localparam SQUARE_SPLIT = 2;
+    localparam SQUARE_SPLIT = 3;
     localparam PRODUCT_WIDTH = 26;
     localparam PRODUCT_ROWS = 8;
     localparam PRODUCT_SPLIT = 8;
@@ -156,7 +156,7 @@ module third_order_basis (
         end
     end
 
-    // samples older than the last clear read as zero
+    // samples older than the last clear read as zero; the cycle of the clear is left to the user
     always @(posedge clk) begin
         if (reset) begin
             live <= 3'b000;
@@ -167,7 +167,7 @@ module third_order_basis (
 
     assign operand_i = operand_i_q;
     assign operand_q = operand_q_q;
-    assign basis_i = (live[2] & ~clear) ? basis_i_q : 12'd0;
-    assign basis_q = (live[2] & ~clear) ? basis_q_q : 12'd0;
+    assign basis_i = live[2] ? basis_i_q : 12'd0;
+    assign basis_q = live[2] ? basis_q_q : 12'd0;
 
 endmodule
