@@ -42,7 +42,20 @@ export PDN_TCL = flow/pdn.tcl
 
 # placement
 export HOLD_SLACK_MARGIN = 10
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/clock_root.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+
+# clock tree
+# slvt buffers keep the insertion delay inside its budget; repair waits for the tree, see cts_post.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export PRE_CTS_TCL = flow/cts_pre.tcl
+export POST_CTS_TCL = flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SKIP_LAST_GASP = 1
+export TNS_END_PERCENT = 5
+
+# routing
+export MIN_CLK_ROUTING_LAYER = M5
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/layer_rc.tcl
