@@ -51,7 +51,7 @@ unit-tests:
 	bash tests/units/control.sh
 
 bench:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 early:
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/early
@@ -77,6 +77,48 @@ unit-place:
 
 unit-timing:
 	$(UNIT_ORFS) run RUN_SCRIPT=flow/unit_timing.tcl RUN_LOG_NAME_STEM=unit_timing
+
+# clock tree to gds, from the placed database
+.PHONY: cts route final
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+# the whole run from a clean checkout, then sign-off and the own checks
+.PHONY: signoff
+
+signoff: final
+	$(SIGNOFF) --record --out build/signoff/aci
+	checks/run_all.sh
+
+# hand-off views: gds, lef, liberty for each mode and corner, netlist, spef, sdc and scan chains
+VIEWS = build/views
+MODES = wide narrow shift
+VIEW_CORNERS = slow typical fast
+
+.PHONY: views
+
+views: final
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/aci.gds
+	cp $(RESULTS)/6_final.spef $(VIEWS)/aci.spef
+	cp $(RESULTS)/scan_chains.def $(VIEWS)/aci_scan_chains.def
+	for mode in $(MODES); do \
+		grep -v set_driving_cell constraints/$$mode.sdc > $(VIEWS)/$$mode.sdc || exit 1; \
+	done
+	$(ORFS) run RUN_SCRIPT=flow/views_layout.tcl RUN_LOG_NAME_STEM=views_layout VIEWS_DIR=$(abspath $(VIEWS))
+	for mode in $(MODES); do \
+		for corner in $(VIEW_CORNERS); do \
+			$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$${mode}_$$corner \
+				VIEWS_DIR=$(abspath $(VIEWS)) VIEW_MODE=$$mode VIEW_CORNER=$$corner || exit 1; \
+		done; \
+	done
 
 clean-flow:
 	rm -rf $(WORK_HOME)

@@ -2,6 +2,26 @@ source flow/lookup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# the wide and narrow gates stand beside their clock pins, so the buffers that the builder put in front of them
+# only add insertion delay; each is taken out and its loads moved to its input net
+foreach gate {u_clock_mux.u_gate_wide u_clock_mux.u_gate_narrow} {
+  set net [[[$block findInst $gate] findITerm CLK] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [string match "clkbuf_*" [[$driver getInst] getName]]} {
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne $buffer} {
+        $load disconnect
+        $load connect $input
+      }
+    }
+    utl::report "cts: [$buffer getName] taken out in front of $gate"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 # srams on the register tree
 foreach sram $::sram_clocks {
   lassign $sram name root
@@ -9,10 +29,22 @@ foreach sram $::sram_clocks {
   lassign [$pin getAvgXY] found x y
   set nearest ""
   set nearest_distance 1e12
+  # the builder splits registers from clock gates into a tree of their own, named _regs, unless
+  # it balances no insertion delay
+  set leaves {}
   foreach net [$block getNets] {
-    if {![string match "clknet_leaf_*_${root}_regs" [$net getName]]} {
-      continue
+    if {[string match "clknet_leaf_*_${root}_regs" [$net getName]]} {
+      lappend leaves $net
     }
+  }
+  if {$leaves eq ""} {
+    foreach net [$block getNets] {
+      if {[string match "clknet_leaf_*_$root" [$net getName]]} {
+        lappend leaves $net
+      }
+    }
+  }
+  foreach net $leaves {
     foreach driver [$net getITerms] {
       if {![$driver isOutputSignal]} {
         continue
@@ -28,6 +60,7 @@ foreach sram $::sram_clocks {
   if {$nearest eq ""} {
     utl::error FLW 10 "no leaf of $root near sram $name"
   }
+
   $pin connect $nearest
   utl::report "cts: $name on [$nearest getName], [format %.1f [expr {double($nearest_distance) / $dbu}]] um from its driver"
 }

@@ -2,10 +2,14 @@ include = "signoff/aci.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's work folder; another run is signed off with -D work=FOLDER
+[vars]
+work = "build/aci"
+
 [files]
-synth = "build/aci/results/asap7/aci/base/1_2_yosys.v"
-odb = "build/aci/results/asap7/aci/base/6_final.odb"
-gds = "build/aci/results/asap7/aci/base/6_final.gds"
+synth = "$work/results/asap7/aci/base/1_2_yosys.v"
+odb = "$work/results/asap7/aci/base/6_final.odb"
+gds = "$work/results/asap7/aci/base/6_final.gds"
 
 # modes, the main one first
 [[mode]]
