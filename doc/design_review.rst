@@ -22,8 +22,9 @@ written, added findings 10 to 14.
      - The select that reaches the mux is a ``core`` register that changes at most once in 8
        ``core`` cycles and stops with ``core`` during the gap, so a switch completes before the
        select can change.
-     - Clock switch simulation (tests/switch), reversal swept across the whole switch window,
-       every pulse measured; bench run ``switch``.
+     - Clock switch simulation in RTL (tests/switch) and on the netlist with SDF
+       (checks/switch_sdf), reversal swept across the whole switch window, every pulse measured;
+       bench run ``switch``.
    * - 2. Power-up in narrow with ``adc_w`` stopped. The wide synchronizer's last stage powers up
        at 1, a synchronous reset cannot clear it without an ``adc_w`` edge, and ``core`` never
        starts.
@@ -40,20 +41,22 @@ written, added findings 10 to 14.
        asynchronous in-reset flag, and the other side stays in flush while it sees that flag.
      - Bench run ``resets`` (each reset alone in mid-traffic, an access in the first cycle after
        each reset, minimum length alone and together, from random starts and in each cycle of a
-       crossing); the FIFO unit test (tests/fifo).
+       crossing), also on the synthesized and final netlists in sign-off; the FIFO unit test
+       (tests/fifo).
    * - 4. The third-order basis (two multiplications in series, three stages at the slow corner)
        was left out of the LMS loop budget, which then becomes 8 to 12 cycles.
      - serious
      - The third-order taps act on delays 3 and 4, so the basis is ready when the record reaches
        the multipliers. The loop is 7 cycles.
-     - LMS loop latency measurement on the RTL (tests/units/lms_loop); placed timing of the loop
-       at the slow corner.
+     - LMS loop latency measurement on the RTL (tests/units/lms_loop); placed and routed timing
+       of the loop at the slow corner.
    * - 5. An LVT clock path gives about 376 ps of insertion delay with the mux, over the 350 ps
        target.
      - serious
      - Budget split into pin to mux 20 ps, mux 60 ps, tree and gates 240 ps, margin 30 ps, with
        SLVT mux cells and clock buffers and LVT or RVT flops.
-     - The skew and insertion script in each mode and corner, and the SLVT count.
+     - The skew and insertion check (checks/clock_tree) in each mode and corner, and the SLVT
+       count (checks/layout).
    * - 6. With two replay passes a half is back with capture at cycle 4096 at best, and one
        registered cycle of handover makes every third block miss.
      - moderate
@@ -72,7 +75,7 @@ written, added findings 10 to 14.
      - moderate
      - No hand-built trunk. The builder balances the whole tree from the mux output with each
        clock gate at its branch root.
-     - The skew and insertion script.
+     - The skew and insertion check (checks/clock_tree).
    * - 9. A registered complex 12x16 multiply is about 3,300 cells, so a tap step is about 7,000
        cells and the block about 62,000 at six taps, not 50,000.
      - moderate

@@ -441,6 +441,46 @@ the south edge, the backoff pins just west of the keep-out, and the scan pins in
 baseband streams, ``bb_clk`` and ``bb_rst_n`` sit at the east end of the north edge, on M5 and M7
 alternately so that they cross the SRAM row above the macros' M4.
 
+Clock tree
+----------
+
+One tree serves ``core`` in all three modes. The mux cells (the three branch ICGs and the OR3) are
+placed by the flow in one row beside the ``adc_w`` and ``adc_n`` pins before global placement and
+fixed there, so the ADC clocks reach the mux without a buffer. The tree builder starts at the OR3
+output and balances every register and clock gate under it, with each unit clock gate at the
+root of its own branch. Clock buffers are SLVT (``BUFx12``, ``BUFx8`` and ``BUFx4``), the mux cells
+are SLVT, the unit clock gates are ``ICGx3`` and the OR3 is ``OR3x4``, while every flop stays LVT or
+RVT. Leaf clusters hold up to 30 sinks within 60 um, which keeps the register tree at six levels.
+Clock wires are estimated on M5, where they are routed (M5 to M7).
+
+The insertion delay is budgeted from the ADC clock pin to the register clock pin at the slow
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - budget (ps)
+   * - pin to mux
+     - 20
+   * - mux (ICG and OR3)
+     - 60
+   * - tree and clock gates
+     - 240
+   * - margin
+     - 30
+   * - total
+     - 350
+
+The SRAM clock pins are taken off the ``core`` net before the tree is built, because the builder
+would otherwise give them a macro tree of their own that arrives far from the registers. After the
+tree each SRAM is connected to the register leaf whose driver is nearest to its clock pin. The
+``bb_clk`` tree is built separately from the baseband clock selector in the north-east corner.
+
+Skew and insertion delay are measured in each mode at the slow, typical and fast corners by
+checks/clock_tree, from the ADC pin (``scan_clk`` in ``shift``) to every register and SRAM clock pin.
+Register skew is held to 80 ps, and insertion delay to 350 ps at the slow corner.
+
 Protocol models
 ---------------
 
