@@ -38,6 +38,8 @@ SIGNOFF = signoff run signoff/aci.toml -j 8
 
 .PHONY: model check-cases unit-tests bench early picture desired-tone
 
+PICTURE_STAGE ?= 6_final
+
 model:
 	$(MAKE) -C model/murphi
 
@@ -61,7 +63,7 @@ desired-tone:
 	$(PYTHON) tests/units/band_splitter/desired_tone.py
 
 picture:
-	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_BOXES=$(WORK_HOME)/picture_boxes.txt \
+	PICTURE_ODB=$(RESULTS)/$(PICTURE_STAGE).odb PICTURE_BOXES=$(WORK_HOME)/picture_boxes.txt \
 		openroad -exit -no_init flow/layout_picture.tcl
 	$(PYTHON) flow/layout_picture.py $(WORK_HOME)/picture_boxes.txt runs/layout.png
 
@@ -94,8 +96,12 @@ final:
 .PHONY: signoff
 
 signoff: final
-	$(SIGNOFF) --record --out build/signoff/aci
-	checks/run_all.sh
+	status=0; \
+	$(SIGNOFF) --record --out build/signoff/aci || status=1; \
+	$(PYTHON) tests/units/lms_loop/measure_lms_loop.py || status=1; \
+	tests/switch/run.sh || status=1; \
+	checks/run_all.sh || status=1; \
+	exit $$status
 
 # hand-off views: gds, lef, liberty for each mode and corner, netlist, spef, sdc and scan chains
 VIEWS = build/views

@@ -58,3 +58,33 @@ synthesized standard-cell and SRAM area.
      - not run
      - die 257.5 x 172.3 um
      - first_placement.rst
+   * - second placement, RTL timing fixes
+     - 40e878c
+     - detailed placement
+     - -105.0 (wide), +530.5 (narrow core)
+     - -10,521 (wide), 0 (narrow)
+     - +29.9 (ideal clocks)
+     - not recorded
+     - not run
+     - 22,792 (cells at synthesis)
+     - second_placement.rst
+   * - clock tree experiments on the first placement
+     - working tree between 40e878c and 5719402
+     - clock tree, before repair
+     - -162.6 (e3 tree)
+     - not recorded
+     - -389.3 (ADC inputs)
+     - not run
+     - not run
+     - not recorded
+     - clock_tree.rst
+   * - clock tree and repair on the second placement
+     - 5719402
+     - clock tree with setup and hold repair
+     - -19.1 (wide, placement parasitics)
+     - -714.5
+     - +6.5 (7,328 hold buffers)
+     - not run
+     - not run
+     - not recorded
+     - clock_tree.rst

@@ -17,28 +17,30 @@ review findings and the tests that cover them.
 ## Status
 
 Not signed off. The full design (`TAPS` = 4) passes every testbench run bit-exact against the
-reference model and has been taken through detailed placement. Its placed timing in wide mode and
-its cell count are open, and the clock tree, routing and the whole sign-off run are the next work.
-Open items are listed in `signoff/pending`.
+reference model, with mutants and coverage above their bars, and has been taken through the clock
+tree and repair; routing and the whole sign-off run follow with `make signoff`. Open items are
+listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| throughput, wide | 1 sample/cycle | 1.0 | bench run `workload`, commit c29c4a2 |
-| throughput, narrow | 1 sample/cycle | 1.0 | bench run `workload`, commit c29c4a2 |
-| backoff latency | 7 cycles at most | 5 cycles | bench run `workload`, commit c29c4a2 |
-| LMS loop latency | 9 cycles at most | 7 cycles | tests/units/lms_loop, commit c29c4a2 |
-| clock switch | 8 slow cycles, no clipped pulse | 6.5 `adc_n` cycles, no pulse under 416.7 ps (RTL only) | tests/switch, commit b175979 |
-| setup, slow corner, wide | met | WNS -106.4 ps, TNS -70,252 ps after placement (open) | runs/first_placement.rst |
-| setup, slow corner, narrow | met | `core` WNS +549.0 ps, TNS 0 after placement | runs/first_placement.rst |
-| hold, SS and FF | met | not run yet | |
-| skew | 80 ps at most | not run yet (no clock tree) | |
-| insertion delay | 350 ps at most | not run yet (no clock tree) | |
-| SLVT share | 32% at most | 15.8% at synthesis, 8.8% after placement | runs/first_placement.rst |
+| throughput, wide | 1 sample/cycle | 1.0 | `make bench`, commit 40e878c |
+| throughput, narrow | 1 sample/cycle | 1.0 | `make bench`, commit 40e878c |
+| backoff latency | 7 cycles at most | 5 cycles | `make bench`, commit 40e878c |
+| LMS loop latency | 9 cycles at most | 7 cycles | tests/units/lms_loop, commit 40e878c |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `make bench`, commit 40e878c |
+| coverage | 90% of lines and branches | 99.1% and 97.9% | `make bench`, commit 40e878c |
+| clock switch | 8 slow cycles, no clipped pulse | 6.5 `adc_n` cycles, no pulse under 416.7 ps (RTL) | tests/switch, commit b175979 |
+| setup, slow corner, wide, after placement | WNS -42 ps or better | WNS -105.0 ps, TNS -10,521 ps, ideal clocks (open) | runs/second_placement.rst |
+| setup, slow corner, narrow, after placement | met | `core` WNS +530.5 ps | runs/second_placement.rst |
+| setup and hold after the tree and repair, wide | met | WNS -19.1 ps, TNS -714.5 ps; hold +6.5 ps (placement parasitics) | runs/clock_tree.rst |
+| skew | 80 ps at most | 61.2 ps over the registers, wide, slow corner, before repair | runs/clock_tree.rst |
+| insertion delay | 350 ps at most | 399.8 ps at the latest register, 352.5 ps median (open) | runs/clock_tree.rst |
+| SLVT share | 32% at most | 8.1% after placement | runs/second_placement.rst |
 | static IR drop | 3% per rail | not run yet | |
-| cells | about 50,000 | 115,049 at synthesis, 117,621 placed, TAPS 4 (open) | runs/first_placement.rst |
-| outline | 1.5:1 at 54% | 257.5 x 172.3 um, 57.8% after placement | runs/first_placement.rst |
+| cells | about 50,000 | 106,840 at synthesis, 104,016 placed, TAPS 4 (open) | runs/second_placement.rst |
+| outline | 1.5:1 at 54% | 254.9 x 170.6 um, 53.9% from synthesis, 56.7% placed | runs/second_placement.rst |
 
 ## Building and testing
 
@@ -48,8 +50,11 @@ rumur (Debian package `rumur`) runs the protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: vectors, unit tests, `signoff run --only lock,design,bench,mutants`, the flow through detailed placement, the floorplan, scan and constraint checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command, run by `.ci/run`: vectors, unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, the floorplan, scan and constraint checks, and `signoff run --early` on the placed database |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make synth`, `make floorplan`, `make place` | the flow stages, into `build/aci` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, into `build/aci` |
+| `make signoff` | the whole flow to GDS, `signoff run` in every mode with `--record`, then the own checks: LMS loop latency, clock switch in RTL, checks/run_all.sh (scan shift, four-state reset, clock switch on the netlist with SDF, skew and insertion, SLVT share, utilization and keep-out) |
+| `make views` | hand-off views into `build/views`: GDS, LEF, Liberty for each mode and corner, netlist, SPEF, SDC and the scan chains |
+| `make unit-place UNIT=name`, `make unit-timing UNIT=name` | one unit placed alone and timed, for quick timing work |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
