@@ -59,6 +59,7 @@ export TNS_END_PERCENT = 5
 
 # routing
 export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_layers.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/layer_rc.tcl

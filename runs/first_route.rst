@@ -1,9 +1,9 @@
 First route
 ===========
 
-The second placement (commit 40e878c, flow of 5719402 with the SRAM leaf connection of 6164822)
+The second placement (RTL of commit 40e878c, flow of commit 5719402)
 was taken through the clock tree, repair and global routing with the committed flow, and into
-detailed routing, which had not finished when the session ended. No GDS and no sign-off run came
+detailed routing, which was in its third pass when the session ended. No GDS and no sign-off run came
 of it.
 
 Clock tree and repair took 34 minutes. Setup repair went from WNS -164.9 ps to -28.6 ps in 280
@@ -40,9 +40,38 @@ violations, almost all on M2 and M3:
    Short                0      2   2661     72    417     11     36
    eolKeepOut           0      0   9153      0    672      0    241
 
+The second pass took 46 minutes and brought the count to 3,317 (1,332 end-of-line keep-out and
+376 rechecks on M2, 433 spacing on M3); the third pass was running when the session ended.
+
 The stock layer adjustment of 0.25 on every layer is the cause to answer first: it leaves the
 cheap lower layers full while M5 to M7 stand nearly empty. flow/fastroute.tcl holds M2 back at
-0.6, M3 at 0.5 and M4 at 0.3, with 0.15 above; it was tried at global route only (below).
+0.6, M3 at 0.5 and M4 at 0.3, with 0.15 above, and is read before global routing
+(PRE_GLOBAL_ROUTE_TCL) so that placement keeps the stock figures. Tried at global route only, on
+the same clock-tree database without repair, it moved demand up with no overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - demand, stock
+     - demand, grt_layers.tcl
+   * - M2
+     - 346,192 (42.5%)
+     - 222,579 (56.0% of the reduced capacity)
+   * - M3
+     - 388,307 (34.3%)
+     - 331,323 (44.0%)
+   * - M4
+     - 144,656 (16.6%)
+     - 231,501 (29.7%)
+   * - M5
+     - 32,776 (3.3%)
+     - 90,387 (8.2%)
+   * - M6
+     - 76,116 (10.8%)
+     - 107,194 (13.3%)
+
+Whether it shortens detailed routing is for the next run to show.
 
 An earlier attempt on the first placement (tree e3 of runs/clock_tree.rst, hold repair only) had
 inserted 10,495 hold buffers and was stopped at half of the first detailed-routing pass (6,097

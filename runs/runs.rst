@@ -88,3 +88,13 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - clock_tree.rst
+   * - first route of the second placement
+     - 5719402
+     - global route with repair; detailed route stopped after its first pass
+     - -32.5 (wide, global-route parasitics)
+     - -1,722
+     - +10.0 at global route (819 more hold buffers)
+     - 0 (M2 42.5%, M3 34.3%, M5 3.3% of capacity)
+     - 29,502 after the first pass
+     - not recorded
+     - first_route.rst

@@ -17,9 +17,10 @@ review findings and the tests that cover them.
 ## Status
 
 Not signed off. The full design (`TAPS` = 4) passes every testbench run bit-exact against the
-reference model, with mutants and coverage above their bars, and has been taken through the clock
-tree and repair; routing and the whole sign-off run follow with `make signoff`. Open items are
-listed in `signoff/pending`.
+reference model, with mutants and coverage above their bars. It has been taken through the clock
+tree, repair and global routing; detailed routing did not finish in its first run
+(runs/first_route.rst), so there is no GDS and no whole sign-off run yet. Open items, with their
+figures, are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -35,12 +36,18 @@ listed in `signoff/pending`.
 | setup, slow corner, wide, after placement | WNS -42 ps or better | WNS -105.0 ps, TNS -10,521 ps, ideal clocks (open) | runs/second_placement.rst |
 | setup, slow corner, narrow, after placement | met | `core` WNS +530.5 ps | runs/second_placement.rst |
 | setup and hold after the tree and repair, wide | met | WNS -19.1 ps, TNS -714.5 ps; hold +6.5 ps (placement parasitics) | runs/clock_tree.rst |
-| skew | 80 ps at most | 61.2 ps over the registers, wide, slow corner, before repair | runs/clock_tree.rst |
-| insertion delay | 350 ps at most | 399.8 ps at the latest register, 352.5 ps median (open) | runs/clock_tree.rst |
+| skew | 80 ps at most | 102.4 ps over the registers, wide, slow corner, after repair (open) | checks/clock_tree on 4_1_cts, commit 40e878c |
+| insertion delay | 350 ps at most | 465.7 ps, wide, slow corner, after repair (open) | checks/clock_tree on 4_1_cts, commit 40e878c |
+| clock switch on the netlist | 8 slow cycles, no clipped pulse | 6.26 `adc_n` cycles, no clipped pulse at the mux or 650 leaves (SDF from placement parasitics) | checks/switch_sdf on 4_1_cts, commit 40e878c |
+| scan shift, four-state reset | every chain shifts, no unknown control output | 8 chains, 15,737 flops clean; no unknown output | checks/scan, checks/xprop on 4_1_cts, commit 40e878c |
+| routing | no overflow, no DRC | global route: no overflow; detailed route: 29,502 violations after the first pass, not finished (open) | runs/first_route.rst |
 | SLVT share | 32% at most | 8.1% after placement | runs/second_placement.rst |
 | static IR drop | 3% per rail | not run yet | |
 | cells | about 50,000 | 106,840 at synthesis, 104,016 placed, TAPS 4 (open) | runs/second_placement.rst |
 | outline | 1.5:1 at 54% | 254.9 x 170.6 um, 53.9% from synthesis, 56.7% placed | runs/second_placement.rst |
+
+Timing, skew and insertion figures that involve an SRAM rest on the fakeram typical-only Liberty
+model (with 10% derates) and are estimates at the slow and fast corners.
 
 ## Building and testing
 
