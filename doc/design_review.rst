@@ -47,7 +47,7 @@ written, added findings 10 to 14.
        was left out of the LMS loop budget, which then becomes 8 to 12 cycles.
      - serious
      - The third-order taps act on delays 3 and 4, so the basis is ready when the record reaches
-       the multipliers. The loop is 7 cycles.
+       the multipliers. The loop is 8 cycles, with a repeater stage on the replay bus.
      - LMS loop latency measurement on the RTL (tests/units/lms_loop); placed and routed timing
        of the loop at the slow corner.
    * - 5. An LVT clock path gives about 376 ps of insertion delay with the mux, over the 350 ps

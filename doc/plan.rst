@@ -352,6 +352,8 @@ the tap registers hold the update computed from it.
      - cycles
    * - replay register
      - 1
+   * - repeater on the replay bus
+     - 1
    * - multiplier
      - 2
    * - adder tree
@@ -361,7 +363,13 @@ the tap registers hold the update computed from it.
    * - update
      - 1
    * - total (specification: 9 at most)
-     - 7
+     - 8
+
+The repeater is one of the two spare cycles that the budget allows. The replay bus runs from the
+SRAM row to the LMS engine, and on the second placement its wire and the engine's first multiplier
+stage did not fit one cycle (runs/second_placement.rst). The repeater delays every record, flag and
+``replay_done`` alike, so the taps in use still lag the updates by six records, and the arithmetic
+is unchanged.
 
 The third-order basis needs three stages at the slow corner. The third-order taps act on delays 3
 and 4, so the basis of record ``n - 3`` is ready when record ``n`` reaches the multipliers and both

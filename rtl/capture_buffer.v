@@ -9,7 +9,7 @@ module capture_buffer (
     input  wire        capture_last,
     input  wire        training_abort,
 
-    output wire [63:0] replay_record,
+    output reg  [63:0] replay_record,
     output reg         replay_valid,
     output reg         replay_first,
     output reg         replay_done
@@ -53,7 +53,10 @@ module capture_buffer (
     reg        issue_first;
     reg        read_valid;
     reg        read_first;
+    reg        bus_valid;
+    reg        bus_first;
     reg        done_delay;
+    reg        done_repeat;
 
     wire       record_taken;
     wire [9:0] record_index;
@@ -204,26 +207,32 @@ module capture_buffer (
         end
     end
 
-    // replay flags, aligned with the replay registers
+    // replay flags: bus_* aligned with the replay registers, replay_* with the repeater
     always @(posedge clk) begin
         if (reset || training_abort) begin
             issue_valid <= 1'b0;
             issue_first <= 1'b0;
             read_valid <= 1'b0;
             read_first <= 1'b0;
+            bus_valid <= 1'b0;
+            bus_first <= 1'b0;
             replay_valid <= 1'b0;
             replay_first <= 1'b0;
             done_delay <= 1'b0;
+            done_repeat <= 1'b0;
             replay_done <= 1'b0;
         end else begin
             issue_valid <= reading;
             issue_first <= reading & (read_index == 10'd0);
             read_valid <= issue_valid;
             read_first <= issue_first;
-            replay_valid <= read_valid;
-            replay_first <= read_first;
+            bus_valid <= read_valid;
+            bus_first <= read_first;
+            replay_valid <= bus_valid;
+            replay_first <= bus_first;
             done_delay <= done_message;
-            replay_done <= done_delay;
+            done_repeat <= done_delay;
+            replay_done <= done_repeat;
         end
     end
 
@@ -267,8 +276,8 @@ module capture_buffer (
                 end
             end
 
-            // Four copies of the select, one per 16 bits of the replay bus, for the LMS
-            // engine's first stage. The keep stops synthesis from merging them again.
+            // Four copies of the select, one per 16 bits of the replay bus, which runs the
+            // length of the SRAM row to the repeater. The keep stops synthesis from merging them.
             genvar copy;
             for (copy = 0; copy < 4; copy = copy + 1) begin : g_select
                 (* keep *)
@@ -316,7 +325,23 @@ module capture_buffer (
         end
     endgenerate
 
-    assign replay_record = replay_term[0] | replay_term[1] | replay_term[2] | replay_term[3]
-                         | replay_term[4] | replay_term[5] | replay_term[6] | replay_term[7];
+    wire [63:0] replay_bus;
+    wire        repeater_gate;
+    wire        repeater_clk;
+
+    assign replay_bus = replay_term[0] | replay_term[1] | replay_term[2] | replay_term[3]
+                      | replay_term[4] | replay_term[5] | replay_term[6] | replay_term[7];
+
+    // Repeater stage on the replay bus. The bus runs from the SRAM row to the LMS engine, and
+    // without this stage the wire and the engine's first multiplier stage share one cycle. The
+    // repeater takes each record and holds it between records, since the engine reads the bus only
+    // with replay_valid; during a reset it takes the bus's zero.
+    assign repeater_gate = reset | bus_valid;
+
+    clock_gate u_repeater_gate (.clk(clk), .enable(repeater_gate), .test_enable(scan_en), .gated_clk(repeater_clk));
+
+    always @(posedge repeater_clk) begin
+        replay_record <= replay_bus;
+    end
 
 endmodule

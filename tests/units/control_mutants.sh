@@ -37,7 +37,7 @@ mutant no_stall config_parser packet_decoder.v 's/assign word_ready = ~set_write
 mutant no_guard_smp output_packer output_packer.v 's/assign fifo_ready = link_open & (queue_count != 2'"'"'d3);/assign fifo_ready = queue_count != 2'"'"'d3;/;s/if (bb_flush || !link_open) begin/if (bb_flush) begin/'
 mutant odd_first output_packer output_packer.v 's/packed_word <= {residual, first_sample};/packed_word <= {first_sample, residual};/'
 mutant full_second_pass capture_buffer capture_buffer.v 's/localparam LAST_SHORT_RECORD = 10'"'"'d1007;/localparam LAST_SHORT_RECORD = 10'"'"'d1023;/'
-mutant abort_keeps_flags capture_buffer capture_buffer.v '/replay flags, aligned/,/end else begin/s/if (reset || training_abort) begin/if (reset) begin/'
+mutant abort_keeps_flags capture_buffer capture_buffer.v '/replay flags: bus_/,/end else begin/s/if (reset || training_abort) begin/if (reset) begin/'
 mutant load_before_write coefficient_store coefficient_store.v 's/end else if (write_pending) begin/end else if (write_pending \&\& !load_pending) begin/'
 mutant load_before_writeback coefficient_store coefficient_store.v 's/if (writeback_pending) begin/if (writeback_pending \&\& !load_pending) begin/'
 mutant late_training_abort coefficient_store coefficient_store.v 's/load_request <= load_event | in_use_write;/load_request <= load_event;/'

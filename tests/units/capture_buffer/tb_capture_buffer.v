@@ -141,6 +141,43 @@ module tb_capture_buffer;
         end
     end
 
+    // read to replay: each SRAM read cycle, matched in order with the replay_valid cycles. The
+    // SRAM reads at the edge that ends its port cycle, the replay register takes the word at the
+    // next edge and the repeater at the one after, so replay_valid is seen three cycles on.
+    localparam READ_TO_REPLAY = 3;
+    integer read_queue [0:15];
+    integer read_head;
+    integer read_tail;
+    integer rb;
+    integer read_cycle;
+
+    always @(posedge clk) begin
+        read_cycle = read_cycle + 1;
+        if (replay_valid) begin
+            if (read_head == read_tail) begin
+                $display("FAIL replay_valid at %0d without an SRAM read", read_cycle);
+                failures = failures + 1;
+            end else begin
+                if (read_cycle - read_queue[read_head % 16] != READ_TO_REPLAY) begin
+                    if (failures < 20) begin
+                        $display("FAIL replay_valid %0d cycles after its SRAM read, expected %0d", read_cycle - read_queue[read_head % 16], READ_TO_REPLAY);
+                    end
+                    failures = failures + 1;
+                end
+                read_head = read_head + 1;
+            end
+        end
+        if (training_abort) begin
+            read_head = read_tail;
+        end
+        for (rb = 0; rb < 8; rb = rb + 1) begin
+            if (port_enable(rb) && !port_write(rb) && !training_abort) begin
+                read_queue[read_tail % 16] = read_cycle;
+                read_tail = read_tail + 1;
+            end
+        end
+    end
+
     // sram ports: ownership, placement, handover latency
     integer last_write_cycle [0:1];
     integer first_read_cycle [0:1];
@@ -370,6 +407,9 @@ module tb_capture_buffer;
 
     initial begin
         failures = 0;
+        read_head = 0;
+        read_tail = 0;
+        read_cycle = 0;
         training = 0;
         cycle = 0;
         sending = 1'b0;

@@ -1,6 +1,10 @@
 #!/usr/bin/env python3
 """Measure the LMS loop on the RTL: from the edge that launches a replayed record out of its
-SRAM to the edge after which the tap registers hold its update. Fails above 9 cycles."""
+SRAM to the edge after which the tap registers hold its update. Fails above 9 cycles.
+
+The engine is simulated alone; the capture buffer's replay register and its repeater stand in as
+replay_path with one extra stage (REPEATER_STAGES), which the capture buffer's unit test holds to
+the RTL."""
 import argparse
 import os
 import re
@@ -13,12 +17,14 @@ RTL = os.path.join(ROOT, 'rtl')
 SOURCES = ['lms_engine', 'training_control', 'tap_registers', 'lms_step', 'tap_update', 'third_order_basis',
            'complex_fir', 'complex_multiplier', 'booth_encoder', 'booth_rows', 'carry_save_tree', 'clock_gate']
 LIMIT = 9
+# the capture buffer's repeater on the replay bus
+REPEATER_STAGES = 1
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--taps', type=int, default=6)
-    parser.add_argument('--replay-stages', type=int, default=0,
+    parser.add_argument('--replay-stages', type=int, default=REPEATER_STAGES,
                         help='extra registers on the replay bus between the replay register and the engine')
     args = parser.parse_args()
     build = os.path.join(ROOT, 'build', 'units', 'lms_loop')

@@ -29,7 +29,7 @@ figures, are listed in `signoff/pending`.
 | throughput, wide | 1 sample/cycle | 1.0 | `make bench`, commit 40e878c |
 | throughput, narrow | 1 sample/cycle | 1.0 | `make bench`, commit 40e878c |
 | backoff latency | 7 cycles at most | 5 cycles | `make bench`, commit 40e878c |
-| LMS loop latency | 9 cycles at most | 7 cycles | tests/units/lms_loop, commit 40e878c |
+| LMS loop latency | 9 cycles at most | 8 cycles (repeater on the replay bus) | tests/units/lms_loop, RTL of this commit and later |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `make bench`, commit 40e878c |
 | coverage | 90% of lines and branches | 99.1% and 97.9% | `make bench`, commit 40e878c |
 | clock switch | 8 slow cycles, no clipped pulse | 6.5 `adc_n` cycles, no pulse under 416.7 ps (RTL) | tests/switch, commit b175979 |
