@@ -63,6 +63,7 @@ module lms_engine #(
     wire [TAPS*32-1:0]   training_taps;
     wire [TAPS*96-1:0]   training_digits;
     wire [TAPS*32-1:0]   updated_taps;
+    wire [TAPS*48-1:0]   updated_digits;
 
     wire                 accept;
     wire                 first;
@@ -152,6 +153,7 @@ module lms_engine #(
         .training_reference(training_reference),
         .update_write(valid_pipe[6]),
         .update_taps(updated_taps),
+        .update_digits(updated_digits),
         .taps0(lower_taps),
         .taps1(upper_taps),
         .training_taps(training_taps),
@@ -353,7 +355,8 @@ module lms_engine #(
                 .negative_q(negative_q[k]),
                 .same_sign_i(same_sign_i[k]),
                 .same_sign_q(same_sign_q[k]),
-                .updated(updated_taps[32*k +: 32])
+                .updated(updated_taps[32*k +: 32]),
+                .updated_digits(updated_digits[48*k +: 48])
             );
         end
     endgenerate

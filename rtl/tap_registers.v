@@ -11,6 +11,7 @@ module tap_registers #(
     input  wire               training_reference,
     input  wire               update_write,
     input  wire [TAPS*32-1:0] update_taps,
+    input  wire [TAPS*48-1:0] update_digits,
     output wire [TAPS*32-1:0] taps0,
     output wire [TAPS*32-1:0] taps1,
     output wire [TAPS*32-1:0] training_taps,
@@ -52,17 +53,24 @@ module tap_registers #(
 
             // copy of the training reference's taps, so that no reference select sits in the LMS loop
             wire        active_write;
+            wire        update_only;
+            wire [31:0] set_value;
             wire [31:0] active_next;
+            wire [47:0] set_digits;
             wire [47:0] active_next_digits;
 
             assign active_write = (load_write & word_match) | training_start | update_write;
-            assign active_next = (load_write && word_match) ? (training_reference ? load_data1[32*(k%4) +: 32] : load_data0[32*(k%4) +: 32])
-                               : training_start ? (training_reference ? upper_taps[32*k +: 32] : lower_taps[32*k +: 32])
-                               : update_taps[32*k +: 32];
+            assign update_only = ~(load_write & word_match) & ~training_start;
+            assign set_value = (load_write && word_match) ? (training_reference ? load_data1[32*(k%4) +: 32] : load_data0[32*(k%4) +: 32])
+                             : (training_reference ? upper_taps[32*k +: 32] : lower_taps[32*k +: 32]);
+            assign active_next = update_only ? update_taps[32*k +: 32] : set_value;
 
-            // booth digits for the multipliers
-            booth_encoder #(.WIDTH(16)) u_digits_i (.multiplier(active_next[15:0]), .digits(active_next_digits[23:0]));
-            booth_encoder #(.WIDTH(16)) u_digits_q (.multiplier(active_next[31:16]), .digits(active_next_digits[47:24]));
+            // booth digits for the multipliers; an update brings its own, formed ahead of the
+            // error signs in tap_update
+            booth_encoder #(.WIDTH(16)) u_digits_i (.multiplier(set_value[15:0]), .digits(set_digits[23:0]));
+            booth_encoder #(.WIDTH(16)) u_digits_q (.multiplier(set_value[31:16]), .digits(set_digits[47:24]));
+
+            assign active_next_digits = update_only ? update_digits[48*k +: 48] : set_digits;
 
             // The digits are held once per product (ii, qi, qq, iq) to halve their fanout. The
             // keep stops synthesis from merging the copies.
