@@ -22,7 +22,9 @@ foreach gate {u_clock_mux.u_gate_wide u_clock_mux.u_gate_narrow} {
   }
 }
 
-# srams on the register tree
+# srams on the register tree, each on the nearest leaf that has none yet: four srams on one leaf
+# made it and its registers 100 ps late
+set taken {}
 foreach sram $::sram_clocks {
   lassign $sram name root
   set pin [[$block findInst $name] findITerm clk]
@@ -45,6 +47,9 @@ foreach sram $::sram_clocks {
     }
   }
   foreach net $leaves {
+    if {[$net getName] in $taken} {
+      continue
+    }
     foreach driver [$net getITerms] {
       if {![$driver isOutputSignal]} {
         continue
@@ -62,6 +67,7 @@ foreach sram $::sram_clocks {
   }
 
   $pin connect $nearest
+  lappend taken [$nearest getName]
   utl::report "cts: $name on [$nearest getName], [format %.1f [expr {double($nearest_distance) / $dbu}]] um from its driver"
 }
 
