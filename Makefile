@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place check-floorplan check-setup ci clean-flow
+.PHONY: synth floorplan place place-timing check-floorplan check-setup ci clean-flow
 
 synth:
 	$(ORFS) synth
@@ -19,6 +19,11 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+# slack per mode at the slow corner, ideal clocks, placement parasitics
+PLACE_TIMING_ODB ?= $(RESULTS)/3_place.odb
+place-timing:
+	$(ORFS) run RUN_SCRIPT=flow/place_timing.tcl RUN_LOG_NAME_STEM=place_timing ODB=$(PLACE_TIMING_ODB) MODES="wide narrow shift"
 
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan

@@ -98,3 +98,43 @@ synthesized standard-cell and SRAM area.
      - 29,502 after the first pass
      - not recorded
      - first_route.rst
+   * - global route of the second placement with the layer adjustments
+     - c2399be
+     - global route with repair; detailed route stopped in pin access
+     - -28.2 (wide, global-route parasitics)
+     - -1,299
+     - +10.0 at global route (418 more hold buffers)
+     - 0 (M2 56.0%, M3 44.0%, M5 8.2% of the adjusted capacity)
+     - not run
+     - not recorded
+     - third_placement.rst
+   * - third placement, replay repeater
+     - ba1262b
+     - clock tree with setup and hold repair
+     - -114.7 (wide, placed), -39.4 (after the tree and repair)
+     - -39,767 (placed), -10,366 (after repair)
+     - +5.3 after repair (8,473 hold buffers)
+     - not run
+     - not run
+     - not recorded
+     - third_placement.rst
+   * - clock tree experiments on the third placement
+     - working tree between ba1262b and 8f7af1f
+     - clock tree, before repair
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+     - third_placement.rst
+   * - fourth placement, tap update with the signs last
+     - 32314de (flow of 8f7af1f)
+     - global route with repair, then detailed route
+     - -71.8 (wide, placed), +545.5 (narrow core, placed), -38.5 (after the tree and repair), -28.7 (global route)
+     - -11,869 (placed), -9,892 (after the tree), -3,821 (global route)
+     - +3.1 after the tree (8,329 hold buffers), +10.0 at global route (453 more)
+     - 0 (M2 57.2%, M3 44.9%, M4 33.1%, M5 8.9% of the adjusted capacity)
+     - see the route record
+     - 111,929 cells at synthesis
+     - third_placement.rst
