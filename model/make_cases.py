@@ -241,10 +241,16 @@ def case_gain_abort(trained):
     scenario.packet(0, 6800, samples)
     scenario.desired[3000:3040] += 2300 * np.exp(2j * np.pi * 50 / 1200 * np.arange(40))
     scenario.stretch(6000, 6800)
+
+    # with no holdoff, attacks on two adjacent samples change the gain state twice, so the second
+    # load is asked for while the store still serves the first
+    scenario.pulse(7600)
+    scenario.pulse(7601)
     untrained = [trained[0], [(0, 0)] * model.STORE_SLOTS]
-    scenario.config(0, *set_write(0, untrained), *set_write(1, scaled(trained, 0.75)), load_command(),
+    scenario.config(0, *set_write(0, untrained), *set_write(1, scaled(trained, 0.75)),
+                    *set_write(2, scaled(trained, 0.5)), load_command(),
                     register_write("mu_shift", 4), register_write("hold_cycles", 512))
-    scenario.config(6200, register_write("control", 0x5))
+    scenario.config(6200, register_write("control", 0x5), register_write("attack_holdoff", 0))
     return scenario
 
 
@@ -389,8 +395,11 @@ def check_gain_abort(result):
         problems.append("expected one aborted training of the upper reference")
     if not any("aborted by gain change" in text for text in texts):
         problems.append("the abort was not caused by the gain state")
-    if [code for _, code in result.strobes] != [8, 7]:
-        problems.append("expected an attack to 8 and one release, got %s" % result.strobes)
+    if [code for _, code in result.strobes] != [8, 7, 15, 23]:
+        problems.append("expected an attack to 8, one release and attacks to 15 and 23, got %s" % result.strobes)
+    changes = [n for n, text in result.events if text.startswith("gain state")]
+    if len(changes) != 4 or changes[3] != changes[2] + 1:
+        problems.append("expected the last two gain changes on adjacent samples, got %s" % changes)
     return problems
 
 
