@@ -371,6 +371,11 @@ stage did not fit one cycle (runs/second_placement.rst). The repeater delays eve
 ``replay_done`` alike, so the taps in use still lag the updates by six records, and the arithmetic
 is unchanged.
 
+The update stage forms, for each tap and lane, the four sums of the tap and its step (sum or
+difference step, added or taken off) and the Booth digits of each, before the error signs are
+known. The two sign registers then select one sum and its digits, so the signs enter the stage
+only at its last multiplexer.
+
 The third-order basis needs three stages at the slow corner. The third-order taps act on delays 3
 and 4, so the basis of record ``n - 3`` is ready when record ``n`` reaches the multipliers and both
 paths take the same stages. The canceller has twice the lead, because each reference arrives every
@@ -569,3 +574,9 @@ so ``TAPS`` 4, whose linear taps sit on delays 0 and 1, removes little of it. A 
 update. With round half up in that place the model gains 3 to 6 dB for ``TAPS`` 5 to 8, but the
 specification keeps the floor shift. The third-order basis scales as ``o^3 / 2^23``, so it matters only for references
 near full scale and adds nothing at these levels.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 32314de. A later change to rtl/ needs a reason from a timing, sign-off
+or check report, a review finding or a failing test, named in its commit and in runs/.

@@ -16,10 +16,9 @@ review findings and the tests that cover them.
 
 ## Status
 
-Not signed off. The full design (`TAPS` = 4) passes every testbench run bit-exact against the
-reference model, with mutants and coverage above their bars. It has been taken through the clock
-tree, repair and global routing; detailed routing did not finish in its first run
-(runs/first_route.rst), so there is no GDS and no whole sign-off run yet. Open items, with their
+Not signed off. The RTL is frozen at commit 32314de; later RTL changes need a reason from a report,
+a review or a failing test. The full design (`TAPS` = 4) passes every testbench run bit-exact
+against the reference model, with mutants and coverage above their bars. Open items, with their
 figures, are listed in `signoff/pending`.
 
 ## Targets and results
