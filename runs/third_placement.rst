@@ -154,6 +154,11 @@ the repaired tree (4_1_cts.odb, placement parasitics):
      - 95.0
      - 139.5
 
+On this placement the SRAM of capture bank 0 still came last (467.6 ps): its nearest free leaf was
+50 um away. Letting SRAMs share a leaf at a cost of 25 um for each SRAM already on it (x7, before
+repair) put banks 0 and 1 on one leaf and read 478.9 ps and 115.3 ps of register skew, against
+467.6 ps and 103.0 ps, so the flow keeps one SRAM a leaf.
+
 Global route with the layer adjustments had no overflow. Its repair took wide setup from -62.8 ps
 to -28.7 ps (TNS -3,821 ps over 691 endpoints) and added 453 hold buffers, in 25 minutes. The
 worst endpoints are in the canceller's and the LMS engine's third-order basis products
