@@ -138,3 +138,13 @@ synthesized standard-cell and SRAM area.
      - see the route record
      - 111,929 cells at synthesis
      - third_placement.rst
+   * - fourth placement routed and signed off
+     - 32314de (flow of 8f7af1f)
+     - GDS and a whole sign-off run in every mode
+     - -27.3 (wide SS), +94.8 (narrow SS), extracted parasitics
+     - -440 (wide SS, 78 endpoints)
+     - -19.5 to -22.2 in wide and narrow (one scan input), -128 to -185 in shift
+     - 0 (router), 0 violations after detailed routing
+     - 0 (258 rules)
+     - 120,057 cells placed, utilization 59.0%
+     - signoff.rst
