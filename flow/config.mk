@@ -24,9 +24,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
 # the multipliers map faster without the stock full-adder cells and the generic abc pass;
-# synthesis stays flat so that the constraints can name the flat instances
+# synthesis stays flat so that the constraints can name the flat instances;
+# -nofsm keeps the RTL's state encodings, since re-encoded state registers (3 to 6 and 2 to 4 bits)
+# have no partner in the RTL for sign-off's register matching
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
 
 # floorplan
 # the outline is computed in flow/floorplan.tcl; this only seeds the first initialize_floorplan
@@ -60,6 +62,8 @@ export TNS_END_PERCENT = 5
 # routing
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_layers.tcl
+# the eco variant repairs on extracted parasitics, then routes the touched nets again (make eco)
+export PRE_FILLCELL_TCL = $(if $(filter eco,$(FLOW_VARIANT)),flow/eco.tcl)
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/layer_rc.tcl

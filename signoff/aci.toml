@@ -2,14 +2,15 @@ include = "signoff/aci.limits.toml"
 design = "design.json"
 patience = 4
 
-# the flow's work folder; another run is signed off with -D work=FOLDER
+# the flow's work folder and variant; another run is signed off with -D work=FOLDER -D variant=NAME
 [vars]
 work = "build/aci"
+variant = "base"
 
 [files]
-synth = "$work/results/asap7/aci/base/1_2_yosys.v"
-odb = "$work/results/asap7/aci/base/6_final.odb"
-gds = "$work/results/asap7/aci/base/6_final.gds"
+synth = "$work/results/asap7/aci/$variant/1_2_yosys.v"
+odb = "$work/results/asap7/aci/$variant/6_final.odb"
+gds = "$work/results/asap7/aci/$variant/6_final.gds"
 
 # modes, the main one first
 [[mode]]
