@@ -224,7 +224,35 @@ append_env_var arguments OR_SEED -or_seed 1
 append_env_var arguments OR_K -or_k 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log {*}$arguments -verbose 1
+# the router can stop on a pin without an access point (DRT-1231) on a net that was not touched, when
+# a neighbour's old wires block the pin; the nets of the cells that the message names then lose their
+# wires too, and the router runs again, at most three times
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log {*}$arguments -verbose 1} message]} {
+    break
+  }
+  if {$attempt > 3 || ![string match "*DRT-1231*" $message]} {
+    error $message
+  }
+  set cleared 0
+  foreach word [regexp -all -inline {[^\s(){}]+} $message] {
+    set inst [$block findInst [regsub {/[^/]*$} $word ""]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  if {$cleared == 0} {
+    error "eco: no cell named in: $message"
+  }
+  utl::report "eco: detailed_route stopped on a pin without access, $cleared nets of the named cells lose their wires, attempt [expr {$attempt + 1}]"
+}
 if {![design_is_routed]} {
   utl::error FLW 21 "eco: nets left unrouted"
 }
