@@ -68,7 +68,7 @@ desired-tone:
 	$(PYTHON) tests/units/band_splitter/desired_tone.py
 
 picture:
-	PICTURE_ODB=$(ECO_RESULTS)/$(PICTURE_STAGE).odb PICTURE_BOXES=$(WORK_HOME)/picture_boxes.txt \
+	PICTURE_ODB=$(RESULTS)/$(PICTURE_STAGE).odb PICTURE_BOXES=$(WORK_HOME)/picture_boxes.txt \
 		openroad -exit -no_init flow/layout_picture.tcl
 	$(PYTHON) flow/layout_picture.py $(WORK_HOME)/picture_boxes.txt runs/layout.png
 
@@ -98,7 +98,8 @@ final:
 	$(ORFS) finish
 
 # eco on the routed database, as the flow variant eco: flow/eco.tcl repairs on extracted parasitics
-# and routes the touched nets again, then fill and the final stage follow
+# and routes the touched nets again, then fill and the final stage follow; not yet part of make signoff,
+# since its detailed routing did not converge (runs/eco.rst)
 ECO_RESULTS = $(WORK_HOME)/results/asap7/aci/eco
 
 .PHONY: eco
@@ -109,36 +110,36 @@ eco: route
 	cd $(RESULTS) && cp -p $$(ls | grep -v -e '^5_3_' -e '^5_route' -e '^6_') $(abspath $(ECO_RESULTS))
 	$(ORFS) FLOW_VARIANT=eco finish
 
-# the whole run from a clean checkout, then sign-off and the own checks on the eco's final database
+# the whole run from a clean checkout, then sign-off and the own checks
 .PHONY: signoff
 
-signoff: eco
+signoff: final
 	status=0; \
-	$(SIGNOFF) --record -D variant=eco --out build/signoff/aci || status=1; \
+	$(SIGNOFF) --record --out build/signoff/aci || status=1; \
 	$(PYTHON) tests/units/lms_loop/measure_lms_loop.py || status=1; \
 	tests/switch/run.sh || status=1; \
-	checks/run_all.sh $(ECO_RESULTS)/6_final.odb || status=1; \
+	checks/run_all.sh || status=1; \
 	exit $$status
 
-# hand-off views of the eco's final database: gds, lef, liberty for each mode and corner, netlist, spef, sdc and scan chains
+# hand-off views: gds, lef, liberty for each mode and corner, netlist, spef, sdc and scan chains
 VIEWS = build/views
 MODES = wide narrow shift
 VIEW_CORNERS = slow typical fast
 
 .PHONY: views
 
-views: eco
+views: final
 	mkdir -p $(VIEWS)
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/aci.gds
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/aci.spef
-	cp $(ECO_RESULTS)/scan_chains.def $(VIEWS)/aci_scan_chains.def
+	cp $(RESULTS)/6_final.gds $(VIEWS)/aci.gds
+	cp $(RESULTS)/6_final.spef $(VIEWS)/aci.spef
+	cp $(RESULTS)/scan_chains.def $(VIEWS)/aci_scan_chains.def
 	for mode in $(MODES); do \
 		grep -v set_driving_cell constraints/$$mode.sdc > $(VIEWS)/$$mode.sdc || exit 1; \
 	done
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/views_layout.tcl RUN_LOG_NAME_STEM=views_layout VIEWS_DIR=$(abspath $(VIEWS))
+	$(ORFS) run RUN_SCRIPT=flow/views_layout.tcl RUN_LOG_NAME_STEM=views_layout VIEWS_DIR=$(abspath $(VIEWS))
 	for mode in $(MODES); do \
 		for corner in $(VIEW_CORNERS); do \
-			$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$${mode}_$$corner \
+			$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$${mode}_$$corner \
 				VIEWS_DIR=$(abspath $(VIEWS)) VIEW_MODE=$$mode VIEW_CORNER=$$corner || exit 1; \
 		done; \
 	done
