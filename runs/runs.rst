@@ -148,3 +148,23 @@ synthesized standard-cell and SRAM area.
      - 0 (258 rules)
      - 120,057 cells placed, utilization 59.0%
      - signoff.rst
+   * - make signoff from a clean checkout, synthesis with -nofsm
+     - c770960 (RTL 32314de)
+     - GDS, a whole sign-off run in every mode (SIGNOFF OPEN) and the own checks
+     - -5.6 (wide SS), +76.8 (narrow SS), extracted parasitics; -30.0 at global route
+     - -32.5 (wide SS, 14 endpoints)
+     - -29.5 to -32.7 in wide and narrow (one scan input), -127 to -176 in shift
+     - 0 (router), 0 violations after detailed routing
+     - drc passes (94 of 468 windows)
+     - 111,793 cells at synthesis, 118,716 placed, utilization 58.8%
+     - signoff.rst
+   * - ECO on the clean checkout's routed database
+     - 8229239
+     - repair done (estimated +5.1 setup, +10.0 hold in wide); detailed routing stopped at 1,011,640 violations in its first pass
+     - +5.1 (estimate)
+     - 0 (estimate)
+     - +10.0 in wide (estimate)
+     - not run
+     - not converged
+     - 498 cells new, moved or resized
+     - eco.rst
