@@ -92,8 +92,8 @@ module lms_engine #(
     reg  [31:0]          desired_pipe [2:5];
     reg  [23:0]          linear_pipe [3:5];
     reg  [23:0]          cubic_pipe [2:5];
-    reg  [30*LINEAR-1:0] linear_window;
-    reg  [59:0]          cubic_window;
+    wire [4*30*LINEAR-1:0] linear_windows;
+    wire [4*60-1:0]      cubic_windows;
     reg  [TAPS-1:0]      negative_i;
     reg  [TAPS-1:0]      negative_q;
     reg  [TAPS-1:0]      same_sign_i;
@@ -191,6 +191,7 @@ module lms_engine #(
     // operands ungated and clear their products a cycle later, which keeps replay_first and
     // its fanout off the multiplier inputs.
     genvar k;
+    genvar r;
     generate
         for (k = 0; k < LINEAR; k = k + 1) begin : g_linear
             wire [23:0] operand;
@@ -315,42 +316,59 @@ module lms_engine #(
         .step(new_cubic)
     );
 
+    // Each bit of the update window fed an adder input in all four candidates of both lanes of its
+    // tap update, and the register with its fanout buffers came to 172 ps before the first adder
+    // cell on the slowest path after placement. Each candidate now has its own copy of the windows.
+    // The keep stops synthesis from merging the copies.
     generate
-        if (LINEAR > 1) begin : g_window
-            always @(posedge datapath_clk) begin
-                if (valid_pipe[5]) begin
-                    linear_window <= {first_pipe[5] ? {30*(LINEAR-1){1'b0}} : linear_window[30*(LINEAR-1)-1:0], new_linear};
+        for (r = 0; r < 4; r = r + 1) begin : g_window
+            reg [30*LINEAR-1:0] linear_window;
+            reg [59:0]          cubic_window;
+
+            if (LINEAR > 1) begin : g_shift
+                (* keep *)
+                always @(posedge datapath_clk) begin
+                    if (valid_pipe[5]) begin
+                        linear_window <= {first_pipe[5] ? {30*(LINEAR-1){1'b0}} : linear_window[30*(LINEAR-1)-1:0], new_linear};
+                    end
+                end
+            end else begin : g_single
+                (* keep *)
+                always @(posedge datapath_clk) begin
+                    if (valid_pipe[5]) begin
+                        linear_window <= new_linear;
+                    end
                 end
             end
-        end else begin : g_single
+
+            (* keep *)
             always @(posedge datapath_clk) begin
                 if (valid_pipe[5]) begin
-                    linear_window <= new_linear;
+                    cubic_window <= {first_pipe[5] ? 30'd0 : cubic_window[29:0], new_cubic};
                 end
             end
+
+            assign linear_windows[30*LINEAR*r +: 30*LINEAR] = linear_window;
+            assign cubic_windows[60*r +: 60] = cubic_window;
         end
     endgenerate
-
-    always @(posedge datapath_clk) begin
-        if (valid_pipe[5]) begin
-            cubic_window <= {first_pipe[5] ? 30'd0 : cubic_window[29:0], new_cubic};
-        end
-    end
 
     // update
     generate
         for (k = 0; k < TAPS; k = k + 1) begin : g_update
-            wire [29:0] step;
+            wire [4*30-1:0] steps;
 
-            if (k < LINEAR) begin : g_linear_step
-                assign step = linear_window[30*k +: 30];
-            end else begin : g_cubic_step
-                assign step = cubic_window[30*(k-LINEAR) +: 30];
+            for (r = 0; r < 4; r = r + 1) begin : g_copy
+                if (k < LINEAR) begin : g_linear_step
+                    assign steps[30*r +: 30] = linear_windows[30*LINEAR*r + 30*k +: 30];
+                end else begin : g_cubic_step
+                    assign steps[30*r +: 30] = cubic_windows[60*r + 30*(k-LINEAR) +: 30];
+                end
             end
 
             tap_update u_tap_update (
                 .tap(training_taps[32*k +: 32]),
-                .step(step),
+                .steps(steps),
                 .negative_i(negative_i[k]),
                 .negative_q(negative_q[k]),
                 .same_sign_i(same_sign_i[k]),

@@ -1,6 +1,6 @@
 module tap_update (
     input  wire [31:0] tap,
-    input  wire [29:0] step,
+    input  wire [119:0] steps,
     input  wire        negative_i,
     input  wire        negative_q,
     input  wire        same_sign_i,
@@ -8,11 +8,6 @@ module tap_update (
     output wire [31:0] updated,
     output wire [47:0] updated_digits
 );
-
-    wire [13:0] sum_shifted;
-    wire        sum_remainder;
-    wire [13:0] difference_shifted;
-    wire        difference_remainder;
 
     // candidates by {same_sign, negative}: 0 difference added, 1 difference taken off,
     // 2 sum added, 3 sum taken off
@@ -23,11 +18,6 @@ module tap_update (
     wire [1:0]      select_i;
     wire [1:0]      select_q;
 
-    assign sum_shifted = step[13:0];
-    assign sum_remainder = step[14];
-    assign difference_shifted = step[28:15];
-    assign difference_remainder = step[29];
-
     // wi += (si zi + sq zq) >>> mu, wq += (sq zi - si zq) >>> mu
     // same_sign_i and same_sign_q are copies of negative_i == negative_q, one per lane.
     // The signs come from the error comparison at the start of the cycle, so all four sums of
@@ -35,9 +25,14 @@ module tap_update (
     genvar c;
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_candidate
-            localparam SAME = c / 2;
-            localparam NEGATIVE = c % 2;
+            localparam SAME = (c >= 2) ? 1'b1 : 1'b0;
+            localparam NEGATIVE = (c % 2 == 1) ? 1'b1 : 1'b0;
 
+            wire [29:0] step;
+            wire [13:0] sum_shifted;
+            wire        sum_remainder;
+            wire [13:0] difference_shifted;
+            wire        difference_remainder;
             wire [13:0] step_i;
             wire [13:0] step_q;
             wire        remainder_i;
@@ -48,6 +43,13 @@ module tap_update (
             wire [16:0] total_q;
             wire [15:0] saturated_i;
             wire [15:0] saturated_q;
+
+            // each candidate reads its own copy of the step, to keep the step registers' fanout low
+            assign step = steps[30*c +: 30];
+            assign sum_shifted = step[13:0];
+            assign sum_remainder = step[14];
+            assign difference_shifted = step[28:15];
+            assign difference_remainder = step[29];
 
             assign step_i = SAME ? sum_shifted : difference_shifted;
             assign step_q = SAME ? difference_shifted : sum_shifted;

@@ -32,11 +32,8 @@ module third_order_basis (
 
     reg  [11:0] operand_i_q;
     reg  [11:0] operand_q_q;
-    reg  [SQUARE_SPLIT*SQUARE_WIDTH-1:0] square_rows_q1;
-
-    wire [2*SQUARE_WIDTH-1:0] square_pair;
-    wire [SQUARE_WIDTH-1:0]   square_sum;
-    wire [12:0]               power;
+    wire [12:0]               power_i;
+    wire [12:0]               power_q;
     wire [17:0]               operand_digits_i;
     wire [17:0]               operand_digits_q;
     wire [7*PRODUCT_WIDTH-1:0] product_rows_i;
@@ -90,30 +87,51 @@ module third_order_basis (
         if (advance) begin
             operand_i_q <= high_i + {11'd0, round_i};
             operand_q_q <= high_q + {11'd0, round_q};
-            square_rows_q1 <= square_partial;
         end
     end
 
-    // p = rnd(oi^2 + oq^2, 11), then the rows of o p
-    carry_save_tree #(.ROWS(SQUARE_SPLIT), .WIDTH(SQUARE_WIDTH)) u_square_final (
-        .rows(square_rows_q1),
-        .result(square_pair)
-    );
+    // p = rnd(oi^2 + oq^2, 11), then the rows of o p.
+    // Each bit of p fed a multiplicand input in all twelve rows of both products, and its fanout
+    // buffers made the slowest path after placement (896 ps from the square rows into the product
+    // rows of the LMS engine's basis); each product now forms p from its own copy of the square
+    // rows. The keep stops synthesis from merging the copies.
+    genvar c;
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : g_power
+            reg  [SQUARE_SPLIT*SQUARE_WIDTH-1:0] square_rows_q1;
+            wire [2*SQUARE_WIDTH-1:0]            square_pair;
+            wire [SQUARE_WIDTH-1:0]              square_sum;
 
-    assign square_sum = square_pair[SQUARE_WIDTH-1:0] + square_pair[2*SQUARE_WIDTH-1:SQUARE_WIDTH];
-    assign power = square_sum[23:11];
+            (* keep *)
+            always @(posedge clk) begin
+                if (advance) begin
+                    square_rows_q1 <= square_partial;
+                end
+            end
+
+            carry_save_tree #(.ROWS(SQUARE_SPLIT), .WIDTH(SQUARE_WIDTH)) u_square_final (
+                .rows(square_rows_q1),
+                .result(square_pair)
+            );
+
+            assign square_sum = square_pair[SQUARE_WIDTH-1:0] + square_pair[2*SQUARE_WIDTH-1:SQUARE_WIDTH];
+        end
+    endgenerate
+
+    assign power_i = g_power[0].square_sum[23:11];
+    assign power_q = g_power[1].square_sum[23:11];
 
     booth_encoder #(.WIDTH(12)) u_operand_digits_i (.multiplier(operand_i_q), .digits(operand_digits_i));
     booth_encoder #(.WIDTH(12)) u_operand_digits_q (.multiplier(operand_q_q), .digits(operand_digits_q));
 
     booth_rows #(.MULTIPLICAND_WIDTH(14), .DIGITS(6), .WIDTH(PRODUCT_WIDTH)) u_product_i (
-        .multiplicand({1'b0, power}),
+        .multiplicand({1'b0, power_i}),
         .digits(operand_digits_i),
         .rows(product_rows_i)
     );
 
     booth_rows #(.MULTIPLICAND_WIDTH(14), .DIGITS(6), .WIDTH(PRODUCT_WIDTH)) u_product_q (
-        .multiplicand({1'b0, power}),
+        .multiplicand({1'b0, power_q}),
         .digits(operand_digits_q),
         .rows(product_rows_q)
     );

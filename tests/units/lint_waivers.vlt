@@ -30,3 +30,6 @@ lint_off -rule UNUSEDSIGNAL -file "*/rtl/lms_engine.v" -match "*two_passes*"
 
 // carry-in bit of the tap update adder
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/tap_update.v" -match "*carried_*"
+
+// the remainder of the shifted step enters only the candidates that take the step off
+lint_off -rule UNUSEDSIGNAL -file "*/rtl/tap_update.v" -match "*remainder_*"
