@@ -72,6 +72,15 @@ set scan_outputs [get_ports {scan_out[*]}]
 set_output_delay {*}[at_mean_arrival scan_clk] -max 2000 $scan_outputs
 set_output_delay {*}[at_mean_arrival scan_clk] -min 0 $scan_outputs
 
+# in wide and narrow the scan data inputs are timed against the functional clocks (wide.sdc); the
+# same budgets here let the flow repair the hold miss that sign-off found from scan_in[0] in wide
+# (-29.5 ps, make signoff on c770960), which the scan_clk budgets above did not show
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}[at_mean_arrival core] -max 333.333 -add_delay $core_scan_inputs
+set_input_delay {*}[at_mean_arrival core] -min 0 -add_delay $core_scan_inputs
+set_input_delay {*}[at_mean_arrival bb_clk] -max 500 -add_delay [get_ports {scan_in[7]}]
+set_input_delay {*}[at_mean_arrival bb_clk] -min 0 -add_delay [get_ports {scan_in[7]}]
+
 # scan outputs also carry the last flop's functional output
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}[at_mean_arrival core] -max 333.333 -add_delay $core_scan_outputs

@@ -487,8 +487,18 @@ corner:
 
 The SRAM clock pins are taken off the ``core`` net before the tree is built, because the builder
 would otherwise give them a macro tree of their own that arrives far from the registers. After the
-tree each SRAM is connected to the register leaf whose driver is nearest to its clock pin. The
-``bb_clk`` tree is built separately from the baseband clock selector in the north-east corner.
+tree each SRAM becomes a leaf of its own beside the register leaf whose driver is nearest to its
+clock pin: a BUFx12 next to that driver, fed from the driver's input, drives the SRAM alone. Hung
+on the leaf itself, the SRAM's 25 fF pin and its wire of up to 46 um slowed the leaf's registers past
+the 60 ps clock slew limit; behind a buffer on the leaf, the SRAM came up to 87 ps after its
+neighbouring registers. The ``bb_clk`` tree is built separately from the
+baseband clock selector in the north-east corner.
+
+In ``shift`` both trees hang on ``scan_clk``. The ``bb_clk`` tree takes it straight through the
+baseband clock selector and the ``core`` tree through the scan clock gate, the OR and a deeper
+tree, so the flow puts a chain of BUFx4 delay stages on the selector's scan input after the tree,
+until the mean arrivals of the two trees' registers are within 20 ps (flow/shift_balance.tcl). The
+chain is idle in the functional modes.
 
 Skew and insertion delay are measured in each mode at the slow, typical and fast corners by
 checks/clock_tree, from the ADC pin (``scan_clk`` in ``shift``) to every register and SRAM clock pin.

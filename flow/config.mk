@@ -42,6 +42,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = flow/pdn.tcl
 
+# repair_design over-fixes by a fifth: with no margin, 8 pins came out at 320.8 ps of slew against
+# 320 at the fast corner after routing (make signoff on c770960)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # placement
 export HOLD_SLACK_MARGIN = 10
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/clock_root.tcl

@@ -1,4 +1,5 @@
 source flow/lookup.tcl
+source flow/shift_balance.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -22,9 +23,14 @@ foreach gate {u_clock_mux.u_gate_wide u_clock_mux.u_gate_narrow} {
   }
 }
 
-# srams on the register tree, each on the nearest leaf that has none yet: four srams on one leaf
-# made it and its registers 100 ps late
+# srams on the register tree, each beside the nearest leaf that has none yet: four srams on one leaf
+# made it and its registers 100 ps late. Hung on the leaf directly, up to 46 um away, the sram's
+# 25 fF pin and wire slowed the leaf's registers to 60.2 to 117.0 ps of clock slew (slow, extracted)
+# on eight of the ten leaves; behind a buffer on the leaf, the srams came 23 to 87 ps after their
+# neighbouring registers (placement estimate). So each sram is a leaf of its own: a BUFx12 beside
+# the leaf's driver, fed from the driver's input net, drives the sram alone.
 set taken {}
+set hung {}
 foreach sram $::sram_clocks {
   lassign $sram name root
   set pin [[$block findInst $name] findITerm clk]
@@ -66,10 +72,32 @@ foreach sram $::sram_clocks {
     utl::error FLW 10 "no leaf of $root near sram $name"
   }
 
-  $pin connect $nearest
+  set leaf_driver [[$nearest getFirstOutput] getInst]
+  set branch [$leaf_driver findITerm A]
+  if {$branch eq "NULL" || [$branch getNet] eq "NULL"} {
+    utl::error FLW 26 "the driver of [$nearest getName] has no input net"
+  }
+  $pin connect [$branch getNet]
   lappend taken [$nearest getName]
-  utl::report "cts: $name on [$nearest getName], [format %.1f [expr {double($nearest_distance) / $dbu}]] um from its driver"
+  lappend hung [list $name $nearest $nearest_distance]
 }
+
+# insert_buffer stops on a pin that odb connected behind the estimate's back (EST-0104), so the
+# estimate is made again once all srams are connected
+estimate_parasitics -placement
+foreach entry $hung {
+  lassign $entry name nearest nearest_distance
+  lassign [[$nearest getFirstOutput] getAvgXY] found driver_x driver_y
+  set buffer [string map {. _ \\ "" [ "" ] ""} $name]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [list [get_pins "$name/clk"]] \
+    -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+    -buffer_name clock_$buffer -net_name clock_$buffer
+  utl::report "cts: $name on a buffer of its own beside the driver of [$nearest getName], [format %.1f [expr {double($nearest_distance) / $dbu}]] um away"
+}
+
+# shift: the baseband tree delayed to the core tree's arrivals (flow/shift_balance.tcl)
+set stages [balance_shift_trees {estimate_parasitics -placement}]
+utl::report "cts: $stages delay stages on the scan input of the baseband clock selector"
 
 # port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
