@@ -100,7 +100,10 @@ module third_order_basis (
         for (c = 0; c < 2; c = c + 1) begin : g_power
             reg  [SQUARE_SPLIT*SQUARE_WIDTH-1:0] square_rows_q1;
             wire [2*SQUARE_WIDTH-1:0]            square_pair;
-            wire [SQUARE_WIDTH-1:0]              square_sum;
+            wire [11:0]                          low_sum;
+            wire [12:0]                          high_plain;
+            wire [12:0]                          high_carried;
+            wire [12:0]                          power;
 
             (* keep *)
             always @(posedge clk) begin
@@ -114,12 +117,17 @@ module third_order_basis (
                 .result(square_pair)
             );
 
-            assign square_sum = square_pair[SQUARE_WIDTH-1:0] + square_pair[2*SQUARE_WIDTH-1:SQUARE_WIDTH];
+            // bits 23 to 11 of the sum, carry-select: both upper sums are formed while the carry
+            // out of the lower 11 bits settles, which takes the long carry chain off the path
+            assign low_sum = {1'b0, square_pair[10:0]} + {1'b0, square_pair[SQUARE_WIDTH+10:SQUARE_WIDTH]};
+            assign high_plain = square_pair[23:11] + square_pair[SQUARE_WIDTH+23:SQUARE_WIDTH+11];
+            assign high_carried = square_pair[23:11] + square_pair[SQUARE_WIDTH+23:SQUARE_WIDTH+11] + 13'd1;
+            assign power = low_sum[11] ? high_carried : high_plain;
         end
     endgenerate
 
-    assign power_i = g_power[0].square_sum[23:11];
-    assign power_q = g_power[1].square_sum[23:11];
+    assign power_i = g_power[0].power;
+    assign power_q = g_power[1].power;
 
     booth_encoder #(.WIDTH(12)) u_operand_digits_i (.multiplier(operand_i_q), .digits(operand_digits_i));
     booth_encoder #(.WIDTH(12)) u_operand_digits_q (.multiplier(operand_q_q), .digits(operand_digits_q));

@@ -168,3 +168,33 @@ synthesized standard-cell and SRAM area.
      - not converged
      - 498 cells new, moved or resized
      - eco.rst
+   * - window copies, placement
+     - working tree between c770960 and ee27fbb
+     - detailed placement
+     - -116.4 (wide), +552.9 (narrow core)
+     - -9,048.6 (wide, 153 endpoints)
+     - +29.8 (ideal clocks)
+     - not run
+     - not run
+     - not recorded
+     - fifth_placement.rst
+   * - basis power copies, placement, tree and repair
+     - ee27fbb (flow of dfd7f93)
+     - clock tree with repair; global route stopped for the next RTL
+     - -50.6 (wide, placed), +529.9 (narrow core, placed), -40.8 (after the tree and repair)
+     - -2,804.7 (placed), -4,358.5 (after repair)
+     - +3.4 after the tree (8,217 hold buffers)
+     - not run
+     - not run
+     - not recorded
+     - fifth_placement.rst
+   * - carry-select power, placement
+     - this commit
+     - detailed placement
+     - -2.0 (wide), +494.3 (narrow core)
+     - -2.6 (wide, 2 endpoints)
+     - +30.8 (ideal clocks)
+     - not run
+     - not run
+     - not recorded
+     - fifth_placement.rst

@@ -8,7 +8,8 @@ lint_off -rule LATCH -file "*/tests/units/icg_model.v"
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/complex_fir.v" -match "*sum_*"
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/mixer_output.v" -match "*sum*"
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/weighted_sum.v" -match "*sum*"
-lint_off -rule UNUSEDSIGNAL -file "*/rtl/third_order_basis.v" -match "*square_sum*"
+lint_off -rule UNUSEDSIGNAL -file "*/rtl/third_order_basis.v" -match "*square_pair*"
+lint_off -rule UNUSEDSIGNAL -file "*/rtl/third_order_basis.v" -match "*low_sum*"
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/third_order_basis.v" -match "*product_*"
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/estimator.v" -match "*power_sum*"
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/estimator.v" -match "*_step*"
