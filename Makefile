@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place place-timing check-floorplan check-setup ci clean-flow
+.PHONY: synth floorplan place place-timing place-paths check-floorplan check-setup ci clean-flow
 
 synth:
 	$(ORFS) synth
@@ -24,6 +24,11 @@ place:
 PLACE_TIMING_ODB ?= $(RESULTS)/3_place.odb
 place-timing:
 	$(ORFS) run RUN_SCRIPT=flow/place_timing.tcl RUN_LOG_NAME_STEM=place_timing ODB=$(PLACE_TIMING_ODB) MODES="wide narrow shift"
+
+# the worst setup paths of one mode after placement, ideal clocks (MODE=wide by default)
+MODE ?= wide
+place-paths:
+	$(ORFS) run RUN_SCRIPT=flow/place_paths.tcl RUN_LOG_NAME_STEM=place_paths_$(MODE) ODB=$(PLACE_TIMING_ODB) MODE=$(MODE)
 
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
@@ -108,6 +113,8 @@ ECO_RESULTS = $(WORK_HOME)/results/asap7/aci/eco
 eco: route
 	mkdir -p $(ECO_RESULTS) $(WORK_HOME)/logs/asap7/aci/eco $(WORK_HOME)/reports/asap7/aci/eco
 	cd $(RESULTS) && cp -p $$(ls | grep -v -e '^5_3_' -e '^5_route' -e '^6_') $(abspath $(ECO_RESULTS))
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/extract_spef.tcl RUN_LOG_NAME_STEM=5_2_extract \
+		ODB=$(ECO_RESULTS)/5_2_route.odb SPEF=$(ECO_RESULTS)/5_2_route.spef
 	$(ORFS) FLOW_VARIANT=eco finish
 
 # the whole run from a clean checkout, then sign-off and the own checks

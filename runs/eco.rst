@@ -5,7 +5,8 @@ The full sign-off run of the fourth placement (runs/signoff.rst) left five kinds
 belong to layout, not RTL: setup in ``wide``, hold on ``scan_in[0]``, hold and output hold in
 ``shift``, data slew and clock slew. Their causes were read from that run's reports and from the
 routed database, and ``flow/eco.tcl`` repairs them on the routed database, before fill, as the flow
-variant ``eco`` (``make eco``; ``make signoff`` and ``make views`` take its final database).
+variant ``eco`` (``make eco``). ``make signoff`` and ``make views`` take the base flow's final
+database, since this stage's routing has not converged (below).
 
 Causes
 ------
@@ -121,3 +122,21 @@ the run was stopped there, and ``make signoff`` signs off the base flow's databa
 cause has not been found. What was seen: the router loaded guides for all 1,127,533 segments, its
 first markers are 18 by 36 nm on M2 at cell pins of untouched nets, and before the stage 119,311
 nets carried wires.
+
+Cause of the unconverged routing
+--------------------------------
+
+The stage extracted its parasitics with ``extract_parasitics`` in the same session as the route
+that followed. OpenROAD issue 11471, "extract_parasitics corrupts the routing it measures:
+odb::orderWires() re-encode is not geometry-preserving" (open), reports that the extraction
+re-encodes the wires of the database it reads, and that a clean route then shows shorts and spacing
+violations in a later check (0 to 599 on the reporter's design). That matches what was seen here:
+markers at pins of nets that the stage never touched, on a database whose wires had all been intact
+at load. The extraction now runs in a session of its own that writes only the SPEF
+(``flow/extract_spef.tcl``, called by ``make eco`` before the stage), and ``flow/eco.tcl`` reads that
+SPEF. The stage has not been run again since this change, so whether its routing now converges is
+not known.
+
+The shift delay chain and the SRAM clock buffers moved into the clock tree stage
+(``flow/cts_post.tcl`` and ``flow/shift_balance.tcl``), so that they are placed and routed with
+the rest of the design; the ECO keeps only the repair on extracted wires.
