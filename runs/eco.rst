@@ -140,3 +140,24 @@ not known.
 The shift delay chain and the SRAM clock buffers moved into the clock tree stage
 (``flow/cts_post.tcl`` and ``flow/shift_balance.tcl``), so that they are placed and routed with
 the rest of the design; the ECO keeps only the repair on extracted wires.
+
+Stage on the fifth placement
+----------------------------
+
+The sign-off run of the fifth placement (runs/signoff.rst) left setup in ``wide`` (-5.1 ps, 8
+endpoints), hold at FF in ``wide`` and ``narrow`` (-5.9 ps, 15 endpoints) and hold in ``shift``
+(-34.5 ps, 486 endpoints, 473 of them ``cfg_data`` into the config FIFO). Three versions of the
+stage were tried on its routed database:
+
+1. A hold pass with ``shift.sdc`` and ``test_mode`` and ``scan_en`` left free, ahead of the wide
+   repair. With both free the view timed paths that ``shift`` never has: it read -454.7 ps of hold,
+   repair took it to -234.2 ps, and the hold buffers it added left ``wide`` at -714.5 ps of setup;
+   repair_design then stopped with ``[ERROR RSZ-0074] Failed to build tree from global routes``.
+   Dropped.
+2. A hold pass with the flow's SDC plus ``shift.sdc``'s ``scan_clk`` budget on ``cfg_data``,
+   ``cfg_valid`` and ``smp_ready``: -12.9 ps before repair, +10.0 ps after. Reading ``wide.sdc``
+   next stopped: sign-off's SDC helper, which the constraints source, refuses to replace an input
+   delay with a reference pin, because OpenSTA crashes some time after one is deleted.
+3. The same hold pass, then setup, slew and hold repair in the same view, with buffer removal off
+   so that setup repair keeps the hold buffers. The flow's SDC carries wide's clocks, budgets and
+   exceptions, and times the scan inputs with ``scan_en`` free.

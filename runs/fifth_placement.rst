@@ -119,3 +119,30 @@ On the basis-copies placement the tree and repair gave:
 These are placement estimates, which read higher than the extracted figures: on the fourth
 placement the estimate was 511.0 ps and the routed tree 369.6 ps. That placement was not routed:
 the carry-select placement replaced it.
+
+RTL comparison trials, not landed
+---------------------------------
+
+``signoff run --only rtl`` on the synthesized netlist (a copy of signoff/aci.toml with ``odb`` set
+to 1_synth.odb) read the same 577 registers as the sign-off run of the fourth placement. Two RTL
+changes were tried in a separate checkout, each synthesized and checked the same way:
+
+- Mixer tables registered from the next phase: the band splitter passes ``mix_phase_next`` and
+  ``remix_phase_next`` (and the next conjugate flag) to the mixers, which register the cosine and
+  sine values from constant tables indexed by that phase, instead of looking up a ``case`` table
+  after the phase register. Synthesis had made the case table a ROM whose read port took in the
+  register, and the registers it made had no RTL counterpart. With the change, 201 of 17,866
+  registers differ (577 before) and 308 RTL registers have no partner (312). ``make bench``
+  (bench, coverage, mutants), the band splitter, datapath and model-trace tests pass on it, and
+  placed timing in ``wide`` read -31.8 ps over 39 endpoints, none in the band splitter (the
+  worst were the canceller residual and the LMS engine's sign and tap registers, placement
+  noise against -2.0 ps).
+- ``keep`` on the always blocks of the carry-save pipeline registers (weighted sums, complex
+  multipliers and FIR, mixer outputs, basis product rows) on top of the first change: 204 differ
+  and 274 have no partner. Synthesis still removes the constant and unread bits under ``keep``,
+  so this was dropped.
+
+Neither change is in the RTL of this run: the first needs a full flow run before it can stand in a
+sign-off, and the remaining registers, constant or unread bits of carry-save rows and tap copies
+that a tap never reads (the LMS engine's taps 1 to 3 take no rounding carry), need RTL that does
+not declare them.

@@ -198,3 +198,13 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - fifth_placement.rst
+   * - fifth placement routed and signed off
+     - 524a231 (RTL 6f41f01)
+     - GDS, a whole sign-off run in every mode and the own checks
+     - -5.1 (wide SS, extracted), +107.8 (narrow SS); -23.1 after the tree, -35.1 at global route
+     - -24.5 (wide SS, 8 endpoints)
+     - -5.9 in wide and narrow at FF (15 endpoints), -34.5 in shift (486)
+     - 0 (M2 57.4%, M3 44.5%, M4 32.5% of the adjusted capacity)
+     - 0 router violations; drc passes (258 rules)
+     - 113,671 cells at synthesis, 119,497 placed, utilization 58.6%
+     - signoff.rst

@@ -16,39 +16,44 @@ review findings and the tests that cover them.
 
 ## Status
 
-Not signed off. The RTL is frozen at commit 32314de; later RTL changes need a reason from a report,
-a review or a failing test. `make signoff` has rebuilt that RTL from a clean checkout of commit
-c770960 to GDS with 0 router violations, and the whole sign-off run in `wide`, `narrow` and `shift`
-at SS, TT and FF ends SIGNOFF OPEN: 23 checks pass, and rtl, slack, clocks and electrical fail only
-on items listed with their figures in `signoff/pending` (runs/signoff.rst). Of the own checks,
-scan, four-state reset, the clock switch on the netlist and the layout check pass; the clock tree
-check fails on insertion (369.6 ps against 350) and in `shift`. The ECO stage that repairs the
-timing, slew and shift misses on the routed database (`make eco`, runs/eco.rst) repairs them on
-extracted parasitics, but its detailed routing has not converged, so it is not yet part of
-`make signoff`.
+Not signed off. `make signoff` on commit 524a231 (RTL of 6f41f01) built the fifth placement to GDS
+with 0 router violations, and the whole sign-off run in `wide`, `narrow` and `shift` at SS, TT and
+FF passes 24 checks. Three pending rows had nothing left under them (data slew, clock slew, output
+hold in `shift`) and are removed, so clocks and electrical pass; what stays open is slack (wide
+setup -5.1 ps on 8 endpoints, hold -5.9 ps on 15 endpoints at FF, hold in `shift` down to -34.5 ps,
+mostly `cfg_data` into the config FIFO) and rtl (577 registers not matched), each listed with its
+figures in `signoff/pending` (runs/signoff.rst). Of the own checks, scan, four-state reset, the clock
+switch on the netlist and the layout check pass; the clock tree check fails on insertion (416.9 ps
+against 350, set by two SRAMs clocked late) and on skew (80.5 ps against 80). The ECO stage
+(`make eco`, runs/eco.rst) now reads parasitics extracted in a session of its own and adds a hold
+pass for the tester's `cfg_data` budget in `shift`; it is not part of `make signoff`.
+
+The RTL changed at 6f41f01 for placed timing: update window copies, basis power copies and a
+carry-select power sum took placed WNS in `wide` from -71.8 ps to -2.0 ps (runs/fifth_placement.rst).
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| throughput, wide and narrow | 1 sample/cycle | 1.0 and 1.0 | sign-off bench, commit 32314de |
-| backoff latency | 7 cycles at most | 5 cycles | sign-off bench, commit 32314de |
-| LMS loop latency | 9 cycles at most | 8 cycles (repeater on the replay bus) | tests/units/lms_loop, commit 32314de |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `make bench`, commit 84aa953 (runs/mutants.rst) |
-| coverage | 90% of lines and branches | 99.1% and 97.9% | sign-off run, commit 32314de |
-| setup after placement, wide, SS | WNS -42 ps or better | -71.8 ps, TNS -11,869 ps, ideal clocks (open) | `make place-timing`, runs/third_placement.rst |
-| setup after routing, SS | met | wide -5.6 ps (14 endpoints, -32.5 ps), narrow +76.8 ps (open) | `make signoff`, clean checkout of c770960, runs/signoff.rst |
-| hold after routing | met | -29.5 to -32.7 ps on one scan input in wide and narrow; -127 to -176 ps in shift (open) | `make signoff`, clean checkout of c770960, runs/signoff.rst |
-| insertion delay | 350 ps at most | 369.6 ps wide at SS (291.8 ps TT, 250.4 ps FF) (open) | checks/clock_tree, `make signoff`, clean checkout of c770960 |
-| skew | 80 ps at most | 56.5 ps over the registers, wide, SS | checks/clock_tree, `make signoff`, clean checkout of c770960 |
-| clock switch on the netlist | 8 slow cycles, no clipped pulse | 6.26 `adc_n` cycles, no clipped pulse (SDF, SPEF) | checks/switch_sdf, `make signoff`, clean checkout of c770960 |
-| scan shift, four-state reset | every chain shifts, no unknown control output | 8 chains, 15,791 flops; no unknown output | checks/scan, checks/xprop, `make signoff`, clean checkout of c770960 |
-| routing, DRC, LVS | clean | 0 router violations; drc and lvs pass | `make signoff`, clean checkout of c770960 |
-| static IR drop | 3% per rail | 1.96% | `make signoff`, clean checkout of c770960 |
-| power | not bounded | 112.8 mW, workload in wide at TT (SRAMs 72.8 mW, an estimate) | `make signoff`, clean checkout of c770960 |
-| SLVT share | 32% at most | 10.1% of placed cells | checks/layout, `make signoff`, clean checkout of c770960 |
-| cells | about 50,000 | 111,793 at synthesis, 118,716 placed, TAPS 4 (open) | `make signoff`, clean checkout of c770960 |
-| outline | 1.5:1 at 54% | 255.3 x 170.1 um core, 54.0% from synthesis, 58.8% routed | `make signoff`, clean checkout of c770960 |
+| throughput, wide and narrow | 1 sample/cycle | 1.0 and 1.0 | sign-off bench, commit 524a231 |
+| backoff latency | 7 cycles at most | 5 cycles | sign-off bench, commit 524a231 |
+| LMS loop latency | 9 cycles at most | 8 cycles (repeater on the replay bus) | tests/units/lms_loop, commit 6f41f01 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off run, commit 524a231 |
+| coverage | 90% of lines and branches | 99.1% and 97.9% | sign-off run, commit 524a231 |
+| setup after placement, wide, SS | WNS -42 ps or better | -2.0 ps, TNS -2.6 ps (2 endpoints), ideal clocks; narrow +494.3 ps | `make place-timing`, commit 6f41f01, runs/fifth_placement.rst |
+| setup after routing, SS | met | wide -5.1 ps (8 endpoints, -24.5 ps), narrow +107.8 ps, shift +610.5 ps (open) | `make signoff`, commit 524a231, runs/signoff.rst |
+| hold after routing | met | wide and narrow -5.9 ps at FF (15 endpoints); shift -34.5 ps at SS (486 endpoints, 473 from `cfg_data`) (open) | `make signoff`, commit 524a231, runs/signoff.rst |
+| insertion delay | 350 ps at most | 416.9 ps wide at SS (331.3 ps TT, 286.1 ps FF), at an SRAM (open) | checks/clock_tree, `make signoff`, commit 524a231 |
+| skew | 80 ps at most | 80.5 ps over the registers, wide, SS (open) | checks/clock_tree, `make signoff`, commit 524a231 |
+| clock slew | 60 ps at TT | 54.2 ps worst | sign-off clocks, commit 524a231 |
+| clock switch on the netlist | 8 slow cycles, no clipped pulse | 6.26 `adc_n` cycles, no clipped pulse (SDF, SPEF) | checks/switch_sdf, `make signoff`, commit 524a231 |
+| scan shift, four-state reset | every chain shifts, no unknown control output | 8 chains, 16,265 flops; no unknown output | checks/scan, checks/xprop, `make signoff`, commit 524a231 |
+| routing, DRC, LVS | clean | 0 router violations; drc and lvs pass | `make signoff`, commit 524a231 |
+| static IR drop | 3% per rail | 2.03% | `make signoff`, commit 524a231 |
+| power | not bounded | 113.0 mW, workload in wide at TT (SRAMs 72.8 mW, an estimate) | `make signoff`, commit 524a231 |
+| SLVT share | 32% at most | 11.3% of placed cells | checks/layout, `make signoff`, commit 524a231 |
+| cells | about 50,000 | 113,671 at synthesis, 119,497 placed, TAPS 4 (open) | `make signoff`, commit 524a231 |
+| outline | 1.5:1 at 54% | 257.0 x 171.2 um core, 54.0% from synthesis, 58.6% routed | `make signoff`, commit 524a231 |
 
 Timing, skew and insertion figures that involve an SRAM rest on the fakeram typical-only Liberty
 model (with 10% derates) and are estimates at the slow and fast corners.
@@ -65,8 +70,9 @@ rumur (Debian package `rumur`) runs the protocol models.
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, into `build/aci` |
 | `make place-timing` | slack per mode at the slow corner after placement, ideal clocks |
+| `make place-paths MODE=wide` | the worst setup paths of a mode after placement |
 | `make signoff` | the whole flow to GDS, `signoff run` in every mode with `--record`, then the own checks: LMS loop latency, clock switch in RTL, checks/run_all.sh (scan shift, four-state reset, clock switch on the netlist with SDF, skew and insertion, SLVT share, utilization and keep-out) |
-| `make eco` | the ECO stage on the routed database, as the flow variant `eco` (its detailed routing does not yet converge, runs/eco.rst) |
+| `make eco` | the ECO stage on the routed database, as the flow variant `eco`: parasitics extracted in a session of their own, a hold pass for `cfg_data` in `shift`, repair in `wide`, a route of the touched nets (runs/eco.rst) |
 | `make views` | hand-off views into `build/views`: GDS, LEF, Liberty for each mode and corner, netlist, SPEF, SDC and the scan chains |
 | `make unit-place UNIT=name`, `make unit-timing UNIT=name` | one unit placed alone and timed, for quick timing work |
 
