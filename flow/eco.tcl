@@ -33,20 +33,32 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# wide: the slowest mode, so setup, slew and the scan input hold are repaired here
+# shift: the tester drives cfg_data, cfg_valid and smp_ready against scan_clk (shift.sdc), and the
+# baseband FIFO registers missed that hold by up to 34.5 ps on 473 endpoints (make signoff, commit
+# 6f41f01); the flow's SDC, where scan_clk reaches both trees, sees those paths once the budgets are
+# added; wide's repair follows and keeps the last word on setup
 sta::clear_sta
 set ::clock_tree_built 1
-read_sdc constraints/wide.sdc
+read_sdc constraints/flow.sdc
+set_input_delay {*}[at_mean_arrival scan_clk] -min 0 -add_delay [get_ports {cfg_data[*] cfg_valid smp_ready}]
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
-report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin 10 -verbose
+report_worst_slack -min -digits 1
+
+# wide: setup, slew and the remaining hold in the same view. A second SDC can't be read in this
+# session: sign-off's SDC helper refuses to replace an input delay with a reference pin, since
+# OpenSTA crashes after one is deleted. The flow's SDC holds wide's clocks, budgets and exceptions,
+# with scan_en and test_mode free, so it also times the scan inputs that wide misses on
+report_worst_slack -max -digits 1
 report_tns -digits 1
 
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+# no repair_design: slew and capacitance pass at sign-off, and on this database it stopped with
+# RSZ-0074 (a net whose global route reached 1 of its 2 pins, place9648/Y to its load)
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 10 -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -116,8 +128,19 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt > 3 || ![string match "*DRT-1231*" $message]} {
     error $message
   }
+  # the error that detailed_route returns names only the code; the pins are in the stage's log, with
+  # the brackets escaped as odb names them
+  set words [regexp -all -inline {[^\s(){}]+} $message]
+  set log [file join $::env(LOG_DIR) 5_3_fillcell.tmp.log]
+  if {[file exists $log]} {
+    set file [open $log]
+    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $file]] {
+      lappend words $pin
+    }
+    close $file
+  }
   set cleared 0
-  foreach word [regexp -all -inline {[^\s(){}]+} $message] {
+  foreach word $words {
     set inst [$block findInst [regsub {/[^/]*$} $word ""]]
     if {$inst eq "NULL"} {
       continue

@@ -127,7 +127,7 @@ Cause of the unconverged routing
 --------------------------------
 
 The stage extracted its parasitics with ``extract_parasitics`` in the same session as the route
-that followed. OpenROAD issue 11471, "extract_parasitics corrupts the routing it measures:
+that followed. OpenROAD bug report 11471 on GitHub, "extract_parasitics corrupts the routing it measures:
 odb::orderWires() re-encode is not geometry-preserving" (open), reports that the extraction
 re-encodes the wires of the database it reads, and that a clean route then shows shorts and spacing
 violations in a later check (0 to 599 on the reporter's design). That matches what was seen here:
@@ -158,6 +158,21 @@ stage were tried on its routed database:
    ``cfg_valid`` and ``smp_ready``: -12.9 ps before repair, +10.0 ps after. Reading ``wide.sdc``
    next stopped: sign-off's SDC helper, which the constraints source, refuses to replace an input
    delay with a reference pin, because OpenSTA crashes some time after one is deleted.
-3. The same hold pass, then setup, slew and hold repair in the same view, with buffer removal off
-   so that setup repair keeps the hold buffers. The flow's SDC carries wide's clocks, budgets and
-   exceptions, and times the scan inputs with ``scan_en`` free.
+3. The same hold pass, then setup and hold repair in the same view, with buffer removal off so that
+   setup repair keeps the hold buffers. The flow's SDC carries wide's clocks, budgets and
+   exceptions, and times the scan inputs with ``scan_en`` free. repair_design stopped here too with
+   RSZ-0074, on the same net (``place9648/Y``, a global route that reached 1 of its 2 pins), in
+   both versions, so it was taken out: slew and capacitance pass at sign-off.
+
+The third version ran through. The hold pass read -12.9 ps and ended at +10.0 ps with 77 hold
+buffers; the view then read -5.1 ps of setup (TNS -24.5 ps), the same as sign-off's ``wide``, and
+repair ended at +6.4 ps setup and +10.0 ps hold (estimates on the extracted wires plus the global
+route of the touched nets). 696 cells were new, moved or resized and 1,392 nets lost their wires.
+Detailed routing now converged: 0 violations over the first 20% of its first pass, 1,513 at its
+end (the full route had 25,051 there), 342 after the second pass, in 38 GB. In the third pass it
+stopped with ``[ERROR DRT-1231] Pin u_config_parser.u_decoder.g_staging\[4\].word\[22\]$_DFF_P_/SI
+does not have access point``. The stage's retry did not run: detailed_route returns only the code,
+and the pin is named only in the log. The stage now reads the pins from its log (the pattern was
+tried on this log, and the name it gives finds the cell in the database); the retry itself has not
+run yet. The stage took 65 minutes to that point, and was not run again this session, so its
+result is not signed off.

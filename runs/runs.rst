@@ -208,3 +208,13 @@ synthesized standard-cell and SRAM area.
      - 0 router violations; drc passes (258 rules)
      - 113,671 cells at synthesis, 119,497 placed, utilization 58.6%
      - signoff.rst
+   * - ECO on the fifth placement's routed database
+     - this commit
+     - repair done (estimated +6.4 setup, +10.0 hold); detailed routing at 342 violations after its second pass, then stopped on DRT-1231
+     - +6.4 (estimate)
+     - 0 (estimate)
+     - +10.0 (estimate, 77 + repair hold buffers)
+     - not run
+     - 1,513, then 342 (not finished)
+     - 696 cells new, moved or resized; 1,392 nets routed again
+     - eco.rst

@@ -26,7 +26,10 @@ figures in `signoff/pending` (runs/signoff.rst). Of the own checks, scan, four-s
 switch on the netlist and the layout check pass; the clock tree check fails on insertion (416.9 ps
 against 350, set by two SRAMs clocked late) and on skew (80.5 ps against 80). The ECO stage
 (`make eco`, runs/eco.rst) now reads parasitics extracted in a session of its own and adds a hold
-pass for the tester's `cfg_data` budget in `shift`; it is not part of `make signoff`.
+pass for the tester's `cfg_data` budget in `shift`; on this layout it repaired setup and hold
+(estimated +6.4 ps and +10.0 ps) and its routing converged to 342 violations in two passes, then
+stopped on a pin without an access point (DRT-1231) before its retry could run. It is not part of
+`make signoff`.
 
 The RTL changed at 6f41f01 for placed timing: update window copies, basis power copies and a
 carry-select power sum took placed WNS in `wide` from -71.8 ps to -2.0 ps (runs/fifth_placement.rst).
@@ -72,7 +75,7 @@ rumur (Debian package `rumur`) runs the protocol models.
 | `make place-timing` | slack per mode at the slow corner after placement, ideal clocks |
 | `make place-paths MODE=wide` | the worst setup paths of a mode after placement |
 | `make signoff` | the whole flow to GDS, `signoff run` in every mode with `--record`, then the own checks: LMS loop latency, clock switch in RTL, checks/run_all.sh (scan shift, four-state reset, clock switch on the netlist with SDF, skew and insertion, SLVT share, utilization and keep-out) |
-| `make eco` | the ECO stage on the routed database, as the flow variant `eco`: parasitics extracted in a session of their own, a hold pass for `cfg_data` in `shift`, repair in `wide`, a route of the touched nets (runs/eco.rst) |
+| `make eco` | the ECO stage on the routed database, as the flow variant `eco`: parasitics extracted in a session of their own, a hold pass for `cfg_data` in `shift`, setup and hold repair, a route of the touched nets (runs/eco.rst; not yet run to its end) |
 | `make views` | hand-off views into `build/views`: GDS, LEF, Liberty for each mode and corner, netlist, SPEF, SDC and the scan chains |
 | `make unit-place UNIT=name`, `make unit-timing UNIT=name` | one unit placed alone and timed, for quick timing work |
 
