@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+# planned size at TAPS = 4, corrected from the first synthesis
+cells = 115000
 
 [limits]
 ir_drop_pct = 3
@@ -91,3 +92,8 @@ min = 1.0
 [[goal]]
 figure = "bench_backoff_latency_cycles"
 max = 7
+
+# outline at rtl freeze: 1.5:1 at 54% of the frozen rtl's synthesized area, die 259.2 x 173.3 um
+[[goal]]
+figure = "die_area_um2"
+max = 45000
