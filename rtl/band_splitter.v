@@ -13,11 +13,14 @@ module band_splitter (
     reg  [14:1]   started;
     reg           odd;
     wire          odd_next;
+    wire          odd_after_reset;
     wire [5:0]    desired_even;
     wire [5:0]    lane_odd_i;
     wire [5:0]    lane_odd_q;
     reg  [3:0]    mix_phase;
     reg  [3:0]    remix_phase;
+    reg  [3:0]    mix_phase_next;
+    reg  [3:0]    remix_phase_next;
     reg  [15:0]   desired_i;
     reg  [32*5-1:0] desired_line;
 
@@ -35,28 +38,41 @@ module band_splitter (
     wire [15:0]   unused_i;
     wire [15:0]   unused_q;
 
+    // mixer phases, also taken before the register by the mixer tables
+    always @(*) begin
+        if (reset || !stream_valid || mix_phase == 4'd14) begin
+            mix_phase_next = 4'd0;
+        end else begin
+            mix_phase_next = mix_phase + 4'd1;
+        end
+
+        if (reset) begin
+            remix_phase_next = 4'd0;
+        end else if (started[11] && !odd) begin
+            remix_phase_next = (remix_phase == 4'd14) ? 4'd0 : remix_phase + 4'd1;
+        end else begin
+            remix_phase_next = remix_phase;
+        end
+    end
+
+    always @(posedge clk) begin
+        mix_phase <= mix_phase_next;
+        remix_phase <= remix_phase_next;
+    end
+
     // cycles since the stream start: started[k] is set k cycles after sample 0
     always @(posedge clk) begin
         if (reset) begin
             started <= 14'd0;
-            mix_phase <= 4'd0;
-            remix_phase <= 4'd0;
         end else begin
             started <= {started[13:1], stream_valid};
-            if (!stream_valid || mix_phase == 4'd14) begin
-                mix_phase <= 4'd0;
-            end else begin
-                mix_phase <= mix_phase + 4'd1;
-            end
-            if (started[11] && !odd) begin
-                remix_phase <= (remix_phase == 4'd14) ? 4'd0 : remix_phase + 4'd1;
-            end
         end
     end
 
     // phase select and its copies, one per fold lane of each halfband; keep stops synthesis
     // merging them
     assign odd_next = stream_valid & ~odd;
+    assign odd_after_reset = ~reset & odd_next;
 
     (* keep *)
     always @(posedge clk) begin
@@ -139,8 +155,8 @@ module band_splitter (
         .clk(clk),
         .data_i(sample_i),
         .data_q(sample_q),
-        .phase(mix_phase),
-        .conjugate(1'b0),
+        .phase_next(mix_phase_next),
+        .conjugate_next(1'b0),
         .plus_i(upper_i),
         .plus_q(upper_q),
         .minus_i(lower_i),
@@ -185,8 +201,8 @@ module band_splitter (
         .clk(clk),
         .data_i(filtered_i),
         .data_q(filtered_q),
-        .phase(remix_phase),
-        .conjugate(odd),
+        .phase_next(remix_phase_next),
+        .conjugate_next(odd_after_reset),
         .plus_i(remixed_i),
         .plus_q(remixed_q),
         .minus_i(unused_i),

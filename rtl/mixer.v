@@ -8,8 +8,8 @@ module mixer #(
     input  wire                 clk,
     input  wire [IN_WIDTH-1:0]  data_i,
     input  wire [IN_WIDTH-1:0]  data_q,
-    input  wire [3:0]           phase,
-    input  wire                 conjugate,
+    input  wire [3:0]           phase_next,
+    input  wire                 conjugate_next,
     output wire [OUT_WIDTH-1:0] plus_i,
     output wire [OUT_WIDTH-1:0] plus_q,
     output wire [OUT_WIDTH-1:0] minus_i,
@@ -70,8 +70,8 @@ module mixer #(
         end
     endfunction
 
-    wire [11:0]            table_cosine;
-    wire [11:0]            table_sine;
+    reg  [11:0]            table_cosine;
+    reg  [11:0]            table_sine;
     wire [3*DIGITS-1:0]    digits_i;
     wire [3*DIGITS-1:0]    digits_q;
     wire [2*WIDTH-1:0]     pair_ic;
@@ -84,9 +84,11 @@ module mixer #(
     reg  [2*WIDTH-1:0]     pair_qc_q;
     reg  [2*WIDTH-1:0]     pair_is_q;
 
-    // conjugate mixing uses the negated sine
-    assign table_cosine = cosine(phase);
-    assign table_sine = conjugate ? 12'd0 - sine(phase) : sine(phase);
+    // table values for the coming phase; conjugate mixing uses the negated sine
+    always @(posedge clk) begin
+        table_cosine <= cosine(phase_next);
+        table_sine <= conjugate_next ? 12'd0 - sine(phase_next) : sine(phase_next);
+    end
 
     booth_encoder #(.WIDTH(IN_WIDTH)) u_digits_i (.multiplier(data_i), .digits(digits_i));
     booth_encoder #(.WIDTH(IN_WIDTH)) u_digits_q (.multiplier(data_q), .digits(digits_q));
