@@ -39,6 +39,7 @@
     "rtl/tap_update.v",
     "rtl/third_order_basis.v",
     "rtl/training_control.v",
+    "rtl/trimmed_register.v",
     "rtl/weighted_sum.v"
   ],
   "inc": [],

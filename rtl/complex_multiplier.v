@@ -18,6 +18,11 @@ module complex_multiplier (
     localparam WIDTH = 32;
     localparam ROWS = 9;
 
+    // the Booth correction row fixes sum bits 28 to 31 at one and carry bits 0 to 3, 5 and
+    // 29 to 31 at zero, whatever the operands
+    localparam [2*WIDTH-1:0] PAIR_FIXED = {32'he000002f, 32'hf0000000};
+    localparam [2*WIDTH-1:0] PAIR_VALUE = {32'h00000000, 32'hf0000000};
+
     wire [9*WIDTH-1:0] rows_ii;
     wire [9*WIDTH-1:0] rows_qq;
     wire [9*WIDTH-1:0] rows_iq;
@@ -31,10 +36,10 @@ module complex_multiplier (
     wire [2*WIDTH-1:0] pair_iq;
     wire [2*WIDTH-1:0] pair_qi;
 
-    reg  [2*WIDTH-1:0] pair_ii_q;
-    reg  [2*WIDTH-1:0] pair_qq_q;
-    reg  [2*WIDTH-1:0] pair_iq_q;
-    reg  [2*WIDTH-1:0] pair_qi_q;
+    wire [2*WIDTH-1:0] pair_ii_q;
+    wire [2*WIDTH-1:0] pair_qq_q;
+    wire [2*WIDTH-1:0] pair_iq_q;
+    wire [2*WIDTH-1:0] pair_qi_q;
     reg  [15:0]        tap_i_q;
     reg  [15:0]        tap_q_q;
     reg                carry_i_q;
@@ -74,11 +79,20 @@ module complex_multiplier (
     carry_save_tree #(.ROWS(ROWS), .WIDTH(WIDTH)) u_tree_qi (.rows(rows_qi), .result(pair_qi));
 
     // the carry rows wait for the second stage, with the taps they were launched with
+    trimmed_register #(.WIDTH(2*WIDTH), .FIXED(PAIR_FIXED), .VALUE(PAIR_VALUE)) u_pair_ii_q (
+        .clk(clk), .enable(1'b1), .data(pair_ii), .held(pair_ii_q)
+    );
+    trimmed_register #(.WIDTH(2*WIDTH), .FIXED(PAIR_FIXED), .VALUE(PAIR_VALUE)) u_pair_qq_q (
+        .clk(clk), .enable(1'b1), .data(pair_qq), .held(pair_qq_q)
+    );
+    trimmed_register #(.WIDTH(2*WIDTH), .FIXED(PAIR_FIXED), .VALUE(PAIR_VALUE)) u_pair_iq_q (
+        .clk(clk), .enable(1'b1), .data(pair_iq), .held(pair_iq_q)
+    );
+    trimmed_register #(.WIDTH(2*WIDTH), .FIXED(PAIR_FIXED), .VALUE(PAIR_VALUE)) u_pair_qi_q (
+        .clk(clk), .enable(1'b1), .data(pair_qi), .held(pair_qi_q)
+    );
+
     always @(posedge clk) begin
-        pair_ii_q <= pair_ii;
-        pair_qq_q <= pair_qq;
-        pair_iq_q <= pair_iq;
-        pair_qi_q <= pair_qi;
         tap_i_q <= tap_i;
         tap_q_q <= tap_q;
         carry_i_q <= carry_i;

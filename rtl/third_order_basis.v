@@ -17,6 +17,41 @@ module third_order_basis (
     localparam PRODUCT_WIDTH = 26;
     localparam PRODUCT_ROWS = 8;
     localparam PRODUCT_SPLIT = 8;
+    localparam PRODUCT_BITS = PRODUCT_SPLIT * PRODUCT_WIDTH;
+
+    // The registered product rows are the rounding row, six Booth rows and the correction row,
+    // so only the Booth fields and the last digit's sign in the correction row vary. The others
+    // are wired. Returns {values, fixed}.
+    function [2*PRODUCT_BITS-1:0] product_constants;
+        input integer unused;
+        reg [PRODUCT_BITS-1:0] fixed;
+        reg [PRODUCT_BITS-1:0] value;
+        reg [PRODUCT_BITS-1:0] last_sign;
+        reg [PRODUCT_WIDTH-1:0] correction;
+        integer j;
+        integer b;
+        begin
+            fixed = {PRODUCT_BITS{1'b1}};
+            correction = {PRODUCT_WIDTH{1'b0}};
+            for (j = 0; j < 6; j = j + 1) begin
+                for (b = 2 * j; b < 2 * j + 15; b = b + 1) begin
+                    fixed[(j+1)*PRODUCT_WIDTH+b] = 1'b0;
+                end
+                if (j > 0) begin
+                    fixed[(j+1)*PRODUCT_WIDTH+2*j-2] = 1'b0;
+                end
+                correction = correction - ({{(PRODUCT_WIDTH-1){1'b0}}, 1'b1} << (14 + 2 * j));
+            end
+            last_sign = {{(PRODUCT_BITS-1){1'b0}}, 1'b1} << (7 * PRODUCT_WIDTH + 10);
+            fixed = fixed & ~last_sign;
+            value = {correction, {(6*PRODUCT_WIDTH){1'b0}}, 26'd2048};
+            product_constants = {value, fixed};
+        end
+    endfunction
+
+    localparam [2*PRODUCT_BITS-1:0] PRODUCT_CONSTANTS = product_constants(0);
+    localparam [PRODUCT_BITS-1:0] PRODUCT_FIXED = PRODUCT_CONSTANTS[PRODUCT_BITS-1:0];
+    localparam [PRODUCT_BITS-1:0] PRODUCT_VALUE = PRODUCT_CONSTANTS[PRODUCT_BITS +: PRODUCT_BITS];
 
     wire [11:0] high_i;
     wire [11:0] high_q;
@@ -41,8 +76,8 @@ module third_order_basis (
     wire [PRODUCT_SPLIT*PRODUCT_WIDTH-1:0] product_partial_i;
     wire [PRODUCT_SPLIT*PRODUCT_WIDTH-1:0] product_partial_q;
 
-    reg  [PRODUCT_SPLIT*PRODUCT_WIDTH-1:0] product_rows_i_q;
-    reg  [PRODUCT_SPLIT*PRODUCT_WIDTH-1:0] product_rows_q_q;
+    wire [PRODUCT_SPLIT*PRODUCT_WIDTH-1:0] product_rows_i_q;
+    wire [PRODUCT_SPLIT*PRODUCT_WIDTH-1:0] product_rows_q_q;
 
     wire [2*PRODUCT_WIDTH-1:0] product_pair_i;
     wire [2*PRODUCT_WIDTH-1:0] product_pair_q;
@@ -154,12 +189,27 @@ module third_order_basis (
         .result(product_partial_q)
     );
 
-    always @(posedge clk) begin
-        if (advance) begin
-            product_rows_i_q <= product_partial_i;
-            product_rows_q_q <= product_partial_q;
-        end
-    end
+    trimmed_register #(
+        .WIDTH(PRODUCT_BITS),
+        .FIXED(PRODUCT_FIXED),
+        .VALUE(PRODUCT_VALUE)
+    ) u_product_rows_i_q (
+        .clk(clk),
+        .enable(advance),
+        .data(product_partial_i),
+        .held(product_rows_i_q)
+    );
+
+    trimmed_register #(
+        .WIDTH(PRODUCT_BITS),
+        .FIXED(PRODUCT_FIXED),
+        .VALUE(PRODUCT_VALUE)
+    ) u_product_rows_q_q (
+        .clk(clk),
+        .enable(advance),
+        .data(product_partial_q),
+        .held(product_rows_q_q)
+    );
 
     // b = rnd(o p, 12), which never leaves 12 bits because p is at most 4096
     carry_save_tree #(.ROWS(PRODUCT_SPLIT), .WIDTH(PRODUCT_WIDTH)) u_product_final_i (

@@ -84,15 +84,124 @@ module weighted_sum #(
     localparam HIGH = SUM_WIDTH - SHIFT;
     localparam [SUM_WIDTH-1:0] CONSTANT = constant_row(COUNT);
 
+    // wide enough for the rows of either tree
+    localparam TREE_BITS = ((ROWS > SPLIT) ? ROWS : SPLIT) * SUM_WIDTH;
+
+    // bits of the input rows fixed at elaboration: every term row is zero outside its field,
+    // and the last row is the constant
+    function [TREE_BITS-1:0] fixed_inputs;
+        input integer unused;
+        integer i;
+        integer j;
+        integer b;
+        integer row;
+        begin
+            fixed_inputs = {TREE_BITS{1'b1}};
+            row = 0;
+            for (i = 0; i < COUNT; i = i + 1) begin
+                for (j = 0; j < 17; j = j + 1) begin
+                    if (digit(i, j) != 0) begin
+                        for (b = j; b < j + IN_WIDTH && b < SUM_WIDTH; b = b + 1) begin
+                            fixed_inputs[row*SUM_WIDTH+b] = 1'b0;
+                        end
+                        row = row + 1;
+                    end
+                end
+            end
+        end
+    endfunction
+
+    // fixed bits and their values after carry_save_tree reduces count rows to output_rows,
+    // following its schedule; returns {values, fixed}
+    function [2*TREE_BITS-1:0] fixed_outputs;
+        input [TREE_BITS-1:0] fixed_rows;
+        input [TREE_BITS-1:0] value_rows;
+        input integer count;
+        input integer output_rows;
+        reg   [TREE_BITS-1:0] fixed;
+        reg   [TREE_BITS-1:0] value;
+        reg   [TREE_BITS-1:0] fixed_next;
+        reg   [TREE_BITS-1:0] value_next;
+        reg   [2:0]           known;
+        reg   [2:0]           bits;
+        integer level;
+        integer group;
+        integer spare;
+        integer b;
+        integer rows;
+        begin
+            fixed = fixed_rows;
+            value = value_rows;
+            rows = count;
+            for (level = 0; level < 32; level = level + 1) begin
+                if (rows > output_rows) begin
+                    fixed_next = {TREE_BITS{1'b0}};
+                    value_next = {TREE_BITS{1'b0}};
+                    for (group = 0; group < rows / 3; group = group + 1) begin
+                        fixed_next[(2*group+1)*SUM_WIDTH] = 1'b1;
+                        for (b = 0; b < SUM_WIDTH; b = b + 1) begin
+                            known = {fixed[(3*group+2)*SUM_WIDTH+b], fixed[(3*group+1)*SUM_WIDTH+b],
+                                     fixed[3*group*SUM_WIDTH+b]};
+                            bits = {value[(3*group+2)*SUM_WIDTH+b], value[(3*group+1)*SUM_WIDTH+b],
+                                    value[3*group*SUM_WIDTH+b]};
+
+                            fixed_next[2*group*SUM_WIDTH+b] = &known;
+                            value_next[2*group*SUM_WIDTH+b] = ^bits;
+
+                            // a majority is fixed once two fixed inputs agree
+                            if (b < SUM_WIDTH - 1) begin
+                                if (known[0] && known[1] && bits[0] == bits[1]) begin
+                                    fixed_next[(2*group+1)*SUM_WIDTH+b+1] = 1'b1;
+                                    value_next[(2*group+1)*SUM_WIDTH+b+1] = bits[0];
+                                end else if (known[0] && known[2] && bits[0] == bits[2]) begin
+                                    fixed_next[(2*group+1)*SUM_WIDTH+b+1] = 1'b1;
+                                    value_next[(2*group+1)*SUM_WIDTH+b+1] = bits[0];
+                                end else if (known[1] && known[2] && bits[1] == bits[2]) begin
+                                    fixed_next[(2*group+1)*SUM_WIDTH+b+1] = 1'b1;
+                                    value_next[(2*group+1)*SUM_WIDTH+b+1] = bits[1];
+                                end
+                            end
+                        end
+                    end
+
+                    for (spare = 0; spare < rows % 3; spare = spare + 1) begin
+                        for (b = 0; b < SUM_WIDTH; b = b + 1) begin
+                            fixed_next[(2*(rows/3)+spare)*SUM_WIDTH+b] =
+                                fixed[(3*(rows/3)+spare)*SUM_WIDTH+b];
+                            value_next[(2*(rows/3)+spare)*SUM_WIDTH+b] =
+                                value[(3*(rows/3)+spare)*SUM_WIDTH+b];
+                        end
+                    end
+
+                    fixed = fixed_next;
+                    value = value_next;
+                    rows = 2 * (rows / 3) + rows % 3;
+                end
+            end
+            fixed_outputs = {value, fixed};
+        end
+    endfunction
+
+    // constant bits of both pipeline stages, which are not registered
+    localparam [TREE_BITS-1:0] INPUT_FIXED = fixed_inputs(0);
+    localparam [TREE_BITS-1:0] INPUT_VALUE = {{(TREE_BITS-SUM_WIDTH){1'b0}}, CONSTANT} << (TERMS * SUM_WIDTH);
+    localparam [2*TREE_BITS-1:0] PARTIAL_CONSTANTS = fixed_outputs(INPUT_FIXED, INPUT_VALUE, ROWS, SPLIT);
+    localparam [SPLIT*SUM_WIDTH-1:0] PARTIAL_FIXED = PARTIAL_CONSTANTS[SPLIT*SUM_WIDTH-1:0];
+    localparam [SPLIT*SUM_WIDTH-1:0] PARTIAL_VALUE = PARTIAL_CONSTANTS[TREE_BITS +: SPLIT*SUM_WIDTH];
+    localparam [2*TREE_BITS-1:0] PAIR_CONSTANTS =
+        fixed_outputs(PARTIAL_CONSTANTS[TREE_BITS-1:0], PARTIAL_CONSTANTS[TREE_BITS +: TREE_BITS], SPLIT, 2);
+    localparam [2*SUM_WIDTH-1:0] PAIR_FIXED = PAIR_CONSTANTS[2*SUM_WIDTH-1:0];
+    localparam [2*SUM_WIDTH-1:0] PAIR_VALUE = PAIR_CONSTANTS[TREE_BITS +: 2*SUM_WIDTH];
+
     wire [ROWS*SUM_WIDTH-1:0]  rows;
     wire [SPLIT*SUM_WIDTH-1:0] partial;
     wire [2*SUM_WIDTH-1:0]     pair;
     wire [SHIFT:0]             low_sum;
     wire [HIGH-1:0]            rounded;
 
-    reg  [SPLIT*SUM_WIDTH-1:0] partial_q;
-    reg  [HIGH-1:0]            high_first;
-    reg  [HIGH-1:0]            high_second;
+    wire [SPLIT*SUM_WIDTH-1:0] partial_q;
+    wire [HIGH-1:0]            high_first;
+    wire [HIGH-1:0]            high_second;
     reg                        low_carry;
 
     genvar i;
@@ -128,9 +237,16 @@ module weighted_sum #(
         .result(partial)
     );
 
-    always @(posedge clk) begin
-        partial_q <= partial;
-    end
+    trimmed_register #(
+        .WIDTH(SPLIT*SUM_WIDTH),
+        .FIXED(PARTIAL_FIXED),
+        .VALUE(PARTIAL_VALUE)
+    ) u_partial_q (
+        .clk(clk),
+        .enable(1'b1),
+        .data(partial),
+        .held(partial_q)
+    );
 
     carry_save_tree #(.ROWS(SPLIT), .WIDTH(SUM_WIDTH)) u_final (
         .rows(partial_q),
@@ -140,9 +256,29 @@ module weighted_sum #(
     // final add split at the rounding point: the bits below it only give a carry
     assign low_sum = {1'b0, pair[SHIFT-1:0]} + {1'b0, pair[SUM_WIDTH +: SHIFT]};
 
+    trimmed_register #(
+        .WIDTH(HIGH),
+        .FIXED(PAIR_FIXED[SHIFT +: HIGH]),
+        .VALUE(PAIR_VALUE[SHIFT +: HIGH])
+    ) u_high_first (
+        .clk(clk),
+        .enable(1'b1),
+        .data(pair[SHIFT +: HIGH]),
+        .held(high_first)
+    );
+
+    trimmed_register #(
+        .WIDTH(HIGH),
+        .FIXED(PAIR_FIXED[SUM_WIDTH+SHIFT +: HIGH]),
+        .VALUE(PAIR_VALUE[SUM_WIDTH+SHIFT +: HIGH])
+    ) u_high_second (
+        .clk(clk),
+        .enable(1'b1),
+        .data(pair[SUM_WIDTH+SHIFT +: HIGH]),
+        .held(high_second)
+    );
+
     always @(posedge clk) begin
-        high_first <= pair[SHIFT +: HIGH];
-        high_second <= pair[SUM_WIDTH+SHIFT +: HIGH];
         low_carry <= low_sum[SHIFT];
     end
 

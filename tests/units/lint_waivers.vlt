@@ -23,6 +23,12 @@ lint_off -rule UNUSEDSIGNAL -file "*/rtl/booth_rows.v" -match "*row*"
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/weighted_sum.v" -match "*added*"
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/weighted_sum.v" -match "*subtracted*"
 
+// bits fixed at elaboration are wired, so their data inputs, and the clock and enable of an
+// all-fixed register, go unread
+lint_off -rule UNUSEDSIGNAL -file "*/rtl/trimmed_register.v" -match "*data*"
+lint_off -rule UNUSEDSIGNAL -file "*/rtl/trimmed_register.v" -match "*enable*"
+lint_off -rule UNUSEDSIGNAL -file "*/rtl/trimmed_register.v" -match "*clk*"
+
 // the block count is TRAIN_CYCLES / 2048
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/training_control.v" -match "*train_cycles*"
 

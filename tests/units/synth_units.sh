@@ -21,7 +21,7 @@ count() {
     printf '%-16s %8s cells %7s flops\n' "$top" "$cells" "$flops"
 }
 
-arithmetic="booth_encoder booth_rows carry_save_tree"
+arithmetic="booth_encoder booth_rows carry_save_tree trimmed_register"
 count adc_input adc_input
 count backoff backoff
 count band_splitter band_splitter halfband_decimator channel_filter weighted_sum mixer mixer_product mixer_output $arithmetic

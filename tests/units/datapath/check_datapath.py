@@ -14,7 +14,8 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..', '..')
 RTL = os.path.join(ROOT, 'rtl')
 SOURCES = ['adc_input', 'band_splitter', 'halfband_decimator', 'channel_filter', 'weighted_sum',
            'mixer', 'mixer_product', 'mixer_output', 'estimator', 'canceller', 'third_order_basis',
-           'complex_fir', 'complex_multiplier', 'booth_encoder', 'booth_rows', 'carry_save_tree']
+           'complex_fir', 'complex_multiplier', 'booth_encoder', 'booth_rows', 'carry_save_tree',
+           'trimmed_register']
 
 
 def stimulus(cycles, seed, start, loud):

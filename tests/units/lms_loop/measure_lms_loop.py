@@ -15,7 +15,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, '..', '..', '..'))
 RTL = os.path.join(ROOT, 'rtl')
 SOURCES = ['lms_engine', 'training_control', 'tap_registers', 'lms_step', 'tap_update', 'third_order_basis',
-           'complex_fir', 'complex_multiplier', 'booth_encoder', 'booth_rows', 'carry_save_tree', 'clock_gate']
+           'complex_fir', 'complex_multiplier', 'booth_encoder', 'booth_rows', 'carry_save_tree',
+           'trimmed_register', 'clock_gate']
 LIMIT = 9
 # the capture buffer's repeater on the replay bus
 REPEATER_STAGES = 1

@@ -14,9 +14,10 @@ ROOT = os.path.abspath(os.path.join(HERE, '..', '..', '..'))
 RTL = os.path.join(ROOT, 'rtl')
 DATAPATH = ['adc_input', 'band_splitter', 'halfband_decimator', 'channel_filter', 'weighted_sum', 'mixer',
             'mixer_product', 'mixer_output', 'estimator', 'canceller', 'third_order_basis', 'complex_fir',
-            'complex_multiplier', 'booth_encoder', 'booth_rows', 'carry_save_tree']
+            'complex_multiplier', 'booth_encoder', 'booth_rows', 'carry_save_tree', 'trimmed_register']
 LMS = ['lms_engine', 'training_control', 'tap_registers', 'lms_step', 'tap_update', 'third_order_basis',
-       'complex_fir', 'complex_multiplier', 'booth_encoder', 'booth_rows', 'carry_save_tree', 'clock_gate']
+       'complex_fir', 'complex_multiplier', 'booth_encoder', 'booth_rows', 'carry_save_tree', 'trimmed_register',
+       'clock_gate']
 DEFAULTS = {0: 0x7, 3: 8, 4: 3, 5: 256, 6: 10, 7: 6, 2: 9600}
 
 
