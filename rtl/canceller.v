@@ -138,7 +138,7 @@ module canceller #(
         end
     endgenerate
 
-    complex_fir #(.TAPS(TAPS)) u_fir (
+    complex_fir #(.TAPS(TAPS), .ROUNDED_TAPS(0)) u_fir (
         .clk(clk),
         .digits(reference_digits),
         .taps({TAPS*32{1'b0}}),

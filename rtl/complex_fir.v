@@ -1,5 +1,6 @@
 module complex_fir #(
-    parameter TAPS = 6
+    parameter TAPS = 6,
+    parameter ROUNDED_TAPS = TAPS
 ) (
     input  wire               clk,
     input  wire [TAPS*96-1:0] digits,
@@ -28,7 +29,7 @@ module complex_fir #(
     generate
         for (k = 0; k < TAPS; k = k + 1) begin : g_tap
 
-            complex_multiplier u_multiplier (
+            complex_multiplier #(.ROUNDED(k < ROUNDED_TAPS)) u_multiplier (
                 .clk(clk),
                 .digits_ii(digits[96*k +: 24]),
                 .digits_qi(digits[96*k+24 +: 24]),

@@ -1,4 +1,6 @@
-module complex_multiplier (
+module complex_multiplier #(
+    parameter ROUNDED = 1
+) (
     input  wire        clk,
     input  wire [23:0] digits_ii,
     input  wire [23:0] digits_qi,
@@ -40,10 +42,7 @@ module complex_multiplier (
     wire [2*WIDTH-1:0] pair_qq_q;
     wire [2*WIDTH-1:0] pair_iq_q;
     wire [2*WIDTH-1:0] pair_qi_q;
-    reg  [15:0]        tap_i_q;
-    reg  [15:0]        tap_q_q;
-    reg                carry_i_q;
-    reg                carry_q_q;
+    wire               carry_q_held;
 
     wire [2*WIDTH-1:0] real_pair;
     wire [2*WIDTH-1:0] imaginary_pair;
@@ -92,23 +91,40 @@ module complex_multiplier (
         .clk(clk), .enable(1'b1), .data(pair_qi), .held(pair_qi_q)
     );
 
-    always @(posedge clk) begin
-        tap_i_q <= tap_i;
-        tap_q_q <= tap_q;
-        carry_i_q <= carry_i;
-        carry_q_q <= carry_q;
-    end
+    // (operand + carry) w = operand w + carry w, and -(w c) = (~w) c + c; a multiplier whose
+    // operands take no rounding carry keeps neither the taps nor the carries
+    generate
+        if (ROUNDED != 0) begin : g_rounded
+            reg [15:0] tap_i_q;
+            reg [15:0] tap_q_q;
+            reg        carry_i_q;
+            reg        carry_q_q;
 
-    // (operand + carry) w = operand w + carry w, and -(w c) = (~w) c + c
-    assign carry_row_ii = {{(WIDTH-16){tap_i_q[15] & carry_i_q}}, tap_i_q & {16{carry_i_q}}};
-    assign carry_row_qq = {{(WIDTH-16){~tap_q_q[15] & carry_q_q}}, ~tap_q_q & {16{carry_q_q}}};
-    assign carry_row_iq = {{(WIDTH-16){tap_q_q[15] & carry_i_q}}, tap_q_q & {16{carry_i_q}}};
-    assign carry_row_qi = {{(WIDTH-16){tap_i_q[15] & carry_q_q}}, tap_i_q & {16{carry_q_q}}};
+            always @(posedge clk) begin
+                tap_i_q <= tap_i;
+                tap_q_q <= tap_q;
+                carry_i_q <= carry_i;
+                carry_q_q <= carry_q;
+            end
+
+            assign carry_row_ii = {{(WIDTH-16){tap_i_q[15] & carry_i_q}}, tap_i_q & {16{carry_i_q}}};
+            assign carry_row_qq = {{(WIDTH-16){~tap_q_q[15] & carry_q_q}}, ~tap_q_q & {16{carry_q_q}}};
+            assign carry_row_iq = {{(WIDTH-16){tap_q_q[15] & carry_i_q}}, tap_q_q & {16{carry_i_q}}};
+            assign carry_row_qi = {{(WIDTH-16){tap_i_q[15] & carry_q_q}}, tap_i_q & {16{carry_q_q}}};
+            assign carry_q_held = carry_q_q;
+        end else begin : g_exact
+            assign carry_row_ii = {WIDTH{1'b0}};
+            assign carry_row_qq = {WIDTH{1'b0}};
+            assign carry_row_iq = {WIDTH{1'b0}};
+            assign carry_row_qi = {WIDTH{1'b0}};
+            assign carry_q_held = 1'b0;
+        end
+    endgenerate
 
     // both parts stay in carry-save form for the tap sum
     // real part subtracts both rows of the qq product, -(s + c) = ~s + ~c + 2
     carry_save_tree #(.ROWS(7), .WIDTH(WIDTH)) u_real (
-        .rows({pair_ii_q, carry_row_ii, ~pair_qq_q, carry_row_qq, {{(WIDTH-2){1'b0}}, 1'b1, carry_q_q}}),
+        .rows({pair_ii_q, carry_row_ii, ~pair_qq_q, carry_row_qq, {{(WIDTH-2){1'b0}}, 1'b1, carry_q_held}}),
         .result(real_pair)
     );
 

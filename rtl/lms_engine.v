@@ -235,8 +235,8 @@ module lms_engine #(
     assign carries[2*LINEAR +: 4] = 4'b0000;
     assign clears[LINEAR +: 2] = {2{first_pipe[2]}};
 
-    // multiplier 2, adder tree 2
-    complex_fir #(.TAPS(TAPS)) u_fir (
+    // multiplier 2, adder tree 2; only the newest samples take a rounding carry
+    complex_fir #(.TAPS(TAPS), .ROUNDED_TAPS(1)) u_fir (
         .clk(datapath_clk),
         .digits(training_digits),
         .taps(training_taps),

@@ -29,6 +29,10 @@ lint_off -rule UNUSEDSIGNAL -file "*/rtl/trimmed_register.v" -match "*data*"
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/trimmed_register.v" -match "*enable*"
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/trimmed_register.v" -match "*clk*"
 
+// a multiplier without rounding carries reads neither its taps nor its carries
+lint_off -rule UNUSEDSIGNAL -file "*/rtl/complex_multiplier.v" -match "*tap_*"
+lint_off -rule UNUSEDSIGNAL -file "*/rtl/complex_multiplier.v" -match "*carry_*"
+
 // the block count is TRAIN_CYCLES / 2048
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/training_control.v" -match "*train_cycles*"
 
