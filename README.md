@@ -31,6 +31,10 @@ pass for the tester's `cfg_data` budget in `shift`; on this layout it repaired s
 stopped on a pin without an access point (DRT-1231) before its retry could run. It is not part of
 `make signoff`.
 
+The RTL has since changed so that it declares only the registers that synthesis keeps. On the
+synthesized netlist of commit 8831bc0, rtl leaves 2 of 16,735 registers unmatched (577 on the RTL
+of the fifth placement), which still needs a full flow run (runs/rtl_matching.rst).
+
 The RTL changed at 6f41f01 for placed timing: update window copies, basis power copies and a
 carry-select power sum took placed WNS in `wide` from -71.8 ps to -2.0 ps (runs/fifth_placement.rst).
 
