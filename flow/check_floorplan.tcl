@@ -1,6 +1,15 @@
 source flow/lookup.tcl
 set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/3_place.odb"}]
 read_db $database
+
+# with CHECK_LEGALIZE set, as for a database from global placement, the cells are legalized in memory
+# first, because global placement leaves a few of them in the keep-out for legalization to move out
+if {[info exists ::env(CHECK_LEGALIZE)] && $::env(CHECK_LEGALIZE)} {
+  set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set_placement_padding -global -left $padding -right $padding
+  detailed_placement
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures {}

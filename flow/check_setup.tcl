@@ -5,6 +5,14 @@ foreach library $::env(SLOW_LIB_FILES) {
 set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/3_place.odb"}]
 read_db $database
 
+# with CHECK_LEGALIZE set, as for a database from global placement, the cells are legalized in memory
+# first, because check_placement and check_power_grid need them on the sites and rails
+if {[info exists ::env(CHECK_LEGALIZE)] && $::env(CHECK_LEGALIZE)} {
+  set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set_placement_padding -global -left $padding -right $padding
+  detailed_placement
+}
+
 # a pattern that matches nothing only warns in OpenSTA, so count those warnings
 set ::unmatched 0
 rename ::sta::sta_warn ::sta::sta_warn_plain
