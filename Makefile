@@ -36,15 +36,32 @@ check-floorplan:
 check-setup:
 	$(ORFS) run RUN_SCRIPT=flow/check_setup.tcl RUN_LOG_NAME_STEM=check_setup
 
-# vectors, unit tests and the bench first, then placement with scan stitched, the floorplan,
-# scan, constraint and supply checks, and the early sign-off on the placed database
-ci: check-cases unit-tests bench place
-	$(MAKE) --no-print-directory check-floorplan check-setup early
+# ci on 6 cores: vectors, unit tests and the bench beside synthesis and the floorplan, then global
+# placement, whose step stitches scan, and the checks and the early sign-off on its database
+CI_ODB = $(RESULTS)/3_3_place_gp.odb
+CI_TESTS_LOG = build/ci_tests.log
+
+.PHONY: ci-checks
+
+# the flow's make is kept serial, since its floorplan target breaks under -j
+ci:
+	mkdir -p build
+	$(MAKE) --no-print-directory -k check-cases unit-tests bench SIGNOFF_CORES=5 > $(CI_TESTS_LOG) 2>&1 & \
+	$(ORFS) NUM_CORES=1 floorplan; flow=$$?; \
+	wait $$!; tests=$$?; \
+	cat $(CI_TESTS_LOG); \
+	test $$flow -eq 0 -a $$tests -eq 0
+	$(ORFS) NUM_CORES=6 3_3_place_gp
+	$(MAKE) --no-print-directory -j2 -Orecurse ci-checks early SIGNOFF_CORES=5 EARLY_ODB=$(CI_ODB)
+
+ci-checks:
+	$(MAKE) --no-print-directory -k check-floorplan check-setup NUM_CORES=1 CHECK_LEGALIZE=1 CHECK_ODB=$(CI_ODB)
 
 # tests and sign-off
 
 PYTHON ?= python3
-SIGNOFF = signoff run signoff/aci.toml -j 8
+SIGNOFF_CORES ?= 8
+SIGNOFF = signoff run signoff/aci.toml -j $(SIGNOFF_CORES)
 
 .PHONY: model check-cases unit-tests bench early picture desired-tone
 
@@ -65,8 +82,9 @@ unit-tests:
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
+EARLY_ODB ?= $(RESULTS)/3_place.odb
 early:
-	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/early
+	$(SIGNOFF) --early $(EARLY_ODB) --out build/signoff/early
 
 # a listed miss, kept out of ci until the channel filter is steeper
 desired-tone:
