@@ -69,7 +69,7 @@ rumur (Debian package `rumur`) runs the protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: vectors, unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, the floorplan, scan and constraint checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command, run by `.ci/run` on 6 cores: vectors, unit tests and `signoff run --only lock,design,bench,coverage,mutants` beside synthesis and the floorplan, then the flow through global placement with scan stitched (`3_3_place_gp.odb`), the floorplan, scan, constraint and supply checks on that database legalized in memory, and `signoff run --early` on it |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, into `build/aci` |
 | `make place-timing` | slack per mode at the slow corner after placement, ideal clocks |
@@ -79,6 +79,6 @@ rumur (Debian package `rumur`) runs the protocol models.
 | `make views` | hand-off views into `build/views`: GDS, LEF, Liberty for each mode and corner, netlist, SPEF, SDC and the scan chains |
 | `make unit-place UNIT=name`, `make unit-timing UNIT=name` | one unit placed alone and timed, for quick timing work |
 
-`.ci/run` took 52.7 minutes on a clean checkout of fd3d85a with an empty HOME, run at low priority beside a routing run, over the 20-minute aim.
+`.ci/run` took 16.6 minutes on a clean clone of 3eaf474 with an empty HOME, beside clock tree trials and sign-off runs that kept the load average between 2 and 9 on the 15 cores, within the 20-minute aim.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
