@@ -59,6 +59,12 @@ set baseband_inputs [get_ports {smp_ready cfg_data[*] cfg_valid}]
 set_input_delay {*}[at_mean_arrival bb_clk] -max 625 $baseband_inputs
 set_input_delay {*}[at_mean_arrival bb_clk] -min 0 $baseband_inputs
 
+# in shift the tester drives these inputs on scan_clk (shift.sdc); its hold budget here lets the flow
+# repair the miss that sign-off found into the config fifo words (-34.5 ps, make signoff on 524a231)
+set tester_inputs [get_ports {adc_i[*] adc_q[*] adc_valid smp_ready cfg_data[*] cfg_valid}]
+set_input_delay {*}[at_mean_arrival scan_clk] -max 2000 -add_delay $tester_inputs
+set_input_delay {*}[at_mean_arrival scan_clk] -min 0 -add_delay $tester_inputs
+
 set baseband_outputs [get_ports {smp_data[*] smp_valid cfg_ready}]
 set_output_delay {*}[at_mean_arrival bb_clk] -max 687.5 $baseband_outputs
 set_output_delay {*}[at_mean_arrival bb_clk] -min 0 $baseband_outputs

@@ -52,8 +52,13 @@ set utilization [expr {($stage_area + $macro_area) / $core_area}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 utl::report "outline: die [format %.3f $die_width] x [format %.3f $die_height] um, aspect [format %.3f $aspect]"
 utl::report "utilization: [format %.1f [expr {100 * $start_utilization}]]% from synthesis, [format %.1f [expr {100 * $utilization}]]% at this stage"
-if {abs($start_utilization - 0.54) > 0.01} {
-  fail "utilization from synthesis is [format %.3f $start_utilization], not 0.54"
+# the outline is fixed at rtl freeze, where synthesis filled 54% of the core; later rtl fixes may move
+# that by a point or two
+if {abs($die_width - 259.20) > 0.001 || abs($die_height - 173.34) > 0.001} {
+  fail "die is [format %.3f $die_width] x [format %.3f $die_height] um, not the frozen 259.200 x 173.340 um"
+}
+if {$start_utilization > 0.56} {
+  fail "utilization from synthesis is [format %.3f $start_utilization], over 0.56"
 }
 if {abs($aspect - 1.5) > 0.02} {
   fail "core aspect ratio is [format %.3f $aspect], not 1.5"

@@ -3,6 +3,11 @@ source flow/shift_balance.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# the tree is built, so the clock gates may move again in legalization
+foreach inst $::root_gates {
+  $inst setPlacementStatus PLACED
+}
+
 # the wide and narrow gates stand beside their clock pins, so the buffers that the builder put in front of them
 # only add insertion delay; each is taken out and its loads moved to its input net
 foreach gate {u_clock_mux.u_gate_wide u_clock_mux.u_gate_narrow} {
@@ -23,76 +28,64 @@ foreach gate {u_clock_mux.u_gate_wide u_clock_mux.u_gate_narrow} {
   }
 }
 
-# srams on the register tree, each beside the nearest leaf that has none yet: four srams on one leaf
-# made it and its registers 100 ps late. Hung on the leaf directly, up to 46 um away, the sram's
-# 25 fF pin and wire slowed the leaf's registers to 60.2 to 117.0 ps of clock slew (slow, extracted)
-# on eight of the ten leaves; behind a buffer on the leaf, the srams came 23 to 87 ps after their
-# neighbouring registers (placement estimate). So each sram is a leaf of its own: a BUFx12 beside
-# the leaf's driver, fed from the driver's input net, drives the sram alone.
+# srams on the register tree. Hung on a leaf directly, the sram's 25 fF pin and wire slowed the leaf's
+# registers past the clock slew limit, and a BUFx12 beside the leaf driver reached a sram 51 um away
+# 64 ps after its neighbours. So each sram gets a BUFx12 beside its clock pin, fed one level above the
+# leaves, from the branch whose driver stands nearest the pin. The branch above the leaves of the
+# registers that drive the capture srams served banks 0 to 2 from 117 um away, so nearness decides, and
+# each branch feeds one sram at most.
 set taken {}
 set hung {}
 foreach sram $::sram_clocks {
   lassign $sram name root
-  set pin [[$block findInst $name] findITerm clk]
+  set inst [$block findInst $name]
+  set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found x y
-  set nearest ""
-  set nearest_distance 1e12
   # the builder splits registers from clock gates into a tree of their own, named _regs, unless
   # it balances no insertion delay
-  set leaves {}
+  set pattern "clknet_leaf_*_${root}_regs"
+  if {[$block findNet "${root}_regs"] eq "NULL"} {
+    set pattern "clknet_leaf_*_$root"
+  }
+  set chosen ""
+  set nearest_distance 1e12
   foreach net [$block getNets] {
-    if {[string match "clknet_leaf_*_${root}_regs" [$net getName]]} {
-      lappend leaves $net
-    }
-  }
-  if {$leaves eq ""} {
-    foreach net [$block getNets] {
-      if {[string match "clknet_leaf_*_$root" [$net getName]]} {
-        lappend leaves $net
-      }
-    }
-  }
-  foreach net $leaves {
-    if {[$net getName] in $taken} {
+    if {![string match $pattern [$net getName]]} {
       continue
     }
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} {
-        continue
-      }
-      lassign [$driver getAvgXY] found driver_x driver_y
-      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$distance < $nearest_distance} {
-        set nearest $net
-        set nearest_distance $distance
-      }
+    set branch [[[$net getFirstOutput] getInst] findITerm A]
+    if {$branch eq "NULL" || [$branch getNet] eq "NULL" || [[$branch getNet] getName] in $taken} {
+      continue
+    }
+    set driver [[$branch getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $nearest_distance} {
+      set chosen [$branch getNet]
+      set nearest_distance $distance
     }
   }
-  if {$nearest eq ""} {
-    utl::error FLW 10 "no leaf of $root near sram $name"
+  if {$chosen eq ""} {
+    utl::error FLW 10 "no branch of $root near sram $name"
   }
-
-  set leaf_driver [[$nearest getFirstOutput] getInst]
-  set branch [$leaf_driver findITerm A]
-  if {$branch eq "NULL" || [$branch getNet] eq "NULL"} {
-    utl::error FLW 26 "the driver of [$nearest getName] has no input net"
-  }
-  $pin connect [$branch getNet]
-  lappend taken [$nearest getName]
-  lappend hung [list $name $nearest $nearest_distance]
+  $pin connect $chosen
+  lappend taken [$chosen getName]
+  lappend hung [list $name $x $y [$chosen getName] [expr {double($nearest_distance) / $dbu}]]
 }
 
 # insert_buffer stops on a pin that odb connected behind the estimate's back (EST-0104), so the
 # estimate is made again once all srams are connected
 estimate_parasitics -placement
 foreach entry $hung {
-  lassign $entry name nearest nearest_distance
-  lassign [[$nearest getFirstOutput] getAvgXY] found driver_x driver_y
+  lassign $entry name x y branch distance
   set buffer [string map {. _ \\ "" [ "" ] ""} $name]
   insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [list [get_pins "$name/clk"]] \
-    -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name clock_$buffer -net_name clock_$buffer
-  utl::report "cts: $name on a buffer of its own beside the driver of [$nearest getName], [format %.1f [expr {double($nearest_distance) / $dbu}]] um away"
+  utl::report "cts: $name on a buffer of its own at its clock pin, fed from $branch, whose driver is [format %.1f $distance] um away"
 }
 
 # shift: the baseband tree delayed to the core tree's arrivals (flow/shift_balance.tcl)
@@ -109,8 +102,12 @@ report_worst_slack -min -digits 1
 
 # the tree before repair, for clock and hold analysis
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
+if {[info exists ::env(CTS_TRIAL)] && $::env(CTS_TRIAL)} {
+  return
+}
 
-# repair at both corners
+# repair at both corners; the clock gates' enables now run to the mux, so long wires come first
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -14,20 +14,20 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / 0.54}]
 
 # synthesized area, for the floorplan check
 set record [open $::env(RESULTS_DIR)/2_1_synth_area.txt w]
 puts $record $cell_area
 close $record
 
-# core width on 0.432 um (sites and the M1, M3 and M5 tracks), height on two rows, margin of four rows
-set core_width [expr {0.432 * round(sqrt($core_area * 1.5) / 0.432)}]
-set core_height [expr {0.54 * round(sqrt($core_area / 1.5) / 0.54)}]
+# outline fixed at rtl freeze: 15,330 um2 of cells and 8,430 um2 of sram at 54% in a 1.5:1 core, width on
+# 0.432 um (sites and the M1, M3 and M5 tracks), height on two rows, margin of four rows
+set core_width 257.04
+set core_height 171.18
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-utl::report "outline: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2, die [format %.3f $die_width] x [format %.3f $die_height] um"
+utl::report "outline: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2, die [format %.3f $die_width] x [format %.3f $die_height] um, [format %.1f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]% of the core at synthesis"
 
 foreach grid [$block getTrackGrids] {
   odb::dbTrackGrid_destroy $grid

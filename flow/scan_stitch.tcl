@@ -32,8 +32,20 @@ proc serpentine {insts dbu} {
   return $ordered
 }
 
-# chains 0 to 6 share the core tree in equal runs, and chain 7 holds the baseband tree
-set core_flops [serpentine [dict get $domains core] $dbu]
+# chains 0 to 6 share the core tree in equal runs, and chain 7 holds the baseband tree. The core flops
+# are taken branch by branch (each clock gate, then the ungated registers), in location order within a
+# branch, because a scan path between two branches shares only the root and missed hold at FF
+# (cubic_delay into writeback_taps, -5.9 ps, make signoff on 524a231).
+set branches [dict create]
+foreach inst [dict get $domains core] {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  dict lappend branches [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}] $inst
+}
+set core_flops {}
+foreach branch [lsort [dict keys $branches]] {
+  lappend core_flops {*}[serpentine [dict get $branches $branch] $dbu]
+}
+utl::report "scan: [dict size $branches] core clock branches"
 set core_count [llength $core_flops]
 set chains {}
 for {set i 0} {$i < 7} {incr i} {

@@ -2,8 +2,11 @@
 # clock selector, the core registers through the scan clock gate, the or and the larger tree, so the
 # baseband registers were clocked about 160 ps earlier (210.9 ps slow on the fourth placement's routed
 # database) and the synchronizers between the trees and smp_data missed hold in shift.
-# balance_shift_trees puts a delay chain on the scan input of the baseband selector until the mean
-# arrivals of the two trees are within 20 ps, late and early.
+# balance_shift_trees puts a delay chain on the scan input of the baseband selector until the baseband
+# mean arrival is within 90 ps of the core mean, late and early. The placement estimate puts the core
+# tree about 77 ps later against the chain than extraction does: a chain stopped within 20 ps left the
+# baseband registers 67 ps after the core mean at sign-off (shift hold -34.5 ps into 13 synchronizers,
+# make signoff on 524a231), so the chain stops that much earlier.
 # The arrivals are read with scan_clk alone, test_mode and scan_en left free, because OpenSTA passes
 # no rising edge through a clock gate whose ENA or SE is held at 1; shift hold itself is judged by
 # sign-off. The caller loads the constraints again afterwards.
@@ -72,7 +75,7 @@ proc balance_shift_trees {parasitics} {
     if {$last_gap ne "" && ($late_gap > [lindex $last_gap 0] - 1 || $early_gap > [lindex $last_gap 1] - 1)} {
       utl::error FLW 23 "shift: a delay stage did not move the baseband arrivals"
     }
-    if {$late_gap < 20 || $early_gap < 20 || $stages == 24} {
+    if {$late_gap < 90 || $early_gap < 90 || $stages == 24} {
       break
     }
     set last_gap [list $late_gap $early_gap]
