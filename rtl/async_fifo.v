@@ -48,6 +48,13 @@ module async_fifo #(
 
     // pointers cross in three stages and the in-reset flag in two, so a pointer cleared by the
     // other side's reset never arrives ahead of that side's flag
+    // The flush is the last gate in front of each pointer register, after the held or advanced value.
+    // Merged into the count, the clear became OA21(QN, a, NAND2(QN, b)) in the final netlist, which is 0
+    // during a flush but stays X in four-state simulation from an unknown start (checks/xprop). The keep
+    // holds the value apart, so the clear is one gate on it and the flush.
+    (* keep *) wire [ADDR:0] wr_pointer_held = wr_valid && wr_ready ? wr_pointer_next : wr_pointer;
+    (* keep *) wire [ADDR:0] wr_gray_held = wr_valid && wr_ready ? wr_pointer_next ^ (wr_pointer_next >> 1) : wr_gray;
+
     always @(posedge wr_clk) begin
         if (wr_flush) begin
             rd_gray_seen <= {(ADDR + 1){1'b0}};
@@ -55,10 +62,8 @@ module async_fifo #(
             wr_gray <= {(ADDR + 1){1'b0}};
         end else begin
             rd_gray_seen <= rd_gray_sync;
-            if (wr_valid && wr_ready) begin
-                wr_pointer <= wr_pointer_next;
-                wr_gray <= wr_pointer_next ^ (wr_pointer_next >> 1);
-            end
+            wr_pointer <= wr_pointer_held;
+            wr_gray <= wr_gray_held;
         end
     end
 
@@ -78,6 +83,10 @@ module async_fifo #(
     assign rd_pointer_next = rd_pointer + 1'b1;
     assign rd_data = storage[rd_pointer[ADDR-1:0]];
 
+    // the flush is the last gate in front of each pointer register, as on the write side
+    (* keep *) wire [ADDR:0] rd_pointer_held = rd_valid && rd_ready ? rd_pointer_next : rd_pointer;
+    (* keep *) wire [ADDR:0] rd_gray_held = rd_valid && rd_ready ? rd_pointer_next ^ (rd_pointer_next >> 1) : rd_gray;
+
     always @(posedge rd_clk) begin
         if (rd_flush) begin
             wr_gray_seen <= {(ADDR + 1){1'b0}};
@@ -85,10 +94,8 @@ module async_fifo #(
             rd_gray <= {(ADDR + 1){1'b0}};
         end else begin
             wr_gray_seen <= wr_gray_sync;
-            if (rd_valid && rd_ready) begin
-                rd_pointer <= rd_pointer_next;
-                rd_gray <= rd_pointer_next ^ (rd_pointer_next >> 1);
-            end
+            rd_pointer <= rd_pointer_held;
+            rd_gray <= rd_gray_held;
         end
     end
 
