@@ -42,6 +42,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# fanout bound for repair_design: a placement buffer that drove 110 loads over 13 by 9 um passed the
+# global-route estimate, yet its routed slew reached 366 ps at SS and 392 ps at FF against 320
+# (make signoff steps on 92613ab, runs/signoff.rst); nets of 32 loads at most keep that load apart
+set_max_fanout 32 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # adc data, at the pin
