@@ -2,11 +2,14 @@
 # clock selector, the core registers through the scan clock gate, the or and the larger tree, so the
 # baseband registers were clocked about 160 ps earlier (210.9 ps slow on the fourth placement's routed
 # database) and the synchronizers between the trees and smp_data missed hold in shift.
-# balance_shift_trees puts a delay chain on the scan input of the baseband selector until the baseband
-# mean arrival is within 90 ps of the core mean, late and early. The placement estimate puts the core
-# tree about 77 ps later against the chain than extraction does: a chain stopped within 20 ps left the
-# baseband registers 67 ps after the core mean at sign-off (shift hold -34.5 ps into 13 synchronizers,
-# make signoff on 524a231), so the chain stops that much earlier.
+# balance_shift_trees puts a delay chain on the scan input of the baseband selector until the mean of
+# the late and early gaps between the baseband and core mean arrivals is as near zero as one stage
+# allows. On the placement estimate the late gap reads high and the early gap low: with two stages it
+# read 136.1 and 81.4 ps where extraction gives 121.4 and 107.1 ps (ECO database of the run on
+# 40a1501, 4_1_cts.log against read_spef), so their mean (108.8 against 114.3 ps) is the figure the
+# estimate gets nearly right. The chain that stopped once either gap fell below 90 ps left the
+# baseband registers 121 ps ahead of the core mean, which gave 153.8 ps of register skew over both
+# trees in shift and -64.8 ps of hold into the synchronizers from the baseband tree.
 # The arrivals are read with scan_clk alone, test_mode and scan_en left free, because OpenSTA passes
 # no rising edge through a clock gate whose ENA or SE is held at 1; shift hold itself is judged by
 # sign-off. The caller loads the constraints again afterwards.
@@ -65,20 +68,28 @@ proc balance_shift_trees {parasitics} {
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set stages 0
   set last_gap ""
+  # a BUFx4 stage with its short wire, about 28 ps, until one has been measured
+  set step 28.0
   while 1 {
     # the arrival properties are not kept up to date after an edit: a full search first
     sta::arrivals_invalid
     sta::find_timing_cmd 1
     set late_gap [expr {[mean_arrival $core_sinks arrival_max_rise] - [mean_arrival $baseband_sinks arrival_max_rise]}]
     set early_gap [expr {[mean_arrival $core_sinks arrival_min_rise] - [mean_arrival $baseband_sinks arrival_min_rise]}]
-    utl::report [format "shift: %d delay stages, baseband %.1f ps (late) and %.1f ps (early) before core" $stages $late_gap $early_gap]
-    if {$last_gap ne "" && ($late_gap > [lindex $last_gap 0] - 1 || $early_gap > [lindex $last_gap 1] - 1)} {
-      utl::error FLW 23 "shift: a delay stage did not move the baseband arrivals"
+    set gap [expr {($late_gap + $early_gap) / 2}]
+    utl::report [format "shift: %d delay stages, baseband %.1f ps (late) and %.1f ps (early) before core, %.1f ps on their mean" \
+      $stages $late_gap $early_gap $gap]
+    if {$last_gap ne ""} {
+      set step [expr {$last_gap - $gap}]
+      if {$step < 1} {
+        utl::error FLW 23 "shift: a delay stage did not move the baseband arrivals"
+      }
     }
-    if {$late_gap < 90 || $early_gap < 90 || $stages == 24} {
+    # one more stage only if it leaves the mean gap nearer zero
+    if {$gap < $step / 2 || $stages == 24} {
       break
     }
-    set last_gap [list $late_gap $early_gap]
+    set last_gap $gap
     incr stages
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $scan_pin] -location $location \
       -buffer_name scan_delay -net_name scan_delay
