@@ -186,9 +186,11 @@ own review and are listed here as F10 to F15.
        hold budget in the flow's SDC, so the flow repairs the rest.
      - checks/clock_tree in ``shift``; sign-off hold in ``shift`` at SS and FF.
 
-On the routed run at RTL freeze (runs/signoff.rst) F10 and F11 hold: insertion is 338.8 ps in
-``wide`` and 340.1 ps in ``narrow`` at SS, register skew 49.9 ps, and SRAM input hold at FF passes
-after the ECO. F12 holds in ``wide`` and ``narrow``, with setup and hold met after the ECO. F13 and
-F14 hold. F15 is still open: the delay chain, set on the placement estimate, leaves the trees 153.8 ps
-apart at SS in ``shift`` and the synchronizer first stages between them miss hold by 64.8 ps. The
-chain must be set on extracted arrivals.
+On the release run (make signoff on 768b8de, runs/signoff.rst) F10 and F11 hold: insertion is 342.1 ps
+in ``wide`` and 343.1 ps in ``narrow`` at SS and register skew 70.1 ps. F12 holds in ``wide`` and
+``narrow``, with setup and hold met after the ECO. F13 and F14 hold. F15 is met for skew (70.1 ps
+over both trees in ``shift``, 153.8 ps on the run before) but not for hold: the delay chain now
+leaves the baseband tree 32 ps behind the core mean, and hold in ``shift`` misses by 11.9 ps at SS
+and 12.9 ps at TT into the config FIFO words and the core-to-baseband synchronizers. The flow's SDC
+does not time the paths between the two trees on ``scan_clk``; a clock generated from ``scan_clk`` on
+the mux output lets it repair them (runs/clock_tree.rst, trial through global routing).

@@ -12,11 +12,10 @@ Source run
 ----------
 
 Every figure from a layout run stands in the tables under Figures, each naming the run that made it,
-so that a new run replaces them in one place. The current source run is ``make final`` on commit
-40a1501 from an empty build folder, followed by the ECO stage, sign-off, the views and the own checks
-in the steps of ``make signoff`` on commit 92613ab (runs/signoff.rst). The block is not signed off:
-hold and register skew in ``shift``, one net's data slew, two registers of the RTL comparison and the
-four-state reset on the netlist are open, as the README lists.
+so that a new run replaces them in one place. The source run is the release run: ``make signoff``
+from a clean checkout of commit 768b8de with an empty build folder (runs/signoff.rst, doc/release.rst).
+The block is not signed off: hold in ``shift`` and two registers of the RTL comparison are open, as
+the README lists.
 
 Outline and layers
 ------------------
@@ -547,11 +546,10 @@ the layout leaves it empty below M5.
 Figures
 -------
 
-All figures from layout runs stand here: ``make final`` on commit 40a1501 from an empty build
-folder, then the ECO, ``signoff run signoff/aci.toml -D variant=eco --record``, the views and the
-own checks on commit 92613ab, recorded in runs/signoff.rst. Figures that rest on the typical-only
-fakeram Liberty model (with 10% derates) are marked as estimates: the SRAM clock pins and SRAM paths
-at the slow and fast corners, the SRAM power, and the drop taken at that power.
+All figures from layout runs stand here, from the release run: ``make signoff`` from a clean checkout
+of commit 768b8de with an empty build folder, recorded in runs/signoff.rst. Figures that rest on the
+typical-only fakeram Liberty model (with 10% derates) are marked as estimates: the SRAM clock pins and
+SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at that power.
 
 .. list-table:: Sign-off state
    :header-rows: 1
@@ -559,16 +557,17 @@ at the slow and fast corners, the SRAM power, and the drop taken at that power.
    * - item
      - figure
    * - verdict
-     - SIGNOFF FAIL, not signed off: 25 checks pass, slack and electrical fail, rtl is open, and
-       rebuilt passed 12 of 12 in a run of its own once the views were built
+     - SIGNOFF FAIL, not signed off: 25 checks pass, slack and rtl are open; electrical failed only
+       on a stale pending row and rebuilt on the previous views, and both passed on the same
+       database once the row was removed and the views copied
    * - setup, SS / TT / FF
-     - ``wide`` +0.002 / +175.7 / +243.1 ps, ``narrow`` +45.5 / +184.9 / +260.8 ps, ``shift`` +609.1 /
-       +665.4 / +697.3 ps
+     - ``wide`` +1.8 / +190.3 / +256.1 ps, ``narrow`` +94.5 / +247.6 / +314.0 ps, ``shift`` +611.0 /
+       +666.6 / +698.2 ps
    * - hold, SS / TT / FF
-     - ``wide`` and ``narrow`` +20.9 / +11.9 / +0.25 ps; ``shift`` -64.8 / -61.5 / -62.7 ps on the
-       synchronizer first stages between the trees
+     - ``wide`` and ``narrow`` +21.6 / +13.4 / +1.7 ps; ``shift`` -11.9 / -12.9 / -11.8 ps into the
+       config FIFO words and the core-to-baseband synchronizers
    * - data slew
-     - 366 ps at SS on the 110 loads of one net, against 320
+     - 261.4 ps worst at SS, against 320
    * - rtl
      - 2 of 16,731 registers differ
    * - routing, DRC, LVS
@@ -584,29 +583,29 @@ at the slow and fast corners, the SRAM power, and the drop taken at that power.
      - TT
      - FF
    * - ``core`` in ``wide``, insertion from ``adc_w``
-     - 338.8 ps, at SRAM bank 2 of the capture buffer (estimate)
-     - 264.3 ps
-     - 224.7 ps (estimate)
+     - 342.1 ps
+     - 270.8 ps
+     - 232.9 ps
    * - ``core`` in ``narrow``, insertion from ``adc_n``
-     - 340.1 ps (estimate)
-     - 265.4 ps
-     - 225.6 ps (estimate)
-   * - ``core``, register skew in ``wide`` and ``narrow``
-     - 49.9 ps
-     - 46.7 ps
-     - 45.9 ps
-   * - ``core`` in ``wide``, registers earliest, median and latest
-     - 281.3, 300.0 and 331.3 ps
+     - 343.1 ps
+     - 271.6 ps
+     - 233.6 ps
+   * - ``core``, register skew in every mode
+     - 70.1 ps
+     - 62.8 ps
+     - 59.9 ps
+   * - SRAM clock pins in ``wide``, latest
+     - 331.4 ps, capture bank 0 (estimate)
      -
      -
    * - ``bb_clk``, insertion and register skew
-     - 172.5 ps, 18.0 ps
-     - 130.4 ps, 16.0 ps
-     - 108.6 ps, 15.2 ps
+     - 167.7 ps, 17.9 ps
+     - 126.4 ps, 17.0 ps
+     - 104.9 ps, 16.7 ps
    * - ``scan_clk`` in ``shift``, insertion and register skew over both trees
-     - 457.0 ps (estimate), 153.8 ps
-     - 356.0 ps, 126.3 ps
-     - 302.7 ps (estimate), 112.3 ps
+     - 458.1 ps, 70.1 ps
+     - 360.4 ps, 62.8 ps
+     - 308.9 ps, 59.9 ps
 
 .. list-table:: Mean register clock arrival that the port budgets count from (sign-off)
    :header-rows: 1
@@ -616,20 +615,20 @@ at the slow and fast corners, the SRAM power, and the drop taken at that power.
      - TT
      - FF
    * - ``core``, ``wide``
-     - 293.5 ps
-     - 225.1 ps
-     - 188.0 ps
+     - 289.5 ps
+     - 222.4 ps
+     - 186.0 ps
    * - ``core``, ``narrow``
-     - 295.2 ps
-     - 226.4 ps
-     - 189.2 ps
+     - 290.8 ps
+     - 223.4 ps
+     - 186.9 ps
    * - ``bb_clk``
-     - 158.0 ps
-     - 118.6 ps
-     - 98.0 ps
+     - 154.2 ps
+     - 115.0 ps
+     - 94.4 ps
    * - ``scan_clk``, ``shift``
-     - 406.0 ps
-     - 312.1 ps
+     - 406.8 ps
+     - 312.6 ps
      - 262.0 ps
 
 .. list-table:: Clock figures of sign-off's clocks check
@@ -638,9 +637,9 @@ at the slow and fast corners, the SRAM power, and the drop taken at that power.
    * - figure
      - value
    * - clock slew at TT
-     - 48.6 ps worst, 0 of 16,359 clock pins over the specification's 60 ps
+     - 52.7 ps worst, 0 of 16,359 clock pins over the specification's 60 ps
    * - port skew, registers on port paths against their clock's mean arrival, SS
-     - ``core`` 11.9 ps (limit 41.7 ps in ``wide``), ``bb_clk`` 10.4 ps, ``scan_clk`` 115.6 ps (limit
+     - ``core`` 18.2 ps (limit 41.7 ps in ``wide``), ``bb_clk`` 9.2 ps, ``scan_clk`` 39.1 ps (limit
        250 ps)
 
 .. list-table:: Power and static IR drop (sign-off power and ir)
@@ -649,17 +648,17 @@ at the slow and fast corners, the SRAM power, and the drop taken at that power.
    * - figure
      - value
    * - power, workload, ``wide``, TT
-     - 113.3 mW (estimate)
+     - 113.1 mW (estimate)
    * - SRAMs
      - 72.8 mW (estimate)
    * - sequential, combinational, clock tree, leakage
-     - 17.3, 16.0, 7.2 and 1.5 mW
+     - 17.3, 15.8, 7.2 and 1.5 mW
    * - static drop on ``VDD``
-     - 2.01% of the supply (14.1 mV), 67% of the 3% budget (estimate)
+     - 2.00% of the supply (14.0 mV), 67% of the 3% budget (estimate)
    * - static drop on ``VSS``
      - 1.98% of the supply (13.9 mV), 66% of the 3% budget (estimate)
    * - left to the chip's grid under a 3% budget
-     - ``VDD`` 0.99% (6.9 mV), ``VSS`` 1.02% (7.1 mV)
+     - ``VDD`` 1.00% (7.0 mV), ``VSS`` 1.02% (7.1 mV)
 
 .. list-table:: Scan chains (checks/scan and flow/views_scan.tcl on the final netlist and DEF)
    :header-rows: 1
@@ -681,9 +680,9 @@ at the slow and fast corners, the SRAM power, and the drop taken at that power.
    * - netlist, slow corner
      - 187 of 187 cases pass, worst completion 5.12 ``adc_n`` cycles from ``wide`` to ``narrow`` and
        6.22 from ``narrow`` to ``wide``, return after a reversal within 8.56 cycles, shortest phase
-       at the leaves 365.0 ps low
+       at the leaves 363.9 ps low
    * - netlist, fast corner
-     - 198 of 198 cases pass, worst completion 5.27 and 6.33 cycles, return within 8.44
+     - 198 of 198 cases pass, worst completion 5.12 and 6.33 cycles, return within 8.44
    * - RTL
-     - 736 and 737 cases pass from ``narrow`` and ``wide``, worst completion 5.48 and 6.42 cycles,
+     - 736 and 736 cases pass from ``narrow`` and ``wide``, worst completion 5.48 and 6.42 cycles,
        return within 8.49

@@ -236,3 +236,105 @@ stages between the trees miss hold in ``shift`` (runs/signoff.rst). The chain mu
 tree's extracted arrivals, and the ``cfg_data`` hold that a later baseband tree costs is closed by the
 ECO's swaps of the port buffers (runs/eco.rst). That needs a run from the clock tree stage, which
 this run did not make.
+
+Shift delay chain on the mean gap (release run, 768b8de)
+--------------------------------------------------------
+
+Cause. The chain stopped as soon as either the late or the early gap between the baseband and core
+mean arrivals fell below 90 ps on the placement estimate. On the routed database of 40a1501, read
+with its SPEF in a session of its own (``scan_clk`` alone, the wide and narrow gates held, 5% derates),
+the baseband registers ran 121.4 ps (late) and 107.1 ps (early) ahead of the core mean, where the
+estimate had read 136.1 and 81.4 ps. The mean of the two gaps, 108.8 ps on the estimate against
+114.3 ps extracted, was the figure the estimate got nearly right.
+
+Fix. flow/shift_balance.tcl now adds stages while one more stage leaves the mean of the two gaps
+nearer zero, with the step measured on the stage before. In the release run it added eight BUFx4
+stages (4_1_cts.log):
+
+.. code-block:: text
+
+   shift: 0 delay stages, baseband 196.5 ps (late) and 115.0 ps (early) before core, 155.8 ps on their mean
+   shift: 7 delay stages, baseband 14.0 ps (late) and 19.4 ps (early) before core, 16.7 ps on their mean
+   shift: 8 delay stages, baseband -11.5 ps (late) and 6.1 ps (early) before core, -2.7 ps on their mean
+
+Result, on the release run's final database with its SPEF, in the same session as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 40a1501 (two stages)
+     - 768b8de (eight stages)
+   * - core registers, late arrival min / mean / max (ps)
+     - 389.7 / 409.4 / 442.1
+     - 377.5 / 402.8 / 451.1
+   * - baseband registers, late arrival min / mean / max (ps)
+     - 280.3 / 288.0 / 299.2
+     - 426.5 / 435.2 / 445.3
+   * - baseband against the core mean, late / early (ps)
+     - 121.4 / 107.1 ahead
+     - 32.4 / 30.3 behind
+   * - register skew in ``shift`` over both trees, SS (checks/clock_tree)
+     - 153.8
+     - 70.1 (the core tree's own)
+   * - worst hold in ``shift``, SS / FF (sign-off)
+     - -64.8 / -62.7 (baseband into core)
+     - -11.9 / -11.8 (core and ports into baseband)
+
+The skew is met. The estimate is now 30 ps off the other way: it places the eight chain buffers at
+one point, so it counts no wire between them, while the placed and routed chain spreads out. The
+baseband tree 32 ps behind the core mean takes that much hold from the paths into it (runs/signoff.rst).
+
+Trial: the flow timing the paths between the trees
+---------------------------------------------------
+
+Cause of the remaining hold miss. In the flow's SDC ``core`` is defined on the mux output, and a clock
+defined on a pin stops the clocks that arrive there, so ``scan_clk`` never reached the core registers
+in the flow, even with ``-add`` on that definition (checked in OpenSTA on the release run's
+4_cts.odb: the core register clock pins carry ``core`` alone, and ``report_checks`` from ``scan_clk``
+into a core synchronizer finds no path). The flow's hold repair therefore never saw the paths between
+the baseband and core trees that sign-off times in ``shift``.
+
+Change tried. A second clock on the mux output, ``core_scan``, generated from ``scan_clk`` with
+``-add`` and grouped with ``scan_clk`` as physically exclusive to the functional clocks. The trial
+took the release run's placed database through the clock tree stage and global routing (4 threads,
+working tree of 768b8de with that change), then timed ``shift`` and ``wide`` with the ECO's timing
+script (flow/eco_timing.tcl, placement parasitics) on the globally routed database of the trial and
+of the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after global routing, placement parasitics
+     - release run
+     - trial with ``core_scan``
+   * - hold in ``shift``, SS / FF (ps)
+     - -9.9 / -10.6
+     - +23.8 / +6.6
+   * - setup in ``wide``, SS (ps)
+     - -18.2
+     - -20.7
+   * - clock tree repair time (s)
+     - 202
+     - 1,089
+
+Before its repair the trial showed the cross-tree misses (-11.8 ps into the config flush synchronizer
+on the estimate, as sign-off found after routing) and a new one: ``scan_en`` into the core registers'
+scan enables now timed on ``scan_clk``, -1,411 ps, through the daisy chain of 40 and more BUFx2 and
+BUFx3 stages that placement's repair built to meet the fanout bound of 32 on that net. Sign-off holds
+``scan_en`` constant in every mode, so nothing else times that net. The repair brought it inside the
+``scan_clk`` budget, which is where most of its longer run time went. The trial was not taken to
+detailed routing or sign-off.
+
+The trial's change, not in the release (the clock group line replaces the one in constraints/flow.sdc):
+
+.. code-block:: tcl
+
+   create_generated_clock -name core_scan -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 \
+       -add [get_pins u_clock_mux.u_or/Y]
+   set_clock_uncertainty -setup 150 [get_clocks core_scan]
+   set_clock_uncertainty -hold 8 [get_clocks core_scan]
+   set_clock_groups -physically_exclusive -group {scan_clk core_scan} -group {adc_w adc_n core bb_clk}
+
+With it, flow/check_setup.tcl (``make check-setup`` on the release run's 3_place.odb) stays clean.
+It is left out of the release so that the committed flow rebuilds the released results.

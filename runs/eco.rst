@@ -115,6 +115,54 @@ An earlier run of the stage on the same database, before its sessions read the l
 stopped after three rounds with nothing failing, because in ``shift`` it saw the baseband registers
 alone (hold +20.9 ps at SS against sign-off's -89.2 ps). Sign-off of the base database found it.
 
+
+Release run (768b8de)
+---------------------
+
+``make signoff`` from a clean checkout of 768b8de. Figures from the stage's sessions in ps, failing
+endpoints not counted; round 4 swapped nothing, so the stage ended there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - wide setup, SS
+     - wide and narrow hold, FF
+     - shift hold, SS
+     - shift hold, FF
+     - swaps
+   * - 1 (routed database)
+     - -10.3
+     - +1.7
+     - -30.6
+     - -17.2
+     - 13 faster, 46 slower
+   * - 2
+     - -8.6
+     - +1.7
+     - -7.8
+     - -9.6
+     - 5 faster
+   * - 3
+     - -0.1
+     - +1.7
+     - -7.8
+     - -9.6
+     - 1 faster
+   * - 4
+     - +1.8
+     - +1.7
+     - -7.8
+     - -9.6
+     - none
+
+From round 2 on, the 48 remaining ``shift`` hold paths had no cell left to swap: each cell on them was
+already the slowest flavor, or slowing it would cost setup. They are ``cfg_data`` into the config
+FIFO words, the core-to-baseband synchronizer first stages and the flush synchronizers, paths into
+the baseband tree, which runs behind the core tree in ``shift`` (runs/clock_tree.rst). Sign-off read
+them 2 to 4 ps worse than the stage's sessions (-11.9 ps at SS, -11.8 ps at FF) and read setup in
+``wide`` the same (+1.8 ps).
+
 Earlier forms
 -------------
 

@@ -268,3 +268,33 @@ synthesized standard-cell and SRAM area.
      - not run
      - 17.5 minutes, passed
      - README
+   * - release run: make signoff from a clean checkout
+     - 768b8de
+     - the whole flow, the ECO, the views, a whole sign-off run in every mode, the own checks
+     - +1.8 (wide SS), +94.5 (narrow SS), +611.0 (shift SS); -36.3 (wide) after global routing
+     - 0 in every mode; -1.9 ns (wide) after global routing
+     - +1.7 (wide and narrow FF); shift -11.9 (SS) to -11.8 (FF) on 2 to 133 endpoints
+     - 0
+     - 0 router violations, drc and lvs pass, slew met; rebuilt and a stale slew row failed
+     - 114,178 cells at synthesis, 118,856 placed; 65 cells changed flavor in the ECO
+     - signoff.rst, clock_tree.rst
+   * - sign-off follow-up on the release database
+     - 768b8de with the views and pending rows of that run
+     - signoff run --only rebuilt,electrical,slack
+     - as the release run
+     - as the release run
+     - as the release run
+     - not run
+     - rebuilt 12 of 12, electrical 19 of 19
+     - not run
+     - signoff.rst
+   * - trial: core_scan on the mux output in the flow's SDC
+     - working tree of 768b8de with that clock
+     - clock tree and global routing from the release run's placement
+     - -20.7 (wide SS, placement parasitics)
+     - not recorded
+     - shift +23.8 (SS) and +6.6 (FF), placement parasitics
+     - 0
+     - not run
+     - not recorded
+     - clock_tree.rst

@@ -10,84 +10,90 @@ clips. The block is flat, in ASAP7, with ten SRAM macros, built with OpenROAD-fl
 
 ![layout](runs/layout.png)
 
-The picture is drawn from the final database of the run below: placed cells in grey, the ten SRAMs
+The picture is drawn from the final database of the release run: placed cells in grey, the ten SRAMs
 in blue, the keep-out for the RF synthesizer in the south-east corner in pink, the M8 and M9 supply
 straps in orange and green, and the signal pins in black on the north and south edges.
 
 The specification is in `doc/plan.rst` (structure, arithmetic, clocking, resets, floorplan) and
-`doc/interface.rst` (ports, packets, registers, collisions). `doc/integration.rst` gives chip
+`doc/interface.rst` (ports, packets, registers, collisions). `doc/release.rst` records release 1.0. `doc/integration.rst` gives chip
 integration the clocks, budgets, pins, power, scan protocol and views. `doc/design_review.rst`
 keeps the review findings and the tests that cover them.
 
 ## Status
 
-Not signed off, and not released. The last whole run built the design from an empty build folder
-on commit 40a1501 (`make final`), then ran the ECO stage, sign-off and the own checks in the steps
-of `make signoff` on commit 92613ab, whose flow inputs up to the final stage equal those of
-40a1501 apart from a setting of the ECO variant, empty for the base flow, removed from
-flow/config.mk (runs/signoff.rst). Sign-off gave SIGNOFF FAIL with 25 checks passed, slack and electrical
-failed, rtl open and rebuilt in error because the views had not yet been built. The views were
-built afterwards from the same database, and `signoff run --only rebuilt` passed 12 of 12 on them.
+Release 1.0 is commit 768b8de. It is **not signed off**: `make signoff` from a clean checkout of that
+commit with an empty build folder (runs/signoff.rst, doc/release.rst) gave SIGNOFF FAIL, with 25 checks
+passed, hold in `shift` and rtl open under their pending rows, and two failures that the run itself
+resolves: electrical failed only on a pending row for data slew with nothing left under it, and
+rebuilt on the views committed from the previous database. After `make views-update` and the
+pending rows rewritten, `signoff run --only rebuilt,electrical,slack` on the same database passed
+rebuilt 12 of 12 and electrical, and left slack open. The own checks (checks/run_all.sh, six of
+six), the LMS loop measurement and the clock switch in RTL pass. The views of that run are committed
+under `views/`.
 
 The clock-gating checks on the mux's branch gates (`u_clock_mux.u_gate_wide` and `u_gate_narrow`) are
 endpoints of sign-off's `setup/MODE/CORNER` and `hold/MODE/CORNER` items and are met in all three
-modes at SS, TT and FF, the closest by +74.8 ps of hold at FF (the sign-off reports `setup.rpt` and
-`hold.rpt` of each mode and corner).
+modes at SS, TT and FF (the sign-off reports `setup.rpt` and `hold.rpt` of each mode and corner).
 
-Closed in this run: setup and hold in `wide` and `narrow` at SS, TT and FF, output hold in `shift`,
-insertion delay (340.1 ps against 350), register skew in `wide` and `narrow`, crossings, DRC, LVS,
-routing, IR drop, clocks and the clock switch on the netlist at both corners. The margins left by
-the ECO are thin: +0.002 ps of setup in `wide` at SS and +0.25 ps of hold at FF.
+Closed in the release run: setup in every mode at SS, TT and FF; hold in `wide` and `narrow`; output
+hold; insertion delay (343.1 ps against 350); register skew in every mode, `shift` included (70.1 ps
+against 80); data slew; the four-state reset on the netlist; crossings, DRC, LVS, routing, IR drop,
+clocks and the clock switch on the netlist at both corners. The margins are thin: +1.8 ps of setup in
+`wide` at SS and +1.7 ps of hold at FF.
 
 Open, each in `signoff/pending` with its cause:
 
 | item | figure | cause |
 |---|---|---|
-| hold in `shift` | -64.8 ps at SS, -61.5 ps at TT, -62.7 ps at FF, 9 to 22 endpoints | synchronizer first stages from the baseband tree into the core tree, clocked up to 154 ps apart in `shift` |
-| register skew in `shift` | 153.8 ps against 80 | the baseband delay chain is set on the placement estimate and stops 90 ps short |
-| data slew | 45 to 49 pins at up to 366 ps (SS) and 392 ps (FF) against 320 | one placement buffer drives 110 pins; the global-route estimate passed it |
+| hold in `shift` | -11.9 ps at SS, -12.9 ps at TT, -11.8 ps at FF, 2 to 133 endpoints | `cfg_data` into the config FIFO words and the core-to-baseband synchronizers: the baseband tree runs 32 ps behind the core mean after extraction, and the flow's SDC times no path between the two trees on `scan_clk` |
 | rtl | 2 of 16,731 registers differ | synthesis merges two down-mix sine-product bits with equal registers |
-| four-state reset on the netlist | `smp_valid` unknown from 90.6 ns | an X-pessimistic gate form of a FIFO pointer's flush clear; simulation only |
 | desired tone | -22.6 dB at +140 MHz | the channel filter's transition band overlaps the desired channel's outer 40 MHz |
 
-The first three share the flow stage that fixes them: the chain set on extracted arrivals at the
-clock tree stage and a fanout bound on repair, which need a run from placement. Release 1.0 waits
-for that run and for `make signoff` and `make views` from a clean checkout of the release commit.
+The hold miss has a fix tried through global routing: a second clock on the mux output, generated
+from `scan_clk`, lets the flow repair the paths between the trees (+23.8 ps at SS and +6.6 ps at FF
+after global routing on placement parasitics, against -9.9 and -10.6 ps for the release run at the
+same stage; runs/clock_tree.rst).
+It has not been through a whole run, and it is left out of the committed flow, which rebuilds the
+released results; runs/clock_tree.rst gives its lines. Weaknesses seen and left: `scan_en`
+reaches the core registers through a daisy chain of small buffers that the fanout bound produced,
+and no sign-off mode times that net (runs/clock_tree.rst); the core tree's register skew rose from
+49.9 to 70.1 ps against the previous layout, cause not looked into; capture mode is not timed.
 
 ## Targets and results
 
-Figures from the run above unless the row names another. SRAM paths and power rest on the fakeram
-typical-only Liberty model with 10% derates, so their slow and fast figures are estimates.
+Figures from the release run (768b8de) unless the row names another. SRAM paths and power rest on the
+fakeram typical-only Liberty model with 10% derates, so their slow and fast figures are estimates.
 
 | target | specification | result | run |
 |---|---|---|---|
-| throughput, wide and narrow | 1 sample/cycle | 1.0 and 1.0 | sign-off bench, 92613ab |
-| backoff latency | 7 cycles at most | 5 cycles | sign-off bench, 92613ab |
-| LMS loop latency | 9 cycles at most | 8 cycles | tests/units/lms_loop, 92613ab |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, 92613ab |
-| coverage | 90% of lines and branches | 99.4% and 98.1% | sign-off coverage, 92613ab |
-| setup, SS | met | wide +0.002 ps, narrow +45.5 ps, shift +609.1 ps | sign-off slack, 92613ab |
-| setup, TT and FF | met | wide +175.7 and +243.1 ps, narrow +184.9 and +260.8 ps | sign-off slack, 92613ab |
-| hold, wide and narrow | met | +20.9 ps (SS), +11.9 ps (TT), +0.25 ps (FF) | sign-off slack, 92613ab |
-| hold, shift | met | -64.8 ps (SS), -61.5 ps (TT), -62.7 ps (FF) (open) | sign-off slack, 92613ab |
-| insertion delay, SS | 350 ps at most in wide and narrow | 338.8 ps wide, 340.1 ps narrow (estimate, at an SRAM); shift 457.0 ps reported | checks/clock_tree, 92613ab |
-| skew | 80 ps at most | 49.9 ps wide and narrow; 153.8 ps shift over both trees (open) | checks/clock_tree, 92613ab |
-| clock slew | 60 ps at TT | 48.6 ps | sign-off clocks, 92613ab |
-| data slew | 320 ps | 366 ps at SS on one net (open) | sign-off electrical, 92613ab |
-| clock switch | 8 slow cycles, no clipped pulse | 6.22 (SS) and 6.33 (FF) `adc_n` cycles on the netlist, 6.42 in RTL, no short pulse | checks/switch_sdf, tests/switch, 92613ab |
-| scan shift | every chain shifts | 8 chains, 16,265 flops, core chains 2,216 or 2,217, chain 7 751 on `bb_clk` | checks/scan, 92613ab |
-| four-state reset | no unknown control output | RTL passes, netlist fails (open) | checks/xprop, 92613ab |
-| routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | sign-off, 92613ab |
-| static IR drop | 3% per rail | 2.01% VDD, 1.98% VSS (estimate) | sign-off ir, 92613ab |
-| power | not bounded | 113.3 mW, workload in wide at TT (SRAMs 72.8 mW, an estimate) | sign-off power, 92613ab |
-| SLVT share | 32% at most | 8.9% of 121,000 placed cells | checks/layout, 92613ab |
-| cells | 115,000 (specification's limit); about 50,000 in the requirements' estimate | 114,683 at synthesis, 121,000 placed (TAPS 4) | sign-off size, 92613ab |
-| die area | 45,000 um2 at most | 259.20 x 173.34 um, 44,930 um2 | sign-off size, 92613ab |
-| utilization | 54% at synthesis | 54.2% at synthesis, 59.0% routed | checks/layout, 92613ab |
+| throughput, wide and narrow | 1 sample/cycle | 1.0 and 1.0 | sign-off bench, 768b8de |
+| backoff latency | 7 cycles at most | 5 cycles | sign-off bench, 768b8de |
+| LMS loop latency | 9 cycles at most | 8 cycles | tests/units/lms_loop, 768b8de |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, 768b8de |
+| coverage | 90% of lines and branches | 99.4% and 98.1% | sign-off coverage, 768b8de |
+| setup, SS | met | wide +1.8 ps, narrow +94.5 ps, shift +611.0 ps; TNS 0 | sign-off slack, 768b8de |
+| setup, TT and FF | met | wide +190.3 and +256.1 ps, narrow +247.6 and +314.0 ps, shift +666.6 and +698.2 ps | sign-off slack, 768b8de |
+| hold, wide and narrow | met | +21.6 ps (SS), +13.4 ps (TT), +1.7 ps (FF) | sign-off slack, 768b8de |
+| hold, shift | met | -11.9 ps (SS), -12.9 ps (TT), -11.8 ps (FF); TNS -12.7, -262.1, -210.9 ps (open) | sign-off slack, 768b8de |
+| insertion delay, SS | 350 ps at most in wide and narrow | 342.1 ps wide, 343.1 ps narrow, at a register (the SRAM clock pins 332.3 ps at most, an estimate); shift 458.1 ps reported | checks/clock_tree, 768b8de |
+| skew | 80 ps at most | 70.1 ps in every mode, shift over both trees | checks/clock_tree, 768b8de |
+| clock slew | 60 ps at TT | 52.7 ps | sign-off clocks, 768b8de |
+| data slew | 320 ps | 261.4 ps worst (SS) | sign-off electrical, 768b8de |
+| clock switch | 8 slow cycles, no clipped pulse | 6.22 (SS) and 6.33 (FF) `adc_n` cycles on the netlist, 6.42 in RTL, no short pulse | checks/switch_sdf, tests/switch, 768b8de |
+| scan shift | every chain shifts | 8 chains, 16,265 flops, core chains 2,216 or 2,217, chain 7 751 on `bb_clk` | checks/scan, 768b8de |
+| four-state reset | no unknown control output | RTL and netlist pass, 7,198 output samples | checks/xprop, 768b8de |
+| routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | sign-off, 768b8de |
+| static IR drop | 3% per rail | 2.00% VDD, 1.98% VSS (estimate) | sign-off ir, 768b8de |
+| power | not bounded | 113.1 mW, workload in wide at TT (SRAMs 72.8 mW, an estimate) | sign-off power, 768b8de |
+| SLVT share | 32% at most | 9.9% of 118,856 placed cells | checks/layout, 768b8de |
+| cells | 115,000 (specification's limit); about 50,000 in the requirements' estimate | 114,178 at synthesis, 118,856 placed (TAPS 4) | sign-off size, 768b8de |
+| die area | 45,000 um2 at most | 259.20 x 173.34 um, 44,930 um2 | sign-off size, 768b8de |
+| utilization | 54% at synthesis | 54.1% at synthesis, 58.4% routed | checks/layout, 768b8de |
 | CI time | 20 minutes | 17.5 minutes | `.ci/run` on a clean clone of 0659265 with an empty HOME |
 
 The requirements estimated about 50,000 cells; the measured count at the lowest accepted tap count
-is 114,683, broken down by unit in `doc/plan.rst`.
+is 114,178 in the release run, broken down by unit in `doc/plan.rst` (from an earlier synthesis of
+114,683 cells).
 
 ## Building and testing
 
