@@ -491,6 +491,12 @@ is low and samples ``scan_out`` just before the rising edge. shift.sdc times eve
 2000 ps against ``scan_clk``. No sign-off mode or own check times or simulates a capture cycle
 (``scan_en`` at 0 with ``test_mode`` at 1), because shift.sdc holds ``scan_en`` at 1.
 
+No mode times ``scan_en`` itself either. It reaches the scan enables through a buffer tree up to 37
+stages deep, and on the release run's placement it reached the farthest one 4.1 ns after the port at
+SS on the placement estimate (runs/clock_tree.rst); the routed figure was not measured. A tester that
+changes ``scan_en`` should leave at least two ``scan_clk`` periods (10 ns) before the next
+``scan_clk`` rising edge.
+
 Views
 -----
 

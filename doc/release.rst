@@ -129,8 +129,9 @@ Open items
      - the channel filter's transition from 120 to 200 MHz offset overlaps the desired channel's
        outer 40 MHz (doc/plan.rst)
 
-Weaknesses seen and left: ``scan_en`` reaches the core registers through a daisy chain of small
-buffers that placement's repair built for the fanout bound of 32, and no sign-off mode times that
-net; the core tree's register skew rose from 49.9 to 70.1 ps against the previous layout, cause not
+Weaknesses seen and left: ``scan_en`` reaches the farthest scan enable through up to 37 buffer
+stages (22 on the previous layout, before the fanout bound of 32), about 4.1 ns at SS on the
+placement estimate, and no sign-off mode times that net (doc/integration.rst gives the tester's
+wait); the core tree's register skew rose from 49.9 to 70.1 ps against the previous layout, cause not
 looked into; capture mode is not timed; the margins are thin (+1.8 ps of setup in ``wide`` at SS,
 +1.7 ps of hold at FF).

@@ -320,11 +320,17 @@ of the release run:
 
 Before its repair the trial showed the cross-tree misses (-11.8 ps into the config flush synchronizer
 on the estimate, as sign-off found after routing) and a new one: ``scan_en`` into the core registers'
-scan enables now timed on ``scan_clk``, -1,411 ps, through the daisy chain of 40 and more BUFx2 and
-BUFx3 stages that placement's repair built to meet the fanout bound of 32 on that net. Sign-off holds
-``scan_en`` constant in every mode, so nothing else times that net. The repair brought it inside the
-``scan_clk`` budget, which is where most of its longer run time went. The trial was not taken to
-detailed routing or sign-off.
+scan enables now timed on ``scan_clk``, -1,411 ps: at SS on the placement estimate ``scan_en`` reached
+the farthest scan enable 4.1 ns after the port, through a chain of BUFx2 and BUFx3 stages. Sign-off
+holds ``scan_en`` constant in every mode, so nothing else times that net. After the trial's repair
+the worst setup slack over all the flow's clocks was -24.5 ps, so those paths came within 24.5 ps of
+their budget; that repair is the likely cause of the longer run time, which was not broken down. The
+trial was not taken to detailed routing or sign-off.
+
+The depth of that net, counted in OpenROAD on the final databases (buffer stages between the port
+and each scan enable): 22 at most on the previous layout (40a1501, 428 buffers), 37 at most on the
+release run (652 buffers). The fanout bound of 32 made the chain deeper; it was already a chain
+before.
 
 The trial's change, not in the release (the clock group line replaces the one in constraints/flow.sdc):
 

@@ -55,8 +55,8 @@ after global routing on placement parasitics, against -9.9 and -10.6 ps for the 
 same stage; runs/clock_tree.rst).
 It has not been through a whole run, and it is left out of the committed flow, which rebuilds the
 released results; runs/clock_tree.rst gives its lines. Weaknesses seen and left: `scan_en`
-reaches the core registers through a daisy chain of small buffers that the fanout bound produced,
-and no sign-off mode times that net (runs/clock_tree.rst); the core tree's register skew rose from
+reaches the farthest scan enable through up to 37 buffer stages (22 before the fanout bound), about
+4.1 ns at SS on the placement estimate, and no sign-off mode times that net (runs/clock_tree.rst); the core tree's register skew rose from
 49.9 to 70.1 ps against the previous layout, cause not looked into; capture mode is not timed.
 
 ## Targets and results
