@@ -27,9 +27,10 @@ passed, hold in `shift` and rtl open under their pending rows, and two failures 
 resolves: electrical failed only on a pending row for data slew with nothing left under it, and
 rebuilt on the views committed from the previous database. After `make views-update` and the
 pending rows rewritten, `signoff run --only rebuilt,electrical,slack` on the same database passed
-rebuilt 12 of 12 and electrical, and left slack open. The own checks (checks/run_all.sh, six of
-six), the LMS loop measurement and the clock switch in RTL pass. The views of that run are committed
-under `views/`.
+rebuilt 12 of 12 and electrical 19 of 19, and left slack open. The own checks (checks/run_all.sh,
+six of six), the LMS loop measurement and the clock switch in RTL pass. The SDCs and Liberty models
+of that run are committed under `views/`. The commits after 768b8de add the run's records, views and
+pending rows, and change nothing that the flow reads.
 
 The clock-gating checks on the mux's branch gates (`u_clock_mux.u_gate_wide` and `u_gate_narrow`) are
 endpoints of sign-off's `setup/MODE/CORNER` and `hold/MODE/CORNER` items and are met in all three
@@ -56,8 +57,9 @@ same stage; runs/clock_tree.rst).
 It has not been through a whole run, and it is left out of the committed flow, which rebuilds the
 released results; runs/clock_tree.rst gives its lines. Weaknesses seen and left: `scan_en`
 reaches the farthest scan enable through up to 37 buffer stages (22 before the fanout bound), about
-4.1 ns at SS on the placement estimate, and no sign-off mode times that net (runs/clock_tree.rst); the core tree's register skew rose from
-49.9 to 70.1 ps against the previous layout, cause not looked into; capture mode is not timed.
+4.1 ns at SS on the placement estimate, and no sign-off mode times that net (runs/clock_tree.rst);
+the core tree's register skew rose from 49.9 to 70.1 ps against the previous layout, cause not
+looked into; capture mode is not timed.
 
 ## Targets and results
 
