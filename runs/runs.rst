@@ -298,3 +298,13 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - clock_tree.rst
+   * - CI on a clean clone with an empty HOME
+     - 35fcb90
+     - make ci through global placement, checks and the early sign-off
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - 16.6 minutes, passed
+     - README

@@ -91,7 +91,7 @@ fakeram typical-only Liberty model with 10% derates, so their slow and fast figu
 | cells | 115,000 (specification's limit); about 50,000 in the requirements' estimate | 114,178 at synthesis, 118,856 placed (TAPS 4) | sign-off size, 768b8de |
 | die area | 45,000 um2 at most | 259.20 x 173.34 um, 44,930 um2 | sign-off size, 768b8de |
 | utilization | 54% at synthesis | 54.1% at synthesis, 58.4% routed | checks/layout, 768b8de |
-| CI time | 20 minutes | 17.5 minutes | `.ci/run` on a clean clone of 0659265 with an empty HOME |
+| CI time | 20 minutes | 16.6 minutes | `.ci/run` on a clean clone of 35fcb90 with an empty HOME |
 
 The requirements estimated about 50,000 cells; the measured count at the lowest accepted tap count
 is 114,178 in the release run, broken down by unit in `doc/plan.rst` (from an earlier synthesis of
@@ -117,6 +117,8 @@ rumur (Debian package `rumur`) runs the protocol models.
 | `make views` | hand-off views into `build/views` from the ECO's `6_final.odb`, which it never rebuilds: GDS, LEF abstract, netlist, SPEF and Liberty at SS, TT and FF, a standalone SDC for each mode and the scan chains with their table, each then read back in OpenROAD, OpenSTA or KLayout; `make views-update` copies the SDCs and Liberty models to `views/` for sign-off's comparison |
 | `make unit-place UNIT=name`, `make unit-timing UNIT=name` | one unit placed alone and timed, for quick timing work |
 
-`.ci/run` took 17.5 minutes (46.6 minutes of CPU) on a clean clone of 0659265 with an empty HOME, while sign-off runs used up to 6 of the 15 cores beside it, within the 20-minute aim.
+`.ci/run` took 16.6 minutes on a clean clone of 35fcb90 with an empty HOME and an environment
+cleared to PATH and FLOW_HOME, passed, within the 20-minute aim; an OpenROAD session of 1 thread ran
+beside it. The commits after 35fcb90 change only documents.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
