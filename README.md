@@ -118,7 +118,7 @@ rumur (Debian package `rumur`) runs the protocol models.
 | `make unit-place UNIT=name`, `make unit-timing UNIT=name` | one unit placed alone and timed, for quick timing work |
 
 `.ci/run` took 16.6 minutes on a clean clone of 35fcb90 with an empty HOME and an environment
-cleared to PATH and FLOW_HOME, passed, within the 20-minute aim; an OpenROAD session of 1 thread ran
-beside it. The commits after 35fcb90 change only documents.
+cleared to PATH and FLOW_HOME, passed, within the 20-minute aim; for its first minutes a sign-off run of up to 8 jobs and two
+OpenSTA sessions of 2 threads ran beside it. The commits after 35fcb90 change only documents.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
