@@ -344,3 +344,37 @@ The trial's change, not in the release (the clock group line replaces the one in
 
 With it, flow/check_setup.tcl (``make check-setup`` on the release run's 3_place.odb) stays clean.
 It is left out of the release so that the committed flow rebuilds the released results.
+
+Register skew on the release run
+--------------------------------
+
+The core tree's register skew went from 49.9 ps (40a1501) to 70.1 ps (768b8de) at SS. flow/clock_breakdown.tcl
+on both final databases with their SPEF, in ``wide`` at SS without derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 40a1501
+     - 768b8de
+   * - registers min / median / max (ps)
+     - 281.3 / 300.0 / 331.3
+     - 272.0 / 295.6 / 342.1
+   * - SRAM clock pins min / max (ps)
+     - 303.3 / 338.8
+     - 297.2 / 331.4
+
+The latest register now sits under ``clknet_leaf_45``, fed by ``clkbuf_5_10_0_core_regs``, the
+level-5 buffer that cts_post.tcl also chose to feed SRAM bank 0's own buffer 117 um away. That net
+carries 33.9 ps of wire delay, and the leaf behind it 15.0 ps more over 50 um:
+
+.. code-block:: text
+
+  BUFx8_ASAP7_75 clknet_5_10_0_core_regs      cell   34.5  wire   33.9 ps   108.4 um  fanout   12  at  284.6
+  BUFx12_ASAP7_7 clknet_leaf_45_core_regs     cell   42.5  wire   15.0 ps    50.0 um  fanout   30  at  342.1
+
+On 40a1501 the SRAM feeds sat on other level-5 nets, and the latest register came 11 ps earlier. The
+earliest registers are the ones behind the capture buffer's replay and write gates, 9 ps earlier
+than before. So the larger spread comes from where the SRAM feeds landed on this tree: a level-5 net
+that drives both a far SRAM and register leaves slows those leaves. Feeding each SRAM's buffer from a
+branch that drives no register leaf at that level would remove it. That was not tried.
