@@ -132,6 +132,7 @@ Open items
 Weaknesses seen and left: ``scan_en`` reaches the farthest scan enable through up to 37 buffer
 stages (22 on the previous layout, before the fanout bound of 32), about 4.1 ns at SS on the
 placement estimate, and no sign-off mode times that net (doc/integration.rst gives the tester's
-wait); the core tree's register skew rose from 49.9 to 70.1 ps against the previous layout, cause not
-looked into; capture mode is not timed; the margins are thin (+1.8 ps of setup in ``wide`` at SS,
+wait); the core tree's register skew rose from 49.9 to 70.1 ps against the previous layout,
+because the latest register leaf shares a level-5 net with an SRAM's feed 117 um away
+(runs/clock_tree.rst); capture mode is not timed; the margins are thin (+1.8 ps of setup in ``wide`` at SS,
 +1.7 ps of hold at FF).

@@ -173,7 +173,8 @@ checks/run_all.sh on the ECO's final database passed all six checks. The LMS loo
 The four-state reset now passes on the netlist: the flush clear of each FIFO pointer is one gate on
 the flush and the held or advanced value. The register skew of 70.1 ps is the core tree's, in every
 mode: in ``shift`` the baseband registers now fall inside the core tree's spread (153.8 ps before).
-It is 20 ps more than on the previous layout (49.9 ps); the cause was not looked into.
+It is 20 ps more than on the previous layout (49.9 ps); the latest register leaf shares a
+level-5 net with SRAM bank 0's feed (runs/clock_tree.rst).
 
 Views
 -----

@@ -58,8 +58,8 @@ It has not been through a whole run, and it is left out of the committed flow, w
 released results; runs/clock_tree.rst gives its lines. Weaknesses seen and left: `scan_en`
 reaches the farthest scan enable through up to 37 buffer stages (22 before the fanout bound), about
 4.1 ns at SS on the placement estimate, and no sign-off mode times that net (runs/clock_tree.rst);
-the core tree's register skew rose from 49.9 to 70.1 ps against the previous layout, cause not
-looked into; capture mode is not timed.
+the core tree's register skew rose from 49.9 to 70.1 ps against the previous layout, because the
+latest register leaf shares a level-5 net with an SRAM's feed 117 um away (runs/clock_tree.rst); capture mode is not timed.
 
 ## Targets and results
 
