@@ -308,3 +308,13 @@ synthesized standard-cell and SRAM area.
      - not run
      - 16.6 minutes, passed
      - README
+   * - the same trial through detailed routing, extracted, before any ECO
+     - working tree of 768b8de with that clock
+     - detailed routing, extraction, timing sessions of the ECO script
+     - -19.2 (wide SS)
+     - not recorded
+     - +3.2 (wide FF); shift -6.4 (SS) and -6.2 (FF), only cfg_data into the config FIFO words
+     - none
+     - 0 router violations
+     - not recorded
+     - clock_tree.rst
