@@ -119,7 +119,8 @@ Open items
        the placement estimate, which counts no wire between its stacked buffers. The flow's SDC times
        no path between the trees on ``scan_clk``, because ``core`` on the mux output stops it, and the
        ECO found no cell left to swap. A second clock on the mux output generated from ``scan_clk``
-       closed these paths after global routing in a trial (runs/clock_tree.rst); it needs a whole run.
+       closed the paths between the trees in a trial through detailed routing, leaving ``cfg_data``
+       at -6.4 ps before any ECO (runs/clock_tree.rst); it needs a whole run.
    * - rtl
      - 2 of 16,731 registers differ
      - synthesis proves two down-mix sine-product bits equal to other registers and merges them

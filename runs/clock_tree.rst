@@ -325,7 +325,35 @@ the farthest scan enable 4.1 ns after the port, through a chain of BUFx2 and BUF
 holds ``scan_en`` constant in every mode, so nothing else times that net. After the trial's repair
 the worst setup slack over all the flow's clocks was -24.5 ps, so those paths came within 24.5 ps of
 their budget; that repair is the likely cause of the longer run time, which was not broken down. The
-trial was not taken to detailed routing or sign-off.
+trial then went through detailed routing (8 threads, 0 violations); its routed database was
+extracted (flow/extract_spef.tcl) and timed with the ECO's timing script before any ECO, against the
+release run's routed database read the same way (its ECO round 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed, extracted, before the ECO
+     - release run
+     - trial with ``core_scan``
+   * - hold in ``shift``, SS / FF (ps)
+     - -30.6 / -17.2
+     - -6.4 / -6.2 (91 and 126 paths)
+   * - paths into the synchronizers and flush synchronizers
+     - failing
+     - none failing
+   * - setup in ``wide``, SS (ps)
+     - -10.3
+     - -19.2
+   * - hold in ``wide``, FF (ps)
+     - +1.7
+     - +3.2
+
+Every remaining ``shift`` hold path of the trial is ``cfg_data`` into the config FIFO words. In the
+flow's SDC the tester inputs' ``scan_clk`` budget counts from the mean arrival of the registers on
+``scan_clk``, which there are the baseband registers alone; shift.sdc counts from the mean over both
+trees, about 30 ps earlier, so sign-off gives those paths less hold than the flow repaired for. The
+trial was not taken through the ECO or sign-off, and the 9 ps of setup it costs in ``wide`` before
+the ECO was not looked into.
 
 The depth of that net, counted in OpenROAD on the final databases (buffer stages between the port
 and each scan enable): 22 at most on the previous layout (40a1501, 428 buffers), 37 at most on the

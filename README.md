@@ -54,7 +54,10 @@ The hold miss has a fix tried through global routing: a second clock on the mux 
 from `scan_clk`, lets the flow repair the paths between the trees (+23.8 ps at SS and +6.6 ps at FF
 after global routing on placement parasitics, against -9.9 and -10.6 ps for the release run at the
 same stage; runs/clock_tree.rst).
-It has not been through a whole run, and it is left out of the committed flow, which rebuilds the
+Taken through detailed routing and timed on
+extracted wires before any ECO, it left only `cfg_data` into the config FIFO words failing (-6.4 ps at
+SS, against -30.6 ps for the release run at that point), at 9 ps of `wide` setup. It has not been
+through the ECO or sign-off, and it is left out of the committed flow, which rebuilds the
 released results; runs/clock_tree.rst gives its lines. Weaknesses seen and left: `scan_en`
 reaches the farthest scan enable through up to 37 buffer stages (22 before the fanout bound), about
 4.1 ns at SS on the placement estimate, and no sign-off mode times that net (runs/clock_tree.rst);
