@@ -50,19 +50,19 @@ Open, each in `signoff/pending` with its cause:
 | rtl | 2 of 16,731 registers differ | synthesis merges two down-mix sine-product bits with equal registers |
 | desired tone | -22.6 dB at +140 MHz | the channel filter's transition band overlaps the desired channel's outer 40 MHz |
 
-The hold miss has a fix tried through global routing: a second clock on the mux output, generated
-from `scan_clk`, lets the flow repair the paths between the trees (+23.8 ps at SS and +6.6 ps at FF
-after global routing on placement parasitics, against -9.9 and -10.6 ps for the release run at the
-same stage; runs/clock_tree.rst).
-Taken through detailed routing and timed on
-extracted wires before any ECO, it left only `cfg_data` into the config FIFO words failing (-6.4 ps at
-SS, against -30.6 ps for the release run at that point), at 9 ps of `wide` setup. It has not been
-through the ECO or sign-off, and it is left out of the committed flow, which rebuilds the
-released results; runs/clock_tree.rst gives its lines. Weaknesses seen and left: `scan_en`
-reaches the farthest scan enable through up to 37 buffer stages (22 before the fanout bound), about
-4.1 ns at SS on the placement estimate, and no sign-off mode times that net (runs/clock_tree.rst);
-the core tree's register skew rose from 49.9 to 70.1 ps against the previous layout, because the
-latest register leaf shares a level-5 net with an SRAM's feed 117 um away (runs/clock_tree.rst); capture mode is not timed.
+The hold miss has a fix tried in a trial: a second clock on the mux output, generated from
+`scan_clk`, lets the flow repair the paths between the trees. After global routing on placement
+parasitics it gave +23.8 ps at SS and +6.6 ps at FF, against -9.9 and -10.6 ps for the release run at
+that stage. Taken through detailed routing and timed on extracted wires before any ECO, it left only
+`cfg_data` into the config FIFO words failing (-6.4 ps at SS, against -30.6 ps for the release run at
+that point), at 9 ps of `wide` setup. It has not been through the ECO or sign-off, and it is left out
+of the committed flow, which rebuilds the released results; runs/clock_tree.rst gives its lines.
+
+Weaknesses seen and left: `scan_en` reaches the farthest scan enable through up to 37 buffer stages
+(22 before the fanout bound), about 4.1 ns at SS on the placement estimate, and no sign-off mode
+times that net (runs/clock_tree.rst); the core tree's register skew rose from 49.9 to 70.1 ps against
+the previous layout, because the latest register leaf shares a level-5 net with an SRAM's feed
+117 um away (runs/clock_tree.rst); capture mode is not timed.
 
 ## Targets and results
 
