@@ -406,3 +406,8 @@ earliest registers are the ones behind the capture buffer's replay and write gat
 than before. So the larger spread comes from where the SRAM feeds landed on this tree: a level-5 net
 that drives both a far SRAM and register leaves slows those leaves. Feeding each SRAM's buffer from a
 branch that drives no register leaf at that level would remove it. That was not tried.
+
+The sessions that read the shift tree arrivals on extracted wires and counted the ``scan_en`` buffer
+stages were one-off OpenROAD scripts outside the project; the first repeats the sink collection and
+mean of flow/shift_balance.tcl with ``read_spef`` in place of the estimate. They are not committed, so
+those figures cannot be rebuilt with ``make``. The breakdowns came from flow/clock_breakdown.tcl.

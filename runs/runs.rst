@@ -318,3 +318,33 @@ synthesized standard-cell and SRAM area.
      - 0 router violations
      - not recorded
      - clock_tree.rst
+   * - four-state reset on the synthesized netlist, FIFO clear apart
+     - c6a2998 against 40a1501
+     - synthesis alone, checks/xprop on each synthesized netlist
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - XPROP PASS (c6a2998), XPROP FAIL (40a1501)
+     - signoff.rst
+   * - shift tree arrivals on extracted wires
+     - routed database of 40a1501 after its ECO
+     - one OpenROAD session with its SPEF, scan_clk alone
+     - not timed
+     - not timed
+     - baseband 121.4 ps (late) and 107.1 ps (early) ahead of the core mean
+     - not run
+     - not run
+     - not recorded
+     - clock_tree.rst
+   * - clock breakdown and scan_en depth on both final databases
+     - 40a1501 and 768b8de
+     - flow/clock_breakdown.tcl with SPEF; a count of buffer stages on scan_en in OpenROAD
+     - not timed
+     - not timed
+     - register spread 281.3 to 331.3 ps and 272.0 to 342.1 ps (wide SS); scan_en 22 and 37 stages
+     - not run
+     - not run
+     - not recorded
+     - clock_tree.rst

@@ -13,6 +13,19 @@ previous whole run (40a1501 with the ECO of 92613ab) in three places:
 - flow/shift_balance.tcl: the shift delay chain stops on the mean of the late and early gaps, as
   near zero as one stage allows (runs/clock_tree.rst).
 
+Checks before the run
+---------------------
+
+Two sessions decided the run's changes. The shift tree arrivals of 40a1501's routed database, read
+with its SPEF, decided the chain's stopping rule (runs/clock_tree.rst). For the FIFO clear, the RTL of
+c6a2998 was synthesized alone (``make synth`` into a separate build folder) and checks/xprop ran on
+that netlist and on the synthesized netlist of 40a1501:
+
+.. code-block:: text
+
+   XPROP PASS 2 of 2 runs clean (netlist, wide and narrow starts), 3599 output samples ...; 1_2_yosys
+   XPROP FAIL 0 of 2 runs clean (netlist, wide and narrow starts), 0 output samples ...; old_1_2_yosys
+
 Flow
 ----
 
