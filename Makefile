@@ -127,7 +127,7 @@ ECO_RESULTS = $(WORK_HOME)/results/asap7/aci/eco
 ECO_REPORTS = $(WORK_HOME)/reports/asap7/aci/eco
 ECO_ROUNDS = 5
 
-.PHONY: eco eco-timing eco-swap
+.PHONY: eco eco-timing eco-swap shift-gap
 
 # the variant's later stages are cleared, so fill and the final stage always follow the swaps
 eco: route
@@ -148,6 +148,16 @@ TIMING_OUT ?= build/eco_timing_$(MODE)_$(CORNER_NAME).txt
 eco-timing:
 	$(ORFS) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing_$(MODE)_$(CORNER_NAME) \
 		ODB=$(MODE_TIMING_ODB) MODE=$(MODE) TIMING_CORNER=$(CORNER_NAME) SPEF=$(SPEF) TIMING_OUT=$(abspath $(TIMING_OUT))
+
+# the mean arrival gap between the two trees in shift (flow/shift_gap.tcl), at one corner, on any
+# database with a tree; GAP_PARASITICS is placement, global_route or a SPEF path
+GAP_ODB ?= $(RESULTS)/4_cts.odb
+GAP_PARASITICS ?= placement
+GAP_WORK ?= build/shift_gap
+shift-gap:
+	mkdir -p $(GAP_WORK)
+	$(ORFS) run RUN_SCRIPT=flow/shift_gap.tcl RUN_LOG_NAME_STEM=shift_gap_$(CORNER_NAME)_$(notdir $(GAP_PARASITICS)) \
+		ODB=$(abspath $(GAP_ODB)) TIMING_CORNER=$(CORNER_NAME) GAP_PARASITICS=$(GAP_PARASITICS) GAP_WORK=$(abspath $(GAP_WORK))
 
 eco-swap:
 	$(ORFS) run RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=eco_swap ECO_ODB=$(ECO_ODB) ECO_TIMING="$(ECO_TIMING)"
