@@ -281,9 +281,10 @@ Result, on the release run's final database with its SPEF, in the same session a
      - -64.8 / -62.7 (baseband into core)
      - -11.9 / -11.8 (core and ports into baseband)
 
-The skew is met. The estimate is now 30 ps off the other way: it places the eight chain buffers at
-one point, so it counts no wire between them, while the placed and routed chain spreads out. The
-baseband tree 32 ps behind the core mean takes that much hold from the paths into it (runs/signoff.rst).
+The skew is met. The estimate is now 30 ps off the other way. The baseband tree 32 ps behind the core
+mean takes that much hold from the paths into it (runs/signoff.rst). The cause first given here, no
+wire between the eight stacked chain buffers in the estimate, did not hold up once measured: see
+"The gap between the trees, estimated and extracted" below.
 
 Trial: the flow timing the paths between the trees
 ---------------------------------------------------
@@ -372,6 +373,98 @@ The trial's change, not in the release (the clock group line replaces the one in
 
 With it, flow/check_setup.tcl (``make check-setup`` on the release run's 3_place.odb) stays clean.
 It is left out of the release so that the committed flow rebuilds the released results.
+
+The gap between the trees, estimated and extracted
+--------------------------------------------------
+
+``make shift-gap`` (flow/shift_gap.tcl) reads a database at one corner with ``scan_clk`` alone, as
+flow/shift_balance.tcl does, and prints the mean arrival of each tree's registers and the arrivals at
+the roots of the two trees, under the placement estimate, the global-route estimate or a SPEF. It ran
+on the core_scan trial's globally routed database (placement and global-route estimates) and on its
+routed database (placement estimate and its extraction before any ECO), and on the release run's
+globally routed database and its final database with aci_SS.spef. Gap: how far the baseband mean
+arrival is ahead of the core mean, mean of late and early, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database, parasitics
+     - SS
+     - FF
+   * - release run, tree stage, placement estimate (4_1_cts.log: late gap at SS, early at FF)
+     - -11.5 (late)
+     - +6.1 (early)
+   * - trial, globally routed, placement estimate
+     - -9.7
+     - not run
+   * - trial, globally routed, global-route estimate
+     - -10.9
+     - not run
+   * - release run, globally routed, global-route estimate
+     - -10.9
+     - not run
+   * - trial, routed, placement estimate
+     - -9.7
+     - +5.4
+   * - trial, routed, extracted
+     - -26.2
+     - -5.0
+   * - release run, final, extracted
+     - -31.7
+     - not run
+
+The global-route estimate reads the gap as the placement estimate does, and extraction puts the
+baseband registers a further 16.5 ps (SS) and 10.4 ps (FF) behind. Where it arises, trial, routed,
+SS, late arrivals in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - placement estimate
+     - extracted
+     - change
+   * - ``u_clock_mux.u_or/Y`` (root of the core tree)
+     - 171.5
+     - 140.2
+     - -31.3
+   * - ``u_bb_clock.u_mux/A1`` (end of the delay chain)
+     - 337.0
+     - 303.2
+     - -33.8
+   * - ``u_bb_clock.u_mux/Y`` (root of the baseband tree)
+     - 358.4
+     - 324.5
+     - -33.9
+   * - core registers, mean
+     - 460.9
+     - 403.7
+     - -57.2
+   * - baseband registers, mean
+     - 470.3
+     - 430.2
+     - -40.1
+
+The paths from ``scan_clk`` to the two roots, the chain's included, change alike. The difference is
+below the roots: the core tree (about 290 ps from the or to its registers) is 25.9 ps faster once
+extracted, the baseband tree (about 112 ps) 6.2 ps. The estimate's clock wire model
+(``set_wire_rc -clock -layer M5``) overstates the long wires of the large tree more than the short
+ones of the small tree. The chain's stacked buffers are not the cause.
+
+Changes for the closing run, each at its cause:
+
+* core_scan, as in the trial, so that the flow times and repairs the paths between the trees.
+* The tester's port budgets in constraints/flow.sdc count from the core registers' mean arrival, on
+  ``core_scan``. Sign-off's shift.sdc counts them from the register nearest the mean of all registers
+  on ``scan_clk``, and the core registers are 15,514 of the 16,265 scan flops. This is the cause of
+  the trial's remaining ``cfg_data`` miss.
+* Paths from ``core_scan`` into ``scan_clk`` registers (from the core tree, or from tester inputs
+  counted from it, into the baseband tree) get a hold uncertainty of 25 ps in the flow instead of 8:
+  the estimate gives them 10.4 to 16.5 ps more hold than extraction does. Paths the other way lose
+  nothing to the estimate and keep 8 ps.
+* The delay chain stops with the estimate's mean gap nearest 14 ps, the mean of the two measured
+  offsets, instead of nearest zero. On the placed database of the trial and the release run that is
+  seven stages, which read +16.7 ps at the tree stage (the eighth took it to -2.7 ps).
 
 Register skew on the release run
 --------------------------------

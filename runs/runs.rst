@@ -348,3 +348,13 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - clock_tree.rst
+   * - gap between the trees in shift, estimated and extracted
+     - routed and globally routed databases of the core_scan trial and of 768b8de
+     - make shift-gap (flow/shift_gap.tcl), one corner a session, scan_clk alone
+     - not timed
+     - not timed
+     - baseband 9.7 ps behind the core mean on the placement estimate, 26.2 ps extracted (trial, SS)
+     - not run
+     - not run
+     - not recorded
+     - clock_tree.rst
