@@ -125,7 +125,10 @@ final:
 # final stage. A swap keeps footprint and pins, so the routing stands.
 ECO_RESULTS = $(WORK_HOME)/results/asap7/aci/eco
 ECO_REPORTS = $(WORK_HOME)/reports/asap7/aci/eco
-ECO_ROUNDS = 5
+# rounds of timing, so one fewer of swaps: each swaps a cell one flavor at most, and on the routed
+# core_scan trial setup in wide at SS went -19.2, -13.3, -6.5, -2.0 and -0.4 ps over five rounds
+# (runs/eco.rst), so eight leave room for a path that needs more flavor steps than that
+ECO_ROUNDS = 8
 
 .PHONY: eco eco-timing eco-swap shift-gap
 
