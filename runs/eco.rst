@@ -163,6 +163,52 @@ the baseband tree, which runs behind the core tree in ``shift`` (runs/clock_tree
 them 2 to 4 ps worse than the stage's sessions (-11.9 ps at SS, -11.8 ps at FF) and read setup in
 ``wide`` the same (+1.8 ps).
 
+The ECO on the core_scan trial
+------------------------------
+
+The routed database of the core_scan trial (runs/clock_tree.rst) went through the ECO stage's steps
+by hand: extraction, then flow/eco_rounds.sh with five rounds, as ``make eco`` ran them then (working
+tree of the trial, 2 threads a session). Worst slack per round, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup ``wide`` SS
+     - hold ``shift`` SS
+     - hold ``shift`` FF
+     - swaps after the round
+   * - 1
+     - -19.2 (45 paths)
+     - -6.4 (91 paths)
+     - -6.2 (126 paths)
+     - 21 slower, 45 faster
+   * - 2
+     - -13.3 (17)
+     - +2.4
+     - -1.5 (9)
+     - 5 faster
+   * - 3
+     - -6.5 (10)
+     - +2.4
+     - -1.5 (9)
+     - 3 faster
+   * - 4
+     - -2.0 (3)
+     - +2.4
+     - -1.5 (9)
+     - 1 faster
+   * - 5
+     - -0.4 (1)
+     - +2.4
+     - -1.5 (9)
+     - none (last round)
+
+Each round moves a cell one flavor at most and stops on a path once the swaps are estimated to
+cover it, so a path that needs several flavor steps takes several rounds; five rounds of timing
+gave four of swaps and left one path. ``make eco`` now runs eight. The trial's ``shift`` hold paths
+left at FF are ``cfg_data`` into the config FIFO words, whose flow budget the closing run corrects.
+
 Earlier forms
 -------------
 

@@ -358,3 +358,13 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - clock_tree.rst
+   * - ECO stage on the core_scan trial's routed database
+     - working tree of the core_scan trial
+     - extraction and flow/eco_rounds.sh, five rounds
+     - -0.4 (wide, SS, extracted, after four swap rounds)
+     - not recorded
+     - shift -1.5 ps at FF on 9 paths (cfg_data into the config FIFO words)
+     - not run
+     - not run
+     - not recorded
+     - eco.rst
