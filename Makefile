@@ -130,7 +130,7 @@ ECO_REPORTS = $(WORK_HOME)/reports/asap7/aci/eco
 # (runs/eco.rst), so eight leave room for a path that needs more flavor steps than that
 ECO_ROUNDS = 8
 
-.PHONY: eco eco-timing eco-swap shift-gap
+.PHONY: eco eco-timing eco-swap shift-gap scan-en-timing
 
 # the variant's later stages are cleared, so fill and the final stage always follow the swaps
 eco: route
@@ -161,6 +161,14 @@ shift-gap:
 	mkdir -p $(GAP_WORK)
 	$(ORFS) run RUN_SCRIPT=flow/shift_gap.tcl RUN_LOG_NAME_STEM=shift_gap_$(CORNER_NAME)_$(notdir $(GAP_PARASITICS)) \
 		ODB=$(abspath $(GAP_ODB)) TIMING_CORNER=$(CORNER_NAME) GAP_PARASITICS=$(GAP_PARASITICS) GAP_WORK=$(abspath $(GAP_WORK))
+
+# scan_en's buffer stages and its timing against the flow's budget (flow/scan_en_timing.tcl)
+SCAN_EN_ODB ?= $(ECO_RESULTS)/6_final.odb
+SCAN_EN_WORK ?= build/scan_en
+scan-en-timing:
+	mkdir -p $(SCAN_EN_WORK)
+	$(ORFS) run RUN_SCRIPT=flow/scan_en_timing.tcl RUN_LOG_NAME_STEM=scan_en_$(CORNER_NAME) \
+		ODB=$(abspath $(SCAN_EN_ODB)) TIMING_CORNER=$(CORNER_NAME) SPEF=$(SPEF) SCAN_EN_WORK=$(abspath $(SCAN_EN_WORK))
 
 eco-swap:
 	$(ORFS) run RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=eco_swap ECO_ODB=$(ECO_ODB) ECO_TIMING="$(ECO_TIMING)"

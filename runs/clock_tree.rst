@@ -361,6 +361,34 @@ and each scan enable): 22 at most on the previous layout (40a1501, 428 buffers),
 release run (652 buffers). The fanout bound of 32 made the chain deeper; it was already a chain
 before.
 
+``make scan-en-timing`` (flow/scan_en_timing.tcl) now counts those stages and times ``scan_en``
+against the flow's budget (constraints/flow.sdc: 2000 ps of the 5000 ps period from the core
+registers' mean arrival, 150 ps uncertainty), at SS on extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - stages, at most
+     - latest arrival at a scan enable (ps)
+     - worst setup slack (ps)
+   * - release run, final (aci_SS.spef)
+     - 37
+     - 6,554.9
+     - -1,364.9
+   * - core_scan trial, routed, before any ECO
+     - 41
+     - 4,898.5
+     - +300.2
+
+The release run's flow never timed the net, and it missed the budget by 1.4 ns. The trial's flow
+timed and repaired it. Its SPEF lost the inner nodes of the seven chain nets (175 STA-1652 warnings,
+``pin scan_delayN:M not found``): in that database each chain net bears the name of the buffer that
+drives it, and the SPEF reader takes ``scan_delayN:M`` for a pin of the instance. The release run's
+final database names those nets ``scan_delayN_net`` and its SPEF reads without a warning. The trial's
+extracted gaps above rest on that damaged SPEF for the chain's seven short nets; the release run's
+-31.7 ps rests on a clean one.
+
 The trial's change, not in the release (the clock group line replaces the one in constraints/flow.sdc):
 
 .. code-block:: tcl

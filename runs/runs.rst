@@ -368,3 +368,13 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - eco.rst
+   * - scan_en against the flow's budget
+     - final database of 768b8de and routed database of the core_scan trial
+     - make scan-en-timing (flow/scan_en_timing.tcl), SS, extracted
+     - -1,364.9 (768b8de) and +300.2 (trial), scan_en paths only
+     - not recorded
+     - not timed
+     - not run
+     - not run
+     - not recorded
+     - clock_tree.rst
