@@ -32,21 +32,30 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 # output, stops it there, so the flow saw no path between the baseband and core trees in shift and
 # sign-off found hold misses into the synchronizers between them (-11.9 ps at SS after the ECO, make
 # signoff on 768b8de). A second clock on the mux output, generated from scan_clk, carries scan_clk on
-# to the core registers, so the flow repairs those paths as sign-off times them in shift
-create_generated_clock -name core_scan -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 \
-    -add [get_pins u_clock_mux.u_or/Y]
-set_clock_uncertainty -setup 150 [get_clocks core_scan]
-set_clock_uncertainty -hold 8 [get_clocks core_scan]
-# the flow's estimates put the core tree later against the baseband tree than extraction does: on the
-# routed core_scan trial the baseband registers' mean arrival fell 16.5 ps (SS) and 10.4 ps (FF)
-# further behind the core mean once extracted (make shift-gap, runs/clock_tree.rst). Paths from the
-# core tree, or from tester inputs counted from it, into the baseband registers therefore lose that
-# much hold after routing, and the flow repairs them with 17 ps more uncertainty; paths the other way
-# gain it and keep the common 8 ps
-set_clock_uncertainty -hold 25 -from [get_clocks core_scan] -to [get_clocks scan_clk]
+# to the core registers, so the flow repairs those paths as sign-off times them in shift. The tree
+# builder stops on two generated clocks on one pin (CTS-0114), so core_scan is created once the tree
+# is built (flow/cts_post.tcl reads this file again then); until then the budgets below count from
+# scan_clk
+set test_clocks {scan_clk}
+set scan_reference scan_clk
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  create_generated_clock -name core_scan -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 \
+      -add [get_pins u_clock_mux.u_or/Y]
+  set_clock_uncertainty -setup 150 [get_clocks core_scan]
+  set_clock_uncertainty -hold 8 [get_clocks core_scan]
+  # the flow's estimates put the core tree later against the baseband tree than extraction does: on
+  # the routed core_scan trial the baseband registers' mean arrival fell 16.5 ps (SS) and 10.4 ps (FF)
+  # further behind the core mean once extracted (make shift-gap, runs/clock_tree.rst). Paths from the
+  # core tree, or from tester inputs counted from it, into the baseband registers therefore lose that
+  # much hold after routing, and the flow repairs them with 17 ps more uncertainty; paths the other
+  # way gain it and keep the common 8 ps
+  set_clock_uncertainty -hold 25 -from [get_clocks core_scan] -to [get_clocks scan_clk]
+  lappend test_clocks core_scan
+  set scan_reference core_scan
+}
 
 # scan_clk and the functional clocks never run together: test_mode is static
-set_clock_groups -physically_exclusive -group {scan_clk core_scan} -group {adc_w adc_n core bb_clk}
+set_clock_groups -physically_exclusive -group $test_clocks -group {adc_w adc_n core bb_clk}
 
 # on-chip variation
 set_timing_derate -early 0.95
@@ -87,10 +96,10 @@ set_input_delay {*}[at_mean_arrival bb_clk] -min 0 $baseband_inputs
 # on scan_clk, 15,514 core and 751 baseband flops in the chains; here scan_clk reaches the baseband
 # registers alone, and counted from their mean the flow left cfg_data into the config fifo words at
 # -6.4 ps (core_scan trial, routed, runs/clock_tree.rst). So the budgets of every port that the tester
-# drives or reads in shift count from the core registers' mean, on core_scan
+# drives or reads in shift count from the core registers' mean, on core_scan once the tree is built
 set tester_inputs [get_ports {adc_i[*] adc_q[*] adc_valid smp_ready cfg_data[*] cfg_valid}]
-set_input_delay {*}[at_mean_arrival core_scan] -max 2000 -add_delay $tester_inputs
-set_input_delay {*}[at_mean_arrival core_scan] -min 0 -add_delay $tester_inputs
+set_input_delay {*}[at_mean_arrival $scan_reference] -max 2000 -add_delay $tester_inputs
+set_input_delay {*}[at_mean_arrival $scan_reference] -min 0 -add_delay $tester_inputs
 
 set baseband_outputs [get_ports {smp_data[*] smp_valid cfg_ready}]
 set_output_delay {*}[at_mean_arrival bb_clk] -max 687.5 $baseband_outputs
@@ -98,12 +107,12 @@ set_output_delay {*}[at_mean_arrival bb_clk] -min 0 $baseband_outputs
 
 # scan ports
 set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
-set_input_delay {*}[at_mean_arrival core_scan] -max 2000 $scan_inputs
-set_input_delay {*}[at_mean_arrival core_scan] -min 0 $scan_inputs
+set_input_delay {*}[at_mean_arrival $scan_reference] -max 2000 $scan_inputs
+set_input_delay {*}[at_mean_arrival $scan_reference] -min 0 $scan_inputs
 
 set scan_outputs [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival core_scan] -max 2000 $scan_outputs
-set_output_delay {*}[at_mean_arrival core_scan] -min 0 $scan_outputs
+set_output_delay {*}[at_mean_arrival $scan_reference] -max 2000 $scan_outputs
+set_output_delay {*}[at_mean_arrival $scan_reference] -min 0 $scan_outputs
 
 # in wide and narrow the scan data inputs are timed against the functional clocks (wide.sdc); the
 # same budgets here let the flow repair the hold miss that sign-off found from scan_in[0] in wide
