@@ -494,6 +494,20 @@ Changes for the closing run, each at its cause:
   offsets, instead of nearest zero. On the placed database of the trial and the release run that is
   seven stages, which read +16.7 ps at the tree stage (the eighth took it to -2.7 ps).
 
+The first closing run and the tree builder
+------------------------------------------
+
+The trial had taken the release run's placed database, whose SDC predates ``core_scan``, so the tree
+was built before ``core_scan`` existed and cts_post.tcl created it when it read constraints/flow.sdc
+again. From a clean checkout the placement stage writes ``core_scan`` into 3_place.sdc, and the tree
+builder stopped on it: ``[ERROR CTS-0114] Clock core_scan overlaps a previous clock`` (``make
+signoff`` on c78d70d, 23 s into the clock tree stage). Two generated clocks on one pin stop it.
+constraints/flow.sdc now creates ``core_scan`` only once ``::clock_tree_built`` is set, and counts the
+tester's budgets from ``scan_clk`` before that, as the release did. The clock tree stage on the
+release run's placed database with 02972ad (CTS_TRIAL=1, stopping at the tree database) built the
+tree, put seven stages on the chain (+16.7 ps on the estimate's mean, target 14 ps), and wrote
+``core_scan`` and its 25 ps hold uncertainty into 4_cts.sdc.
+
 Register skew on the release run
 --------------------------------
 

@@ -378,3 +378,23 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - clock_tree.rst
+   * - make signoff on c78d70d, clean clone, empty build folder
+     - c78d70d
+     - stopped at the clock tree stage: ``[ERROR CTS-0114] Clock core_scan overlaps a previous clock``
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - clock_tree.rst
+   * - clock tree stage with core_scan created after the tree
+     - 02972ad, on the release run's placed database
+     - clock tree and cts_post.tcl up to the tree database (CTS_TRIAL=1, 4 threads)
+     - -1,358.4 (all flow clocks, before repair)
+     - not recorded
+     - -304.0 (before repair)
+     - not run
+     - not run
+     - not recorded
+     - clock_tree.rst
