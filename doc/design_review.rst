@@ -182,8 +182,10 @@ own review and are listed here as F10 to F15.
        depth, and skew and hold fail unless the trees are matched.
      - moderate
      - The shift skew covers every register on ``scan_clk``. The baseband tree is matched by a
-       delay chain on the selector's scan input, and the tester inputs carry their ``scan_clk``
-       hold budget in the flow's SDC, so the flow repairs the rest.
+       delay chain on the selector's scan input, set against the estimate's measured offset from
+       extraction. After the tree the flow's SDC carries ``scan_clk`` on to the core registers
+       (``core_scan``) and counts the tester inputs' hold budget from the core registers' mean, as
+       sign-off does, so the flow repairs the paths between the trees.
      - checks/clock_tree in ``shift``; sign-off hold in ``shift`` at SS and FF.
 
 On the release run (make signoff on 768b8de, runs/signoff.rst) F10 and F11 hold: insertion is 342.1 ps

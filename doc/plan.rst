@@ -509,9 +509,13 @@ baseband clock selector in the north-east corner.
 
 In ``shift`` both trees hang on ``scan_clk``. The ``bb_clk`` tree takes it straight through the
 baseband clock selector and the ``core`` tree through the scan clock gate, the OR and a deeper
-tree, so the flow puts a chain of BUFx4 delay stages on the selector's scan input after the tree,
-until the mean arrivals of the two trees' registers are within 20 ps (flow/shift_balance.tcl). The
-chain is idle in the functional modes.
+tree, so the flow puts a chain of BUFx4 delay stages on the selector's scan input after the tree
+(flow/shift_balance.tcl). It stops where the placement estimate reads the baseband registers' mean
+arrival nearest 14 ps ahead of the core registers' mean, the amount by which the estimate overstates
+the larger core tree against extraction (runs/clock_tree.rst), so that the routed means come out
+nearly equal. The chain is idle in the functional modes. Once the tree is built, the flow's SDC adds
+a clock generated from ``scan_clk`` on the mux output (``core_scan``), so that the flow's repair
+sees the paths between the two trees as sign-off times them in ``shift``.
 
 Skew and insertion delay are measured in each mode at the slow, typical and fast corners by
 checks/clock_tree, from the ADC pin (``scan_clk`` in ``shift``) to every register and SRAM clock pin.
