@@ -130,7 +130,7 @@ ECO_REPORTS = $(WORK_HOME)/reports/asap7/aci/eco
 # (runs/eco.rst), so eight leave room for a path that needs more flavor steps than that
 ECO_ROUNDS = 8
 
-.PHONY: eco eco-timing eco-swap shift-gap scan-en-timing
+.PHONY: eco eco-timing eco-swap shift-gap scan-en-timing report-path
 
 # the variant's later stages are cleared, so fill and the final stage always follow the swaps
 eco: route
@@ -169,6 +169,18 @@ scan-en-timing:
 	mkdir -p $(SCAN_EN_WORK)
 	$(ORFS) run RUN_SCRIPT=flow/scan_en_timing.tcl RUN_LOG_NAME_STEM=scan_en_$(CORNER_NAME) \
 		ODB=$(abspath $(SCAN_EN_ODB)) TIMING_CORNER=$(CORNER_NAME) SPEF=$(SPEF) SCAN_EN_WORK=$(abspath $(SCAN_EN_WORK))
+
+# the worst path into one pin (flow/report_path.tcl): PATH_TO='u_x$$_DFF_P_/D' make report-path
+# PATH_SIDE=min MODE=shift CORNER_NAME=fast; PATH_TO comes from the environment, where make leaves the
+# $ of a flop's name alone
+PATH_ODB ?= $(ECO_RESULTS)/6_final.odb
+PATH_WORK ?= build/report_path
+export PATH_TO
+report-path:
+	mkdir -p $(PATH_WORK)
+	$(ORFS) run RUN_SCRIPT=flow/report_path.tcl RUN_LOG_NAME_STEM=report_path_$(MODE)_$(CORNER_NAME) \
+		ODB=$(abspath $(PATH_ODB)) MODE=$(MODE) TIMING_CORNER=$(CORNER_NAME) SPEF=$(SPEF) \
+		PATH_SIDE=$(PATH_SIDE) PATH_WORK=$(abspath $(PATH_WORK))
 
 eco-swap:
 	$(ORFS) run RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=eco_swap ECO_ODB=$(ECO_ODB) ECO_TIMING="$(ECO_TIMING)"
