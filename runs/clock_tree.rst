@@ -508,6 +508,36 @@ release run's placed database with 02972ad (CTS_TRIAL=1, stopping at the tree da
 tree, put seven stages on the chain (+16.7 ps on the estimate's mean, target 14 ps), and wrote
 ``core_scan`` and its 25 ps hold uncertainty into 4_cts.sdc.
 
+The closing run's trees in ``shift``
+------------------------------------
+
+``make signoff`` on 02972ad (runs/signoff.rst) put seven stages on the chain (+16.7 ps on the tree
+stage's estimate, target 14 ps). ``make shift-gap`` and ``make scan-en-timing`` on its final database
+(the ECO's 6_final.odb with 6_final.spef, and the placement estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run (768b8de)
+     - closing run (02972ad)
+   * - delay stages
+     - 8
+     - 7
+   * - gap on the placement estimate, SS
+     - not run
+     - +15.4
+   * - gap extracted, SS / FF (ps; negative: baseband behind)
+     - -31.7 / not run
+     - -8.3 / +5.2
+   * - ``scan_en``: stages, latest arrival at SS, slack against the flow's budget
+     - 37, 6,554.9 ps, -1,364.9 ps
+     - 36, 4,971.5 ps, +227.9 ps
+
+The estimate-to-extraction offset at SS on this database is 23.7 ps, more than the 16.5 ps that the
+trial's damaged SPEF gave and near the release run's; at FF the gap came out 5.2 ps the other way. The
+two trees' extracted means now lie within 9 ps of each other at both corners.
+
 Register skew on the release run
 --------------------------------
 

@@ -163,6 +163,50 @@ the baseband tree, which runs behind the core tree in ``shift`` (runs/clock_tree
 them 2 to 4 ps worse than the stage's sessions (-11.9 ps at SS, -11.8 ps at FF) and read setup in
 ``wide`` the same (+1.8 ps).
 
+The closing run's ECO
+---------------------
+
+``make signoff`` on 02972ad ran the ECO stage with eight rounds allowed. Worst slack per round in
+ps, from the stage's timing sessions (flow/eco_timing.tcl on the extraction before the swaps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup ``wide`` SS
+     - hold ``shift`` SS
+     - hold ``shift`` FF
+     - swaps after the round
+   * - 1
+     - -19.5 (63 paths)
+     - -13.4 (1 path)
+     - -10.7 (1 path)
+     - 1 slower, 73 faster
+   * - 2
+     - -13.3 (16)
+     - +0.2
+     - -6.9 (1)
+     - 4 faster
+   * - 3
+     - -7.5 (8)
+     - +0.2
+     - -6.9 (1)
+     - 2 faster
+   * - 4
+     - -0.2 (1)
+     - +0.2
+     - -6.9 (1)
+     - none: no cell left to swap
+
+Two paths were left without a candidate. Setup in ``wide`` at SS into
+``u_canceller.u_basis.u_product_rows_i_q.g_bit[177].g_live.held_q`` (-0.2 ps), the endpoint that was
+also the worst in the core_scan trial's round 1 (-19.2 ps): no cell on it had a faster flavor with
+15 ps of hold room. Hold in ``shift`` at FF from ``scan_in[2]`` through ``scan_input_buffer_2`` into
+the SI pin of chain 2's first flop (-6.9 ps): the buffer is the only cell on the path and was already
+swapped to the slowest flavor in round 1. On the globally routed database under the placement
+estimate the same path read +30.9 ps at FF (``make report-path``): the estimate gave the wire from
+the buffer to that flop 65.1 ps at a slew of 218.7 ps, and routing made it far faster.
+
 The ECO on the core_scan trial
 ------------------------------
 
