@@ -1,20 +1,9 @@
 # the worst path into one pin in one mode at one corner, with its clock paths expanded, on any database
 # with a tree: to read a failing path's launch and capture clocks against its data.
 #   ODB, MODE, TIMING_CORNER (slow, typical or fast), SPEF (empty: placement estimate), PATH_TO, PATH_SIDE (min or max)
-source $::env(PLATFORM_TCL)
-source flow/views_libraries.tcl
-set corner [dict get {slow SS typical TT fast FF} $::env(TIMING_CORNER)]
-foreach library [view_libraries $corner $::env(PATH_WORK)/liberty] {
-  read_liberty $library
-}
-read_db $::env(ODB)
-if {$::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-} else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-}
+source flow/timing_session.tcl
+timing_load $::env(TIMING_CORNER) $::env(ODB) $::env(PATH_WORK)
+timing_parasitics $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/$::env(MODE).sdc
 set_propagated_clock [all_clocks]

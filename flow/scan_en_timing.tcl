@@ -4,22 +4,9 @@
 # corner the worst setup slack and the latest arrival at the scan enable pins, and counts in odb the
 # buffer stages between the port and each pin.
 #   ODB, TIMING_CORNER (slow, typical or fast), SPEF (empty: placement estimate), SCAN_EN_WORK
-source $::env(PLATFORM_TCL)
-source flow/views_libraries.tcl
-set corner [dict get {slow SS typical TT fast FF} $::env(TIMING_CORNER)]
-foreach library [view_libraries $corner $::env(SCAN_EN_WORK)/liberty] {
-  read_liberty $library
-}
-read_db $::env(ODB)
-if {$::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-  set parasitics [file tail $::env(SPEF)]
-} else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
-}
+source flow/timing_session.tcl
+set corner [timing_load $::env(TIMING_CORNER) $::env(ODB) $::env(SCAN_EN_WORK)]
+set parasitics [timing_parasitics $::env(SPEF)]
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]

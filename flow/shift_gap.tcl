@@ -3,36 +3,20 @@
 # delay chain is set on, under the global-route estimate, or with extracted parasitics, so that the
 # chain's stopping rule can be judged against the routed layout
 #   ODB, TIMING_CORNER (slow, typical or fast), GAP_PARASITICS (placement, global_route or a SPEF path)
-source $::env(PLATFORM_TCL)
-source flow/views_libraries.tcl
+source flow/timing_session.tcl
 source flow/lookup.tcl
 source flow/shift_balance.tcl
 
-set corner [dict get {slow SS typical TT fast FF} $::env(TIMING_CORNER)]
-foreach library [view_libraries $corner $::env(GAP_WORK)/liberty] {
-  read_liberty $library
-}
-read_db $::env(ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-
+set corner [timing_load $::env(TIMING_CORNER) $::env(ODB) $::env(GAP_WORK)]
+# shift_tree_clock clears the session, so the parasitics come after it
 shift_tree_clock
 set parasitics $::env(GAP_PARASITICS)
-switch $parasitics {
-  placement {
-    estimate_parasitics -placement
-  }
-  global_route {
-    source flow/grt_layers.tcl
-    global_route
-    estimate_parasitics -global_routing
-  }
-  default {
-    if {![file exists $parasitics]} {
-      utl::error FLW 26 "shift gap: no parasitics $parasitics"
-    }
-    read_spef $parasitics
-  }
+if {$parasitics eq "global_route"} {
+  source flow/grt_layers.tcl
+  global_route
+  estimate_parasitics -global_routing
+} else {
+  timing_parasitics [expr {$parasitics eq "placement" ? "" : $parasitics}]
 }
 lassign [shift_tree_sinks] core_sinks baseband_sinks
 lassign [shift_tree_gaps $core_sinks $baseband_sinks] late_gap early_gap gap

@@ -1,0 +1,30 @@
+# one corner's libraries (flow/views_libraries.tcl), a database and its parasitics, for the probe
+# sessions (flow/shift_gap.tcl, flow/scan_en_timing.tcl, flow/report_path.tcl)
+source $::env(PLATFORM_TCL)
+source flow/views_libraries.tcl
+
+# timing_corner: slow, typical or fast; work: a folder for the library copies
+proc timing_load {timing_corner odb work} {
+  set corner [dict get {slow SS typical TT fast FF} $timing_corner]
+  foreach library [view_libraries $corner $work/liberty] {
+    read_liberty $library
+  }
+  read_db $odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  return $corner
+}
+
+# a SPEF path, or empty for the placement estimate; after sta::clear_sta, which drops them, set again.
+# Returns what the parasitics are, for the report.
+proc timing_parasitics {spef} {
+  if {$spef eq ""} {
+    estimate_parasitics -placement
+    return "placement estimate"
+  }
+  if {![file exists $spef]} {
+    utl::error FLW 26 "timing session: no parasitics $spef"
+  }
+  read_spef $spef
+  return [file tail $spef]
+}
