@@ -188,11 +188,11 @@ own review and are listed here as F10 to F15.
        sign-off does, so the flow repairs the paths between the trees.
      - checks/clock_tree in ``shift``; sign-off hold in ``shift`` at SS and FF.
 
-On the release run (make signoff on 768b8de, runs/signoff.rst) F10 and F11 hold: insertion is 342.1 ps
-in ``wide`` and 343.1 ps in ``narrow`` at SS and register skew 70.1 ps. F12 holds in ``wide`` and
-``narrow``, with setup and hold met after the ECO. F13 and F14 hold. F15 is met for skew (70.1 ps
-over both trees in ``shift``, 153.8 ps on the run before) but not for hold: the delay chain now
-leaves the baseband tree 32 ps behind the core mean, and hold in ``shift`` misses by 11.9 ps at SS
-and 12.9 ps at TT into the config FIFO words and the core-to-baseband synchronizers. The flow's SDC
-does not time the paths between the two trees on ``scan_clk``; a clock generated from ``scan_clk`` on
-the mux output lets it repair them (runs/clock_tree.rst, trial through global routing).
+On the closing run (make signoff on 02972ad, runs/signoff.rst) F10 and F11 hold: insertion is 341.8 ps
+in ``wide`` and 342.8 ps in ``narrow`` at SS and register skew 70.4 ps. F12 holds except setup in
+``wide`` at SS, which misses by 0.2 ps on one endpoint. F13 and F14 hold. F15 holds for skew (70.4 ps
+over both trees in ``shift``) and for every path between the trees: the trees' extracted mean
+arrivals lie within 9 ps, and hold into the synchronizers and the config FIFO words passes. One port
+path still misses hold in ``shift`` (``scan_in[2]`` into chain 2's first flop, -2.9 ps at TT and -7.1 ps
+at FF), because the placement estimate overstated its wire (runs/eco.rst). On the release run
+(768b8de) F15 missed hold by 11.9 ps at SS and 12.9 ps at TT on up to 133 endpoints.

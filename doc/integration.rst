@@ -12,10 +12,11 @@ Source run
 ----------
 
 Every figure from a layout run stands in the tables under Figures, each naming the run that made it,
-so that a new run replaces them in one place. The source run is the release run: ``make signoff``
-from a clean checkout of commit 768b8de with an empty build folder (runs/signoff.rst, doc/release.rst).
-The block is not signed off: hold in ``shift`` and two registers of the RTL comparison are open, as
-the README lists.
+so that a new run replaces them in one place. The source run is the closing run: ``make signoff``
+from a clean checkout of commit 02972ad with an empty build folder (runs/signoff.rst); the views
+under views/ are that run's. Release 1.0 (768b8de, doc/release.rst) came before it. The block is not
+signed off: setup in ``wide`` at SS, hold in ``shift`` at TT and FF, clock slew at TT and two
+registers of the RTL comparison are open, as the README lists.
 
 Outline and layers
 ------------------
@@ -491,11 +492,13 @@ is low and samples ``scan_out`` just before the rising edge. shift.sdc times eve
 2000 ps against ``scan_clk``. No sign-off mode or own check times or simulates a capture cycle
 (``scan_en`` at 0 with ``test_mode`` at 1), because shift.sdc holds ``scan_en`` at 1.
 
-No mode times ``scan_en`` itself either. It reaches the scan enables through a buffer tree up to 37
-stages deep, and on the release run's placement it reached the farthest one 4.1 ns after the port at
-SS on the placement estimate (runs/clock_tree.rst); the routed figure was not measured. A tester that
-changes ``scan_en`` should leave at least two ``scan_clk`` periods (10 ns) before the next
-``scan_clk`` rising edge.
+No sign-off mode times ``scan_en`` itself either. The flow does: its SDC budgets ``scan_en`` 2000 ps
+of the 5000 ps ``scan_clk`` period against the core registers' mean arrival, and repairs it. On the
+closing run's final database, with its SPEF at SS (``make scan-en-timing``), ``scan_en`` reaches the
+scan enables through up to 36 buffer stages, the latest at 4,971.5 ps from the ``scan_clk`` edge at
+the port (the reference register's clock latency and the 2000 ps budget included), and meets that budget by 227.9 ps (runs/clock_tree.rst).
+A tester that changes ``scan_en`` should still leave at least two ``scan_clk`` periods (10 ns) before
+the next ``scan_clk`` rising edge, since no sign-off check holds the block to the flow's budget.
 
 Views
 -----
@@ -552,8 +555,8 @@ the layout leaves it empty below M5.
 Figures
 -------
 
-All figures from layout runs stand here, from the release run: ``make signoff`` from a clean checkout
-of commit 768b8de with an empty build folder, recorded in runs/signoff.rst. Figures that rest on the
+All figures from layout runs stand here, from the closing run: ``make signoff`` from a clean checkout
+of commit 02972ad with an empty build folder, recorded in runs/signoff.rst. Figures that rest on the
 typical-only fakeram Liberty model (with 10% derates) are marked as estimates: the SRAM clock pins and
 SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at that power.
 
@@ -563,17 +566,16 @@ SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at t
    * - item
      - figure
    * - verdict
-     - SIGNOFF FAIL, not signed off: 25 checks pass, slack and rtl are open; electrical failed only
-       on a stale pending row and rebuilt on the previous views, and both passed on the same
-       database once the row was removed and the views copied
+     - SIGNOFF FAIL, not signed off: 25 checks pass; slack and clocks fail, rtl is open; rebuilt
+       failed on the previous views and passed on the same database once they were copied
    * - setup, SS / TT / FF
-     - ``wide`` +1.8 / +190.3 / +256.1 ps, ``narrow`` +94.5 / +247.6 / +314.0 ps, ``shift`` +611.0 /
-       +666.6 / +698.2 ps
+     - ``wide`` -0.2 / +179.4 / +246.3 ps (one endpoint at SS), ``narrow`` +35.8 / +205.8 / +299.4
+       ps, ``shift`` +611.3 / +666.8 / +698.3 ps
    * - hold, SS / TT / FF
-     - ``wide`` and ``narrow`` +21.6 / +13.4 / +1.7 ps; ``shift`` -11.9 / -12.9 / -11.8 ps into the
-       config FIFO words and the core-to-baseband synchronizers
+     - ``wide`` and ``narrow`` +20.9 / +12.1 / +0.7 ps; ``shift`` +0.7 / -2.9 / -7.1 ps, one endpoint:
+       ``scan_in[2]`` into the scan input of chain 2's first flop
    * - data slew
-     - 261.4 ps worst at SS, against 320
+     - 262.3 ps worst at SS, against 320
    * - rtl
      - 2 of 16,731 registers differ
    * - routing, DRC, LVS
@@ -589,29 +591,29 @@ SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at t
      - TT
      - FF
    * - ``core`` in ``wide``, insertion from ``adc_w``
-     - 342.1 ps
-     - 270.8 ps
-     - 232.9 ps
+     - 341.8 ps
+     - 272.3 ps
+     - 235.6 ps
    * - ``core`` in ``narrow``, insertion from ``adc_n``
-     - 343.1 ps
-     - 271.6 ps
-     - 233.6 ps
+     - 342.8 ps
+     - 273.1 ps
+     - 236.3 ps
    * - ``core``, register skew in every mode
-     - 70.1 ps
-     - 62.8 ps
-     - 59.9 ps
+     - 70.4 ps
+     - 63.9 ps
+     - 61.6 ps
    * - SRAM clock pins in ``wide``, latest
-     - 331.4 ps, capture bank 0 (estimate)
+     - 328.2 ps, capture bank 0 (estimate)
      -
      -
    * - ``bb_clk``, insertion and register skew
-     - 167.7 ps, 17.9 ps
-     - 126.4 ps, 17.0 ps
-     - 104.9 ps, 16.7 ps
+     - 174.5 ps, 17.2 ps
+     - 131.6 ps, 16.3 ps
+     - 109.3 ps, 16.1 ps
    * - ``scan_clk`` in ``shift``, insertion and register skew over both trees
-     - 458.1 ps, 70.1 ps
-     - 360.4 ps, 62.8 ps
-     - 308.9 ps, 59.9 ps
+     - 458.7 ps, 70.4 ps
+     - 362.6 ps, 63.9 ps
+     - 312.2 ps, 61.6 ps
 
 .. list-table:: Mean register clock arrival that the port budgets count from (sign-off)
    :header-rows: 1
@@ -621,20 +623,20 @@ SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at t
      - TT
      - FF
    * - ``core``, ``wide``
-     - 289.5 ps
+     - 289.6 ps
      - 222.4 ps
      - 186.0 ps
    * - ``core``, ``narrow``
-     - 290.8 ps
-     - 223.4 ps
+     - 290.9 ps
+     - 223.5 ps
      - 186.9 ps
    * - ``bb_clk``
-     - 154.2 ps
-     - 115.0 ps
-     - 94.4 ps
+     - 161.2 ps
+     - 120.4 ps
+     - 98.9 ps
    * - ``scan_clk``, ``shift``
-     - 406.8 ps
-     - 312.6 ps
+     - 406.7 ps
+     - 312.5 ps
      - 262.0 ps
 
 .. list-table:: Clock figures of sign-off's clocks check
@@ -643,9 +645,10 @@ SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at t
    * - figure
      - value
    * - clock slew at TT
-     - 52.7 ps worst, 0 of 16,359 clock pins over the specification's 60 ps
+     - 103.8 ps worst, 10 of 16,359 clock pins over the specification's 60 ps, the far end of one
+       leaf net (runs/signoff.rst)
    * - port skew, registers on port paths against their clock's mean arrival, SS
-     - ``core`` 18.2 ps (limit 41.7 ps in ``wide``), ``bb_clk`` 9.2 ps, ``scan_clk`` 39.1 ps (limit
+     - ``core`` 19.0 ps (limit 41.7 ps in ``wide``), ``bb_clk`` 8.8 ps, ``scan_clk`` 18.6 ps (limit
        250 ps)
 
 .. list-table:: Power and static IR drop (sign-off power and ir)
@@ -654,11 +657,11 @@ SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at t
    * - figure
      - value
    * - power, workload, ``wide``, TT
-     - 113.1 mW (estimate)
+     - 113.2 mW (estimate)
    * - SRAMs
      - 72.8 mW (estimate)
    * - sequential, combinational, clock tree, leakage
-     - 17.3, 15.8, 7.2 and 1.5 mW
+     - 17.3, 15.9, 7.2 and 1.5 mW
    * - static drop on ``VDD``
      - 2.00% of the supply (14.0 mV), 67% of the 3% budget (estimate)
    * - static drop on ``VSS``

@@ -398,3 +398,23 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - clock_tree.rst
+   * - make signoff on 02972ad, clean clone, empty build folder (closing run)
+     - 02972ad
+     - sign-off and own checks on the ECO's final database, 3 h 22 min
+     - -0.2 (wide, SS, extracted, 1 endpoint)
+     - -0.2
+     - shift -2.9 ps at TT and -7.1 ps at FF on 1 endpoint; wide and narrow +0.7 ps at FF
+     - none
+     - 0
+     - not recorded
+     - signoff.rst
+   * - CI on a clean clone with an empty HOME
+     - 76ed8ef
+     - .ci/run (make ci): tests, synthesis to global placement, checks, signoff --early
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - README (16.8 minutes, pass)

@@ -1,5 +1,206 @@
-Release run
-===========
+Sign-off runs
+=============
+
+Closing run (02972ad)
+---------------------
+
+``make signoff`` ran from a clean checkout of commit 02972ad with an empty build folder, every flow
+stage on 8 threads, from 02:32 to 05:54 (3 hours 22 minutes). It runs the flow to the routed
+database, the ECO stage, ``make views``, ``signoff run signoff/aci.toml -D variant=eco --record``,
+the LMS loop measurement, the clock switch in RTL and checks/run_all.sh. Against the release run
+(768b8de) it changes:
+
+- constraints/flow.sdc: once the tree is built, ``core_scan``, a clock generated from ``scan_clk`` on
+  the mux output, carries ``scan_clk`` on to the core registers, so the flow times and repairs the
+  paths between the two trees in ``shift``; the budgets of the ports the tester drives or reads count
+  from the core registers' mean arrival, as sign-off's all-register mean does; paths from
+  ``core_scan`` into ``scan_clk`` registers get 25 ps of hold uncertainty instead of 8, for the
+  estimate's measured bias (runs/clock_tree.rst);
+- flow/shift_balance.tcl: the delay chain stops with the estimate's mean gap nearest 14 ps instead of
+  zero (seven stages instead of eight);
+- Makefile: eight ECO rounds instead of five (runs/eco.rst).
+
+A first attempt on c78d70d stopped at the clock tree stage on CTS-0114, because ``core_scan`` was
+then created before the tree (runs/clock_tree.rst); 02972ad creates it after.
+
+Flow
+~~~~
+
+Synthesis counted 114,178 cells in 4.7 minutes; placement took 8.1 minutes. The clock tree stage took
+18.2 minutes: seven delay stages on the baseband selector (+16.7 ps on the estimate's mean gap), then
+repair from -1,358.4 ps of setup over all the flow's clocks (``scan_en`` into the scan enables, now
+timed) to -24.5 ps, and hold to +5.2 ps with 3,226 hold buffers. Global routing with repair took 14.8
+minutes (setup -40.6 ps on the global-route estimate, 311 hold buffers, no overflow); detailed routing
+65.4 minutes (peak 37.3 GB; violations 25,433, 2,372, 1,199, 9 and 0 over five passes). The ECO stage
+ran four rounds of timing and changed the flavor of 80 cells (1 slower for hold, 79 faster for
+setup), then found no cell left to swap (runs/eco.rst). The views took about 14 minutes, sign-off 32
+and the own checks 13. The routed block has 119,309 placed cells, 620,203 um of wire and 1,128,880
+vias.
+
+Verdicts
+~~~~~~~~
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   FAIL  rebuilt      0 of 12 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 64 s
+   PASS  placement    4 of 4 items passed, 65 s
+   PASS  structure    6 of 6 items passed, 74 s
+   PASS  grid         7 of 7 items passed, 89 s
+   PASS  design       14 of 14 items passed, 95 s
+   PASS  equiv        6 of 6 items passed, 196 s
+   PASS  bench        17 of 17 items passed, 200 s
+   PASS  coverage     3 of 3 items passed, 280 s
+   PASS  lvs          7 of 7 items passed, 406 s
+   PASS  crossings    13 of 13 items passed, 530 s
+   PASS  macros       11 of 11 items passed, 699 s
+   PASS  parasitics   3 of 3 items passed, 735 s
+   PASS  electrical   19 of 19 items passed, 736 s
+   FAIL  slack        60 of 63 items passed, 742 s
+   PASS  corners      14 of 14 items passed, 742 s
+   PASS  power        6 of 6 items passed, 789 s
+   PASS  ir           2 of 2 items passed, 1058 s
+   PASS  gatesim      22 of 22 items passed, 1195 s
+   PASS  constrained  26 of 26 items passed, 1504 s
+   FAIL  clocks       18 of 21 items passed, 1504 s
+   PASS  exceptions   3 of 3 items passed, 1504 s
+   PASS  sdc          32 of 32 items passed, 1504 s
+   PASS  routing      5 of 5 items passed, 1518 s
+   PASS  drc          3 of 3 items passed, 1589 s
+   PASS  mutants      2 of 2 items passed, 1629 s
+   OPEN  rtl          5 of 6 items passed, 1935 s
+   SIGNOFF FAIL aci (not signed off): 25 passed; failed: slack, clocks, rebuilt; open: rtl; not
+     applicable: frozen, antenna, levels, faults, record
+
+Rebuilt fails as in the release run: the committed views were those of the release database. Slack
+fails on three items, each on one endpoint:
+
+.. code-block:: text
+
+   fail setup/wide/SS: -0.000206 ns (at least 0), u_canceller.u_basis.g_power[0].square_rows_q1[35]$_DFF_P_/QN
+        to u_canceller.u_basis.u_product_rows_i_q.g_bit[177].g_live.held_q$_DFF_P_/D; 1 of 33505 endpoints miss
+   fail hold/shift/TT: -0.002897 ns (at least 0), scan_in[2]
+        to u_band_splitter.u_desired.u_sum.u_partial_q.g_bit[48].g_live.held_q$_DFF_P_/SI; 1 of 33502 endpoints miss
+   fail hold/shift/FF: -0.007134 ns (at least 0), scan_in[2]
+        to u_band_splitter.u_desired.u_sum.u_partial_q.g_bit[48].g_live.held_q$_DFF_P_/SI; 1 of 33502 endpoints miss
+
+Clocks fails on clock slew at TT, the same ten pins in every mode:
+
+.. code-block:: text
+
+   fail slew/wide/TT: 103.76 ps (at most 60), u_coefficient_store.load_data1[104]$_SDFF_PN0_/CLK; 10 of 16359 pins over
+
+Slack
+~~~~~
+
+Worst slack in ps with the extracted parasitics of the final layout. Paths that touch an SRAM rest on
+the typical-only fakeram model with 10% derates, so their slow and fast figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF
+     - setup TNS
+     - hold SS / TT / FF
+     - hold TNS
+   * - ``wide``
+     - -0.2 / +179.4 / +246.3
+     - -0.2 at SS (1 endpoint), else 0
+     - +20.9 / +12.1 / +0.7
+     - 0
+   * - ``narrow``
+     - +35.8 / +205.8 / +299.4
+     - 0
+     - +20.9 / +12.1 / +0.7
+     - 0
+   * - ``shift``
+     - +611.3 / +666.8 / +698.3
+     - 0
+     - +0.7 / -2.9 / -7.1
+     - -2.9 at TT, -7.1 at FF (1 endpoint each)
+
+Against the release run, hold in ``shift`` went from 2, 133 and 112 failing endpoints (-11.9, -12.9
+and -11.8 ps) to none at SS and one at TT and FF: every path between the two trees and every path
+from ``cfg_data`` into the config FIFO words now passes. The one left is a port path: ``scan_in[2]``
+through ``scan_input_buffer_2`` to chain 2's first flop, which hangs on a leaf 47 ps later than the
+tester's reference register. The placement estimate gave the wire from the buffer to the flop 65.1 ps
+at FF and routing 27.3 ps, so the flow saw +30.9 ps and repaired nothing, and the ECO had already
+slowed the buffer to the slowest flavor (``make report-path`` on the globally routed and the final
+database, runs/eco.rst). Setup in ``wide`` at SS lost 2.0 ps against the release run; its endpoint
+was also the worst of the core_scan trial before the ECO, and the ECO found no faster flavor left on
+it. Hold in ``wide`` and ``narrow`` at FF is +0.7 ps, into an SRAM address pin (an estimate).
+
+Clock slew
+~~~~~~~~~~
+
+The ten pins over the clock slew limit are the far end of one leaf net, ``clknet_leaf_12_core_regs``:
+30 registers from x = 24.0 to 52.9 um, its BUFx12 driver at x = 29.5 um, the ten over the limit at
+x = 51 to 53 um. The leaf had the same sinks, spread and driver in the release run's final database,
+where the worst clock slew was 52.7 ps; the difference lies in how that net was routed this time,
+which was not read further. No ECO step changes a clock net.
+
+Other figures
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - data slew
+     - 0 pins over 320 ps; worst 262.3 ps at SS, 226.5 ps at TT and 222.4 ps at FF
+   * - capacitance
+     - 0 pins over; worst 18.4 fF at FF against 23.0
+   * - port skew against the mean arrival, SS
+     - ``core`` 19.0 ps (limit 41.7 in ``wide``), ``bb_clk`` 8.8 ps (62.5), ``scan_clk`` 18.6 ps (250)
+   * - power, workload in ``wide`` at TT
+     - 113.2 mW, of which SRAMs 72.8 mW (estimate), clock 7.2, leakage 1.5
+   * - static IR drop
+     - 2.00% on VDD (14.0 mV), 1.98% on VSS (13.9 mV), both at SRAMs (estimate)
+   * - rtl
+     - 2 of 16,731 registers differ, the same two down-mix bits as before
+   * - DRC, LVS, routing
+     - 0 violations
+   * - size
+     - 114,178 cells at synthesis, 119,309 placed; die 259.20 x 173.34 um (44,930 um2); utilization
+       58.5% routed, 54.1% at synthesis
+
+Own checks
+~~~~~~~~~~
+
+checks/run_all.sh on the ECO's final database passed all six checks. The LMS loop measurement (8
+cycles, limit 9) and the clock switch in RTL pass.
+
+.. code-block:: text
+
+   SCAN PASS 8 chains, 16265 flops, lengths 2216 2216 2216 2217 2216 2216 2217 751, core chains within
+     0.0%, chain 7 on bb_clk 751
+   XPROP PASS 4 of 4 runs clean (rtl netlist, wide and narrow starts), 7198 output samples
+   SWITCH SDF PASS 187 of 187 cases (slow), 198 of 198 (fast); worst completion 6.22 and 6.33 adc_n cycles
+   CLOCK TREE PASS slow insertion 342.8 ps (narrow core, limit 350; typical 273.1, fast 236.3), shift
+     insertion 458.7 ps (reported), worst register skew 70.4 ps (slow wide core, limit 80), largest
+     sram offset 45.7 ps
+   LAYOUT PASS slvt 10.3% (12,260 of 119,309 cells, limit 32%), utilization 58.5%, 54.1% at synthesis,
+     keep-out 0 cells, 0 srams, 0 wires below M5
+   CHECKS PASS 6 of 6
+
+Insertion at SS is 341.8 ps in ``wide`` and 342.8 ps in ``narrow``; ``bb_clk`` 174.5 ps with 17.2 ps of
+skew. In ``shift`` the register skew of 70.4 ps covers both trees and is the core tree's own.
+
+Views
+~~~~~
+
+``make views`` built every view from the ECO's final database and read each back (VIEWS CHECK PASS):
+aci.gds 147.2 MB, aci.lef 31.7 kB, aci.v 15.4 MB, the SPEF at each corner 166.1 MB, the three mode
+SDCs, nine Liberty models (150 to 151 kB) and the scan chains (DEF 1.4 MB, table 0.6 kB). The SDCs and
+Liberty models are committed under views/ (``make views-update``).
+
+Release run (768b8de)
+---------------------
 
 ``make signoff`` ran from a clean checkout of commit 768b8de with an empty build folder, every flow
 stage on 8 threads, from 19:46 to 22:55 (3 hours 9 minutes). It runs the flow to the routed database,
@@ -14,7 +215,7 @@ previous whole run (40a1501 with the ECO of 92613ab) in three places:
   near zero as one stage allows (runs/clock_tree.rst).
 
 Checks before the run
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 Two sessions decided the run's changes. The shift tree arrivals of 40a1501's routed database, read
 with its SPEF, decided the chain's stopping rule (runs/clock_tree.rst). For the FIFO clear, the RTL of
@@ -27,7 +228,7 @@ that netlist and on the synthesized netlist of 40a1501:
    XPROP FAIL 0 of 2 runs clean (netlist, wide and narrow starts), 0 output samples ...; old_1_2_yosys
 
 Flow
-----
+~~~~
 
 Synthesis counted 114,178 cells (105,293 logic cells, 16,383 registers) in 5.7 minutes. Placement
 took 7.0 minutes; its timing-driven repair fixed 450 fanout violations. The clock tree with its repair
@@ -40,7 +241,7 @@ for setup), and a fifth found nothing left to swap. The views took 23 minutes, s
 own checks 16. The routed block has 118,856 placed cells, 619,241 um of wire and 1,126,027 vias.
 
 Verdicts
---------
+~~~~~~~~
 
 .. code-block:: text
 
@@ -90,7 +291,7 @@ build/signoff/post`` on the same database gave rebuilt 12 of 12 and electrical 2
 under Follow-up). Slack and rtl stay open under their rows.
 
 Slack
------
+~~~~~
 
 Worst slack in ps with the extracted parasitics of the final layout; TNS is the sum of the negative
 endpoint slacks in sign-off's timing tables. Paths that touch an SRAM rest on the typical-only
@@ -136,7 +337,7 @@ left to swap on them. The earlier misses ran the other way, from the baseband tr
 by -64.8 ps.
 
 Other figures
--------------
+~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +367,7 @@ Other figures
        58.4% routed, 54.1% at synthesis
 
 Own checks
-----------
+~~~~~~~~~~
 
 checks/run_all.sh on the ECO's final database passed all six checks. The LMS loop measurement
 (8 cycles, limit 9) and the clock switch in RTL pass.
@@ -190,7 +391,7 @@ It is 20 ps more than on the previous layout (49.9 ps); the latest register leaf
 level-5 net with SRAM bank 0's feed (runs/clock_tree.rst).
 
 Views
------
+~~~~~
 
 ``make views`` built every view from the same database and read each back: the GDS (230 cells, the
 SRAM cells empty as the kit has no layout for them, 259.20 x 173.34 um), the LEF (189 signal pins,
@@ -202,7 +403,7 @@ constraints. They only show that the model reads; they were not compared with si
 paths, and that difference is not explained.
 
 Follow-up
----------
+~~~~~~~~~
 
 On the same database, after ``make views-update`` and the pending rows rewritten:
 

@@ -10,7 +10,7 @@ clips. The block is flat, in ASAP7, with ten SRAM macros, built with OpenROAD-fl
 
 ![layout](runs/layout.png)
 
-The picture is drawn from the final database of the release run: placed cells in grey, the ten SRAMs
+The picture is drawn from the final database of the closing run (02972ad): placed cells in grey, the ten SRAMs
 in blue, the keep-out for the RF synthesizer in the south-east corner in pink, the M8 and M9 supply
 straps in orange and green, and the signal pins in black on the north and south edges.
 
@@ -21,83 +21,87 @@ keeps the review findings and the tests that cover them.
 
 ## Status
 
-Release 1.0 is commit 768b8de. It is **not signed off**: `make signoff` from a clean checkout of that
-commit with an empty build folder (runs/signoff.rst, doc/release.rst) gave SIGNOFF FAIL, with 25 checks
-passed, hold in `shift` and rtl open under their pending rows, and two failures that the run itself
-resolves: electrical failed only on a pending row for data slew with nothing left under it, and
-rebuilt on the views committed from the previous database. After `make views-update` and the
-pending rows rewritten, `signoff run --only rebuilt,electrical,slack` on the same database passed
-rebuilt 12 of 12 and electrical 19 of 19, and left slack open. The own checks (checks/run_all.sh,
-six of six), the LMS loop measurement and the clock switch in RTL pass. The SDCs and Liberty models
-of that run are committed under `views/`. The commits after 768b8de add the run's records, views and
-pending rows, and change nothing that the flow reads.
+The block is **not signed off**. Release 1.0 is commit 768b8de (doc/release.rst). The latest whole
+run is the closing run: `make signoff` from a clean checkout of commit 02972ad with an empty build
+folder (runs/signoff.rst), which gave SIGNOFF FAIL with 25 checks passed, rtl open under its pending
+row, and three failures:
 
-The clock-gating checks on the mux's branch gates (`u_clock_mux.u_gate_wide` and `u_gate_narrow`) are
-endpoints of sign-off's `setup/MODE/CORNER` and `hold/MODE/CORNER` items and are met in all three
-modes at SS, TT and FF (the sign-off reports `setup.rpt` and `hold.rpt` of each mode and corner).
+- slack: setup in `wide` at SS -0.2 ps, and hold in `shift` -2.9 ps at TT and -7.1 ps at FF, each on
+  one endpoint;
+- clocks: clock slew at TT 103.8 ps against 60 on the ten far pins of one leaf net;
+- rebuilt: the committed views were the release database's. The closing run's SDCs and Liberty
+  models are now committed under `views/`, and `signoff run --only rebuilt,slack` on the same
+  database is recorded in runs/signoff.rst.
 
-Closed in the release run: setup in every mode at SS, TT and FF; hold in `wide` and `narrow`; output
-hold; insertion delay (343.1 ps against 350); register skew in every mode, `shift` included (70.1 ps
-against 80); data slew; the four-state reset on the netlist; crossings, DRC, LVS, routing, IR drop,
-clocks and the clock switch on the netlist at both corners. The margins are thin: +1.8 ps of setup in
-`wide` at SS and +1.7 ps of hold at FF.
+The own checks (checks/run_all.sh, six of six), the LMS loop measurement and the clock switch in RTL
+pass. The commits after 02972ad add tools that the flow does not run (`make shift-gap`,
+`make scan-en-timing`, `make report-path`), the run's records, views and pending rows, and
+documents.
 
-Open, each in `signoff/pending` with its cause:
+What the closing run changed and gained against the release run, each at its cause
+(runs/clock_tree.rst): the flow's SDC now carries `scan_clk` on to the core registers once the tree
+is built (`core_scan`), counts the tester's budgets from the core registers' mean as sign-off does,
+and gives paths from the core tree into the baseband tree 17 ps more hold uncertainty for the
+estimate's measured bias; the delay chain stops against that bias. Hold in `shift` went from 133
+failing endpoints at TT (-12.9 ps) to one; every path between the two trees and from `cfg_data` into
+the config FIFO words passes; the trees' extracted mean arrivals lie within 9 ps (32 ps before); and
+`scan_en`, which no sign-off mode times, now meets the flow's budget by +227.9 ps at SS where the
+release run missed it by 1.4 ns.
 
-| item | figure | cause |
-|---|---|---|
-| hold in `shift` | -11.9 ps at SS, -12.9 ps at TT, -11.8 ps at FF, 2 to 133 endpoints | `cfg_data` into the config FIFO words and the core-to-baseband synchronizers: the baseband tree runs 32 ps behind the core mean after extraction, and the flow's SDC times no path between the two trees on `scan_clk` |
-| rtl | 2 of 16,731 registers differ | synthesis merges two down-mix sine-product bits with equal registers |
-| desired tone | -22.6 dB at +140 MHz | the channel filter's transition band overlaps the desired channel's outer 40 MHz |
+Open, with their causes:
 
-The hold miss has a fix tried in a trial: a second clock on the mux output, generated from
-`scan_clk`, lets the flow repair the paths between the trees. After global routing on placement
-parasitics it gave +23.8 ps at SS and +6.6 ps at FF, against -9.9 and -10.6 ps for the release run at
-that stage. Taken through detailed routing and timed on extracted wires before any ECO, it left only
-`cfg_data` into the config FIFO words failing (-6.4 ps at SS, against -30.6 ps for the release run at
-that point), at 9 ps of `wide` setup. It has not been through the ECO or sign-off, and it is left out
-of the committed flow, which rebuilds the released results; runs/clock_tree.rst gives its lines.
+| item | figure | cause | in `signoff/pending` |
+|---|---|---|---|
+| hold in `shift` | -2.9 ps at TT, -7.1 ps at FF, 1 endpoint | `scan_in[2]` into chain 2's first flop, on a leaf 47 ps after the tester's reference register; the placement estimate gave the wire 65.1 ps, routing 27.3 ps, so the flow saw +30.9 ps; the ECO's one cell is at its slowest flavor | yes, after four attempts |
+| setup in `wide` at SS | -0.2 ps, 1 endpoint | twenty cells from the canceller's basis squaring rows into its product rows; the ECO took it from -19.5 ps and found no faster flavor left | no |
+| clock slew at TT | 103.8 ps against 60, 10 pins | the far end of `clknet_leaf_12_core_regs`, 30 registers over 29 um; the same leaf met in the release run, so its routing differs; not read further | no |
+| rtl | 2 of 16,731 registers differ | synthesis merges two down-mix sine-product bits with equal registers | yes, after three attempts |
+| desired tone | -22.6 dB at +140 MHz | the channel filter's transition band overlaps the desired channel's outer 40 MHz | yes |
 
-Weaknesses seen and left: `scan_en` reaches the farthest scan enable through up to 37 buffer stages
-(22 before the fanout bound), about 4.1 ns at SS on the placement estimate, and no sign-off mode
-times that net (runs/clock_tree.rst); the core tree's register skew rose from 49.9 to 70.1 ps against
-the previous layout, because the latest register leaf shares a level-5 net with an SRAM's feed
-117 um away (runs/clock_tree.rst); capture mode is not timed.
+Weaknesses seen and left: the margins are thin (hold +0.7 ps at FF in `wide` and `narrow`, into an
+SRAM address pin, an estimate); the core tree's register skew is 70.4 ps; on the release run's database, with the same tree, the
+latest register leaf shared a level-5 net with an SRAM's feed 117 um away (runs/clock_tree.rst), and
+the closing run's was not read again; capture mode is not
+timed; the ECO's timing sessions read the delay chain's nets with a name that clashes with their
+driving buffers in the routed database, which a SPEF reader takes for pins (147 STA-1652
+warnings in each of the closing run's ECO timing sessions; the final database renames them;
+runs/clock_tree.rst).
 
 ## Targets and results
 
-Figures from the release run (768b8de) unless the row names another. SRAM paths and power rest on the
-fakeram typical-only Liberty model with 10% derates, so their slow and fast figures are estimates.
+Figures from the closing run (`make signoff` on 02972ad) unless the row names another. SRAM paths and
+power rest on the fakeram typical-only Liberty model with 10% derates, so their slow and fast figures
+are estimates.
 
 | target | specification | result | run |
 |---|---|---|---|
-| throughput, wide and narrow | 1 sample/cycle | 1.0 and 1.0 | sign-off bench, 768b8de |
-| backoff latency | 7 cycles at most | 5 cycles | sign-off bench, 768b8de |
-| LMS loop latency | 9 cycles at most | 8 cycles | tests/units/lms_loop, 768b8de |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, 768b8de |
-| coverage | 90% of lines and branches | 99.4% and 98.1% | sign-off coverage, 768b8de |
-| setup, SS | met | wide +1.8 ps, narrow +94.5 ps, shift +611.0 ps; TNS 0 | sign-off slack, 768b8de |
-| setup, TT and FF | met | wide +190.3 and +256.1 ps, narrow +247.6 and +314.0 ps, shift +666.6 and +698.2 ps | sign-off slack, 768b8de |
-| hold, wide and narrow | met | +21.6 ps (SS), +13.4 ps (TT), +1.7 ps (FF) | sign-off slack, 768b8de |
-| hold, shift | met | -11.9 ps (SS), -12.9 ps (TT), -11.8 ps (FF); TNS -12.7, -262.1, -210.9 ps (open) | sign-off slack, 768b8de |
-| insertion delay, SS | 350 ps at most in wide and narrow | 342.1 ps wide, 343.1 ps narrow, at a register (the SRAM clock pins 332.3 ps at most, an estimate); shift 458.1 ps reported | checks/clock_tree, 768b8de |
-| skew | 80 ps at most | 70.1 ps in every mode, shift over both trees | checks/clock_tree, 768b8de |
-| clock slew | 60 ps at TT | 52.7 ps | sign-off clocks, 768b8de |
-| data slew | 320 ps | 261.4 ps worst (SS) | sign-off electrical, 768b8de |
-| clock switch | 8 slow cycles, no clipped pulse | 6.22 (SS) and 6.33 (FF) `adc_n` cycles on the netlist, 6.42 in RTL, no short pulse | checks/switch_sdf, tests/switch, 768b8de |
-| scan shift | every chain shifts | 8 chains, 16,265 flops, core chains 2,216 or 2,217, chain 7 751 on `bb_clk` | checks/scan, 768b8de |
-| four-state reset | no unknown control output | RTL and netlist pass, 7,198 output samples | checks/xprop, 768b8de |
-| routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | sign-off, 768b8de |
-| static IR drop | 3% per rail | 2.00% VDD, 1.98% VSS (estimate) | sign-off ir, 768b8de |
-| power | not bounded | 113.1 mW, workload in wide at TT (SRAMs 72.8 mW, an estimate) | sign-off power, 768b8de |
-| SLVT share | 32% at most | 9.9% of 118,856 placed cells | checks/layout, 768b8de |
-| cells | 115,000 (specification's limit); about 50,000 in the requirements' estimate | 114,178 at synthesis, 118,856 placed (TAPS 4) | sign-off size, 768b8de |
-| die area | 45,000 um2 at most | 259.20 x 173.34 um, 44,930 um2 | sign-off size, 768b8de |
-| utilization | 54% at synthesis | 54.1% at synthesis, 58.4% routed | checks/layout, 768b8de |
-| CI time | 20 minutes | 16.6 minutes | `.ci/run` on a clean clone of 35fcb90 with an empty HOME |
+| throughput, wide and narrow | 1 sample/cycle | 1.0 and 1.0 | sign-off bench, 02972ad |
+| backoff latency | 7 cycles at most | 5 cycles | sign-off bench, 02972ad |
+| LMS loop latency | 9 cycles at most | 8 cycles | tests/units/lms_loop, 02972ad |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, 02972ad |
+| coverage | 90% of lines and branches | 99.4% and 98.1% | sign-off coverage, 02972ad |
+| setup, SS | met | wide -0.2 ps (1 endpoint, open), narrow +35.8 ps, shift +611.3 ps | sign-off slack, 02972ad |
+| setup, TT and FF | met | wide +179.4 and +246.3 ps, narrow +205.8 and +299.4 ps, shift +666.8 and +698.3 ps | sign-off slack, 02972ad |
+| hold, wide and narrow | met | +20.9 ps (SS), +12.1 ps (TT), +0.7 ps (FF) | sign-off slack, 02972ad |
+| hold, shift | met | +0.7 ps (SS), -2.9 ps (TT), -7.1 ps (FF), 1 endpoint each (open) | sign-off slack, 02972ad |
+| insertion delay, SS | 350 ps at most in wide and narrow | 341.8 ps wide, 342.8 ps narrow, at a register (the SRAM clock pins 329.2 ps at most, an estimate); shift 458.7 ps reported | checks/clock_tree, 02972ad |
+| skew | 80 ps at most | 70.4 ps in every mode, shift over both trees | checks/clock_tree, 02972ad |
+| clock slew | 60 ps at TT | 103.8 ps on 10 of 16,359 clock pins (open) | sign-off clocks, 02972ad |
+| data slew | 320 ps | 262.3 ps worst (SS) | sign-off electrical, 02972ad |
+| clock switch | 8 slow cycles, no clipped pulse | 6.22 (SS) and 6.33 (FF) `adc_n` cycles on the netlist, 6.42 in RTL, no short pulse | checks/switch_sdf, tests/switch, 02972ad |
+| scan shift | every chain shifts | 8 chains, 16,265 flops, core chains 2,216 or 2,217, chain 7 751 on `bb_clk` | checks/scan, 02972ad |
+| four-state reset | no unknown control output | RTL and netlist pass, 7,198 output samples | checks/xprop, 02972ad |
+| routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | sign-off, 02972ad |
+| static IR drop | 3% per rail | 2.00% VDD, 1.98% VSS (estimate) | sign-off ir, 02972ad |
+| power | not bounded | 113.2 mW, workload in wide at TT (SRAMs 72.8 mW, an estimate) | sign-off power, 02972ad |
+| SLVT share | 32% at most | 10.3% of 119,309 placed cells | checks/layout, 02972ad |
+| cells | 115,000 (specification's limit); about 50,000 in the requirements' estimate | 114,178 at synthesis, 119,309 placed (TAPS 4) | sign-off size, 02972ad |
+| die area | 45,000 um2 at most | 259.20 x 173.34 um, 44,930 um2 | sign-off size, 02972ad |
+| utilization | 54% at synthesis | 54.1% at synthesis, 58.5% routed | checks/layout, 02972ad |
+| CI time | 20 minutes | 16.8 minutes | `.ci/run` on a clean clone of 76ed8ef with an empty HOME |
 
 The requirements estimated about 50,000 cells; the measured count at the lowest accepted tap count
-is 114,178 in the release run, broken down by unit in `doc/plan.rst` (from an earlier synthesis of
+is 114,178 in the closing run, broken down by unit in `doc/plan.rst` (from an earlier synthesis of
 114,683 cells).
 
 ## Building and testing
@@ -117,11 +121,15 @@ rumur (Debian package `rumur`) runs the protocol models.
 | `make signoff` | the whole flow to GDS, the ECO stage, `make views`, `signoff run` on the ECO's database in every mode with `--record`, then the own checks: LMS loop latency, clock switch in RTL, checks/run_all.sh (scan shift, four-state reset, clock switch on the netlist with SDF at the slow and fast corners, skew and insertion, SLVT share, utilization and keep-out) |
 | `make eco` | the ECO stage on the routed database, as the flow variant `eco`: parasitics extracted in a session of their own, then rounds of timing in every mode at the slow and fast corners and threshold-voltage swaps on the failing paths and slew drivers, which move no wire, then fill and the final stage (runs/eco.rst) |
 | `make eco-timing MODE=m CORNER_NAME=c` | per-cell slack and failing paths of one mode at one corner, on any database with a clock tree |
+| `make shift-gap GAP_ODB=db GAP_PARASITICS=p CORNER_NAME=c` | how far the baseband tree's mean arrival is ahead of the core tree's in `shift`, and the arrivals at both roots, under the placement estimate, the global-route estimate or a SPEF |
+| `make scan-en-timing SPEF=f CORNER_NAME=c` | `scan_en`'s buffer stages and its slack against the flow's budget, on the ECO's final database |
+| `PATH_TO=pin make report-path MODE=m CORNER_NAME=c PATH_SIDE=min` | the worst path into one pin with its clocks expanded |
 | `make views` | hand-off views into `build/views` from the ECO's `6_final.odb`, which it never rebuilds: GDS, LEF abstract, netlist, SPEF and Liberty at SS, TT and FF, a standalone SDC for each mode and the scan chains with their table, each then read back in OpenROAD, OpenSTA or KLayout; `make views-update` copies the SDCs and Liberty models to `views/` for sign-off's comparison |
 | `make unit-place UNIT=name`, `make unit-timing UNIT=name` | one unit placed alone and timed, for quick timing work |
 
-`.ci/run` took 16.6 minutes on a clean clone of 35fcb90 with an empty HOME and an environment
-cleared to PATH and FLOW_HOME, passed, within the 20-minute aim; for its first minutes a sign-off run of up to 8 jobs and two
-OpenSTA sessions of 2 threads ran beside it. The commits after 35fcb90 change only documents.
+`.ci/run` took 16.8 minutes on a clean clone of 76ed8ef with an empty HOME and an environment
+cleared to PATH, FLOW_HOME and PYTHON_EXE, and passed, within the 20-minute aim; the closing run's own
+checks and a sign-off run of the slack and rebuilt checks ran beside it for part of that time. The
+commits after 76ed8ef change documents and the probe scripts that `make ci` does not run.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
