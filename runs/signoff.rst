@@ -199,6 +199,25 @@ aci.gds 147.2 MB, aci.lef 31.7 kB, aci.v 15.4 MB, the SPEF at each corner 166.1 
 SDCs, nine Liberty models (150 to 151 kB) and the scan chains (DEF 1.4 MB, table 0.6 kB). The SDCs and
 Liberty models are committed under views/ (``make views-update``).
 
+Follow-up on the closing run's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``make views-update`` (the closing run's SDCs and Liberty models into views/) and the shift
+hold row rewritten, ``signoff run signoff/aci.toml -D variant=eco --only rebuilt,slack --out
+build/signoff/post`` on the same database, from the commit that holds them (76ed8ef's views and
+pending rows):
+
+.. code-block:: text
+
+   PASS  rebuilt      12 of 12 items passed, 1 s
+   FAIL  slack        60 of 63 items passed, 393 s
+           fail setup/wide/SS: -0.000206 ns (at least 0), ... 1 of 33505 endpoints miss
+           fail hold/shift/TT: -0.002897 ns (at least 0), scan_in[2] to ... [open: ...]
+           fail hold/shift/FF: -0.007134 ns (at least 0), scan_in[2] to ... [open: ...]
+
+The hold misses in ``shift`` now stand under their pending row; setup in ``wide`` has no row and
+fails. Clocks was not run again: nothing that it reads changed.
+
 Release run (768b8de)
 ---------------------
 
