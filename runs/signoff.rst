@@ -140,8 +140,10 @@ Clock slew
 The ten pins over the clock slew limit are the far end of one leaf net, ``clknet_leaf_12_core_regs``:
 30 registers from x = 24.0 to 52.9 um, its BUFx12 driver at x = 29.5 um, the ten over the limit at
 x = 51 to 53 um. The leaf had the same sinks, spread and driver in the release run's final database,
-where the worst clock slew was 52.7 ps; the difference lies in how that net was routed this time,
-which was not read further. No ECO step changes a clock net.
+where the worst clock slew was 52.7 ps. The difference is the net's routing: in the TT SPEF of the
+views it carries 16.5 fF of wire and 5,201 ohm summed over 112 resistors, against 9.9 fF and 3,086
+ohm over 85 in the release run's. Where the router took the longer way was not read. No ECO step
+changes a clock net.
 
 Other figures
 ~~~~~~~~~~~~~

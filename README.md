@@ -54,7 +54,7 @@ Open, with their causes:
 |---|---|---|---|
 | hold in `shift` | -2.9 ps at TT, -7.1 ps at FF, 1 endpoint | `scan_in[2]` into chain 2's first flop, on a leaf 47 ps after the tester's reference register; the placement estimate gave the wire 65.1 ps, routing 27.3 ps, so the flow saw +30.9 ps; the ECO's one cell is at its slowest flavor | yes, after four attempts |
 | setup in `wide` at SS | -0.2 ps, 1 endpoint | twenty cells from the canceller's basis squaring rows into its product rows; the ECO took it from -19.5 ps and found no faster flavor left | no |
-| clock slew at TT | 103.8 ps against 60, 10 pins | the far end of `clknet_leaf_12_core_regs`, 30 registers over 29 um; the same leaf met in the release run, so its routing differs; not read further | no |
+| clock slew at TT | 103.8 ps against 60, 10 pins | the far end of `clknet_leaf_12_core_regs`, 30 registers over 29 um; the same leaf met in the release run; this time it was routed longer (16.5 fF of wire against 9.9 in the TT SPEF); not read further | no |
 | rtl | 2 of 16,731 registers differ | synthesis merges two down-mix sine-product bits with equal registers | yes, after three attempts |
 | desired tone | -22.6 dB at +140 MHz | the channel filter's transition band overlaps the desired channel's outer 40 MHz | yes |
 
