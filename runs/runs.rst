@@ -418,3 +418,63 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - README (16.8 minutes, pass)
+   * - make signoff on 02972ad, first start, clean clone
+     - 02972ad
+     - killed in synthesis within its first minute by a stray pkill pattern meant for a trial; restarted clean
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - signoff.rst (closing run)
+   * - CI on a clean clone with an empty HOME, beside the first closing attempt
+     - 4be5b7c
+     - .ci/run (make ci)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - none (19.8 minutes, pass, beside an 8-thread flow run)
+   * - the remaining shift hold path read on the globally routed and the final database
+     - 02972ad
+     - make report-path, shift at FF, placement estimate (5_1_grt.odb) and 6_final.spef (6_final.odb)
+     - not timed
+     - not timed
+     - scan_in[2] into chain 2's first flop, +30.9 ps on the estimate, -7.1 ps extracted
+     - not run
+     - not run
+     - not recorded
+     - eco.rst, signoff.rst
+   * - the leaf net over the clock slew limit, against the release run
+     - 02972ad and 768b8de
+     - odb read of the leaf's sinks and driver on the tree, global-route and final databases; the net's totals in each TT SPEF of the views
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+     - signoff.rst (clock slew)
+   * - follow-up sign-off of rebuilt and slack on the closing run's database
+     - 76ed8ef's views and pending rows, database of 02972ad
+     - signoff run --only rebuilt,slack
+     - -0.2 (wide, SS)
+     - -0.2
+     - shift -2.9 ps at TT, -7.1 ps at FF
+     - not run
+     - not run
+     - not recorded
+     - signoff.rst
+   * - follow-up sign-off of slack and clocks with every miss under a pending row
+     - pending rows of this commit, database of 02972ad
+     - signoff run --only slack,clocks
+     - -0.2 (wide, SS)
+     - -0.2
+     - shift -2.9 ps at TT, -7.1 ps at FF
+     - not run
+     - not run
+     - not recorded
+     - signoff.rst

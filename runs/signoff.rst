@@ -217,8 +217,16 @@ pending rows):
            fail hold/shift/TT: -0.002897 ns (at least 0), scan_in[2] to ... [open: ...]
            fail hold/shift/FF: -0.007134 ns (at least 0), scan_in[2] to ... [open: ...]
 
-The hold misses in ``shift`` now stand under their pending row; setup in ``wide`` has no row and
-fails. Clocks was not run again: nothing that it reads changed.
+The hold misses in ``shift`` stood under their pending row; setup in ``wide`` had no row yet and
+failed. Once rows for setup in ``wide`` at SS and for the clock slew were added, with their figures
+and causes and the note that neither has had an attempt of its own, ``signoff run signoff/aci.toml -D
+variant=eco --only slack,clocks --out build/signoff/post2`` on the same database gave:
+
+.. code-block:: text
+
+   OPEN  slack        60 of 63 items passed, 409 s
+   OPEN  clocks       18 of 21 items passed, 865 s
+   SIGNOFF PARTIAL aci (not signed off): 0 passed; open: slack, clocks
 
 Release run (768b8de)
 ---------------------

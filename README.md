@@ -31,10 +31,17 @@ row, and three failures:
 - clocks: clock slew at TT 103.8 ps against 60 on the ten far pins of one leaf net;
 - rebuilt: the committed views were the release database's. The closing run's SDCs and Liberty
   models are now committed under `views/`, and `signoff run --only rebuilt,slack` on the same
-  database is recorded in runs/signoff.rst.
+  database passed rebuilt 12 of 12 (runs/signoff.rst).
 
-The own checks (checks/run_all.sh, six of six), the LMS loop measurement and the clock switch in RTL
-pass. The commits after 02972ad add tools that the flow does not run (`make shift-gap`,
+Every miss now stands in `signoff/pending` with its figure and cause; `signoff run --only
+slack,clocks` on the closing run's database then gave OPEN for both (runs/signoff.rst).
+
+Closed in the closing run: setup in `narrow` and `shift` at every corner and in `wide` at TT and FF;
+hold in `wide` and `narrow` at every corner and in `shift` at SS; output hold; insertion delay (342.8
+ps against 350); register skew in every mode, `shift` over both trees included (70.4 ps against 80);
+data slew; crossings, DRC, LVS, routing, IR drop, power, the four-state reset on the netlist and the
+clock switch on the netlist at both corners. The own checks (checks/run_all.sh, six of six), the LMS
+loop measurement and the clock switch in RTL pass. The commits after 02972ad add tools that the flow does not run (`make shift-gap`,
 `make scan-en-timing`, `make report-path`), the run's records, views and pending rows, and
 documents.
 
@@ -53,8 +60,8 @@ Open, with their causes:
 | item | figure | cause | in `signoff/pending` |
 |---|---|---|---|
 | hold in `shift` | -2.9 ps at TT, -7.1 ps at FF, 1 endpoint | `scan_in[2]` into chain 2's first flop, on a leaf 47 ps after the tester's reference register; the placement estimate gave the wire 65.1 ps, routing 27.3 ps, so the flow saw +30.9 ps; the ECO's one cell is at its slowest flavor | yes, after four attempts |
-| setup in `wide` at SS | -0.2 ps, 1 endpoint | twenty cells from the canceller's basis squaring rows into its product rows; the ECO took it from -19.5 ps and found no faster flavor left | no |
-| clock slew at TT | 103.8 ps against 60, 10 pins | the far end of `clknet_leaf_12_core_regs`, 30 registers over 29 um; the same leaf met in the release run; this time it was routed longer (16.5 fF of wire against 9.9 in the TT SPEF); not read further | no |
+| setup in `wide` at SS | -0.2 ps, 1 endpoint | twenty cells from the canceller's basis squaring rows into its product rows; the ECO took it from -19.5 ps and found no faster flavor left | yes, no attempt of its own |
+| clock slew at TT | 103.8 ps against 60, 10 pins | the far end of `clknet_leaf_12_core_regs`, 30 registers over 29 um; the same leaf met in the release run; this time it was routed longer (16.5 fF of wire against 9.9 in the TT SPEF); not read further | yes, no attempt of its own |
 | rtl | 2 of 16,731 registers differ | synthesis merges two down-mix sine-product bits with equal registers | yes, after three attempts |
 | desired tone | -22.6 dB at +140 MHz | the channel filter's transition band overlaps the desired channel's outer 40 MHz | yes |
 
