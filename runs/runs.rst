@@ -478,3 +478,13 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - signoff.rst
+   * - CI on a clean clone with an empty HOME, machine otherwise idle
+     - cd2e1ab
+     - .ci/run (make ci)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - README (15.1 minutes, pass)

@@ -105,7 +105,7 @@ are estimates.
 | cells | 115,000 (specification's limit); about 50,000 in the requirements' estimate | 114,178 at synthesis, 119,309 placed (TAPS 4) | sign-off size, 02972ad |
 | die area | 45,000 um2 at most | 259.20 x 173.34 um, 44,930 um2 | sign-off size, 02972ad |
 | utilization | 54% at synthesis | 54.1% at synthesis, 58.5% routed | checks/layout, 02972ad |
-| CI time | 20 minutes | 16.8 minutes | `.ci/run` on a clean clone of 76ed8ef with an empty HOME |
+| CI time | 20 minutes | 15.1 minutes | `.ci/run` on a clean clone of cd2e1ab with an empty HOME |
 
 The requirements estimated about 50,000 cells; the measured count at the lowest accepted tap count
 is 114,178 in the closing run, broken down by unit in `doc/plan.rst` (from an earlier synthesis of
@@ -134,9 +134,9 @@ rumur (Debian package `rumur`) runs the protocol models.
 | `make views` | hand-off views into `build/views` from the ECO's `6_final.odb`, which it never rebuilds: GDS, LEF abstract, netlist, SPEF and Liberty at SS, TT and FF, a standalone SDC for each mode and the scan chains with their table, each then read back in OpenROAD, OpenSTA or KLayout; `make views-update` copies the SDCs and Liberty models to `views/` for sign-off's comparison |
 | `make unit-place UNIT=name`, `make unit-timing UNIT=name` | one unit placed alone and timed, for quick timing work |
 
-`.ci/run` took 16.8 minutes on a clean clone of 76ed8ef with an empty HOME and an environment
-cleared to PATH, FLOW_HOME and PYTHON_EXE, and passed, within the 20-minute aim; the closing run's own
-checks and a sign-off run of the slack and rebuilt checks ran beside it for part of that time. The
-commits after 76ed8ef change documents and the probe scripts that `make ci` does not run.
+`.ci/run` took 15.1 minutes on a clean clone of cd2e1ab with an empty HOME and an environment
+cleared to PATH, FLOW_HOME and PYTHON_EXE, with nothing else running, and passed, within the
+20-minute aim. On 76ed8ef it took 16.8 minutes beside the closing run's own checks. The commits
+after cd2e1ab change only this README and the run records.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
