@@ -12,6 +12,8 @@ set hold_guard 15
 
 set setup {}
 set hold {}
+# registers' worst hold slack at their data inputs
+set input_hold {}
 set paths {}
 set slews {}
 foreach name $::env(ECO_TIMING) {
@@ -23,7 +25,10 @@ foreach name $::env(ECO_TIMING) {
         utl::report "eco: [file rootname [file tail $name]] worst $side $slack ps"
       }
       cell {
-        lassign $line - inst max min
+        lassign $line - inst max min input_min
+        if {$input_min ne "" && (![dict exists $input_hold $inst] || $input_min < [dict get $input_hold $inst])} {
+          dict set input_hold $inst $input_min
+        }
         if {$max ne "" && (![dict exists $setup $inst] || $max < [dict get $setup $inst])} {
           dict set setup $inst $max
         }
@@ -115,6 +120,24 @@ foreach path [lsort -real -index 1 [dict values $paths]] {
     set need [expr {$need - ($side eq "min" ? 3.0 : 6.0)}]
     if {$need <= 0} {
       break
+    }
+  }
+  # a setup path that its cells leave short takes a faster capture register, whose setup time is
+  # shorter (SDFHx1 at SS: 21.4 ps in SLVT against 25.8 in LVT) and whose hold time is longer, so it
+  # needs hold room at its data inputs as well as at its output
+  if {$side eq "max" && $need > 0} {
+    set name [string map {[ \\[ ] \\]} [file dirname $endpoint]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 33 "eco: no capture register $name"
+    }
+    set master [flavor [$inst getMaster] -1]
+    if {$master ne "NULL" && ![dict exists $swapped $name] && [room $hold $name] > $hold_guard
+        && [room $input_hold $name] > $hold_guard} {
+      swap $inst $master "as the capture register of the $side path to $endpoint ($slack ps)"
+      dict set swapped $name 1
+      dict incr counts $side
+      incr moved
     }
   }
   if {$moved == 0} {

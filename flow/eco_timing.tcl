@@ -3,23 +3,13 @@
 # runs in a session of its own, as sign-off times them, since the sdc helper takes one mode's
 # constraints and a generated clock's latency mixes corners in a session that holds two.
 #   ODB, MODE, TIMING_CORNER (slow, typical or fast), SPEF (empty: placement estimate), TIMING_OUT
-source $::env(PLATFORM_TCL)
 
 # the clock gates of shift pass no rising edge in OpenSTA while held open, which leaves the core
 # registers untimed; the hand-off sessions' library copies without the gate condition serve here too
-source flow/views_libraries.tcl
-set corner [dict get {slow SS typical TT fast FF} $::env(TIMING_CORNER)]
-foreach library [view_libraries $corner [file dirname $::env(TIMING_OUT)]/liberty] {
-  read_liberty $library
-}
-read_db $::env(ODB)
-if {$::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-} else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-}
+# (flow/timing_session.tcl loads them)
+source flow/timing_session.tcl
+timing_load $::env(TIMING_CORNER) $::env(ODB) [file dirname $::env(TIMING_OUT)]
+timing_parasitics $::env(SPEF)
 
 set ::clock_tree_built 1
 read_sdc constraints/$::env(MODE).sdc
@@ -57,8 +47,26 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  if {$setup ne "" || $hold ne ""} {
-    puts $out [list cell [$inst getName] $setup $hold]
+  # a register also gets the worst hold slack at its data inputs, the room it has to take a faster
+  # flavor as the capture register of a setup path (a faster flop needs more hold)
+  set input_hold ""
+  if {[$master isSequential]} {
+    foreach iterm [$inst getITerms] {
+      # the kit's registers name their clock pin CLK
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_min]
+      if {$slack eq "INF" || $slack eq "" || abs($slack) > 1e6} {
+        continue
+      }
+      if {$input_hold eq "" || $slack < $input_hold} {
+        set input_hold $slack
+      }
+    }
+  }
+  if {$setup ne "" || $hold ne "" || $input_hold ne ""} {
+    puts $out [list cell [$inst getName] $setup $hold $input_hold]
   }
 }
 

@@ -1,5 +1,5 @@
 # one corner's libraries (flow/views_libraries.tcl), a database and its parasitics, for the probe
-# sessions (flow/shift_gap.tcl, flow/scan_en_timing.tcl, flow/report_path.tcl)
+# sessions (flow/shift_gap.tcl, flow/scan_en_timing.tcl, flow/report_path.tcl) and the eco (flow/eco_timing.tcl)
 source $::env(PLATFORM_TCL)
 source flow/views_libraries.tcl
 
