@@ -125,9 +125,9 @@ final:
 # final stage. A swap keeps footprint and pins, so the routing stands.
 ECO_RESULTS = $(WORK_HOME)/results/asap7/aci/eco
 ECO_REPORTS = $(WORK_HOME)/reports/asap7/aci/eco
-# rounds of timing, so one fewer of swaps: each swaps a cell one flavor at most, and on the routed
-# core_scan trial setup in wide at SS went -19.2, -13.3, -6.5, -2.0 and -0.4 ps over five rounds
-# (runs/eco.rst), so eight leave room for a path that needs more flavor steps than that
+# rounds of timing; each but the last is followed by swaps, which move a cell one flavor at most. On
+# the routed core_scan trial, setup in wide at SS took all five rounds (-19.2, -13.3, -6.5, -2.0 and
+# -0.4 ps, runs/eco.rst); eight leave room for paths that need more flavor steps
 ECO_ROUNDS = 8
 
 .PHONY: eco eco-timing eco-swap shift-gap scan-en-timing report-path

@@ -44,11 +44,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_clock_uncertainty -setup 150 [get_clocks core_scan]
   set_clock_uncertainty -hold 8 [get_clocks core_scan]
   # the flow's estimates put the core tree later against the baseband tree than extraction does: on
-  # the routed core_scan trial the baseband registers' mean arrival fell 16.5 ps (SS) and 10.4 ps (FF)
-  # further behind the core mean once extracted (make shift-gap, runs/clock_tree.rst). Paths from the
+  # the closing run (make signoff on 02972ad) the baseband registers' mean arrival fell 23.7 ps further
+  # behind the core mean at SS once extracted (make shift-gap, runs/clock_tree.rst). Paths from the
   # core tree, or from tester inputs counted from it, into the baseband registers therefore lose that
-  # much hold after routing, and the flow repairs them with 17 ps more uncertainty; paths the other
-  # way gain it and keep the common 8 ps
+  # much hold after routing, and the flow repairs them with 17 ps more uncertainty, which with its
+  # 10 ps hold margin covers 27 ps; paths the other way gain it and keep the common 8 ps
   set_clock_uncertainty -hold 25 -from [get_clocks core_scan] -to [get_clocks scan_clk]
   lappend test_clocks core_scan
   set scan_reference core_scan
@@ -108,7 +108,14 @@ set_output_delay {*}[at_mean_arrival bb_clk] -min 0 $baseband_outputs
 # scan ports
 set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
 set_input_delay {*}[at_mean_arrival $scan_reference] -max 2000 $scan_inputs
-set_input_delay {*}[at_mean_arrival $scan_reference] -min 0 $scan_inputs
+set_input_delay {*}[at_mean_arrival $scan_reference] -min 0 [get_ports {scan_en test_mode}]
+# each scan_in port drives one buffer and a long wire to its chain's first flop, which the placement
+# estimate reads far slower than extraction: from scan_in[2] 65.1 ps against 27.3 ps routed at FF, so
+# the flow saw +30.9 ps of hold where sign-off found -7.1 ps in shift (make signoff on 02972ad,
+# make report-path, runs/eco.rst). The flow's budget for these inputs is that much earlier than
+# sign-off's, so it repairs those paths as extraction will time them
+set scan_wire_margin 40
+set_input_delay {*}[at_mean_arrival $scan_reference] -min [expr {-$scan_wire_margin}] [get_ports {scan_in[*]}]
 
 set scan_outputs [get_ports {scan_out[*]}]
 set_output_delay {*}[at_mean_arrival $scan_reference] -max 2000 $scan_outputs

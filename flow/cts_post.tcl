@@ -1,5 +1,6 @@
 source flow/lookup.tcl
 source flow/shift_balance.tcl
+source flow/leaf_split.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -87,6 +88,11 @@ foreach entry $hung {
     -buffer_name clock_$buffer -net_name clock_$buffer
   utl::report "cts: $name on a buffer of its own at its clock pin, fed from $branch, whose driver is [format %.1f $distance] um away"
 }
+
+# leaves that reach round an sram split at it (flow/leaf_split.tcl); the estimate is made again in
+# the balance below
+set split [split_macro_leaves clknet_leaf_*]
+utl::report "cts: $split leaves split at an sram"
 
 # shift: the baseband tree delayed to the core tree's arrivals (flow/shift_balance.tcl)
 set stages [balance_shift_trees {estimate_parasitics -placement}]

@@ -57,8 +57,10 @@ proc balance_shift_trees {parasitics} {
     }
     set last_gap $gap
     incr stages
+    # the nets take a stem of their own: named like their buffers, they lost their inner nodes in the
+    # eco's SPEF reads (147 STA-1652 warnings a session on the closing run's database)
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $scan_pin] -location $location \
-      -buffer_name scan_delay -net_name scan_delay
+      -buffer_name scan_delay -net_name scan_delay_net
     eval $parasitics
   }
   sta::clear_sta
