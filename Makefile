@@ -130,7 +130,7 @@ ECO_REPORTS = $(WORK_HOME)/reports/asap7/aci/eco
 # -0.4 ps, runs/eco.rst); eight leave room for paths that need more flavor steps
 ECO_ROUNDS = 8
 
-.PHONY: eco eco-timing eco-swap shift-gap scan-en-timing report-path
+.PHONY: eco eco-timing eco-swap shift-gap scan-en-timing report-path clock-nets
 
 # the variant's later stages are cleared, so fill and the final stage always follow the swaps
 eco: route
@@ -181,6 +181,15 @@ report-path:
 	$(ORFS) run RUN_SCRIPT=flow/report_path.tcl RUN_LOG_NAME_STEM=report_path_$(MODE)_$(CORNER_NAME) \
 		ODB=$(abspath $(PATH_ODB)) MODE=$(MODE) TIMING_CORNER=$(CORNER_NAME) SPEF=$(SPEF) \
 		PATH_SIDE=$(PATH_SIDE) PATH_WORK=$(abspath $(PATH_WORK))
+
+# every clock net's sinks, spread, global-route guides and worst sink slew (flow/clock_nets.tcl), at one
+# corner, on any database with a tree; guides are read where the database holds them (5_1_grt.odb)
+CLOCK_NETS_ODB ?= $(ECO_RESULTS)/6_final.odb
+CLOCK_NETS_OUT ?= build/clock_nets/$(CORNER_NAME).tsv
+clock-nets:
+	mkdir -p $(dir $(CLOCK_NETS_OUT))
+	$(ORFS) run RUN_SCRIPT=flow/clock_nets.tcl RUN_LOG_NAME_STEM=clock_nets_$(CORNER_NAME) \
+		ODB=$(abspath $(CLOCK_NETS_ODB)) TIMING_CORNER=$(CORNER_NAME) SPEF=$(SPEF) CLOCK_NETS_OUT=$(abspath $(CLOCK_NETS_OUT))
 
 eco-swap:
 	$(ORFS) run RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=eco_swap ECO_ODB=$(ECO_ODB) ECO_TIMING="$(ECO_TIMING)"

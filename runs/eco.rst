@@ -207,6 +207,40 @@ swapped to the slowest flavor in round 1. On the globally routed database under 
 estimate the same path read +30.9 ps at FF (``make report-path``): the estimate gave the wire from
 the buffer to that flop 65.1 ps at a slew of 218.7 ps, and routing made it far faster.
 
+The capture register
+--------------------
+
+The setup path that the closing run's ECO left, into
+``u_canceller.u_basis.u_product_rows_i_q.g_bit[177].g_live.held_q``, had only SLVT cells between its
+registers, and its capture register was an LVT ``SDFHx1``. flow/eco_timing.tcl listed the cells that
+drive the path, back to the launching register, so a capture register never took a faster flavor.
+``make report-path`` on the closing run's final database with the SS SPEF (``wide``, SS):
+
+.. code-block:: text
+
+         54.8    0.2 1078.4 ^ u_canceller.u_basis.u_product_rows_i_q.g_bit[177].g_live.held_q$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                     1078.4   data arrival time
+  ...
+               -30.9 1078.2   library setup time
+                     1078.2   data required time
+                       -0.2   slack (VIOLATED)
+
+In the kit's SS tables the ``SDFHx1`` setup time at D is 25.8 ps in LVT and 21.4 ps in SLVT, at the
+smallest slews. Its hold time grows by about 4 ps. flow/eco_timing.tcl now also writes each
+register's worst hold slack at its data inputs, and flow/eco_swap.tcl gives a setup path that its own
+cells leave short a faster capture register, where both that slack and the slack at the register's
+output keep the 15 ps guard.
+
+On a copy of the closing run's final database with its SPEF (eco_timing in ``wide`` at SS, ``wide``
+at FF and ``shift`` at FF, then one eco_swap), the register took ``SDFHx1_ASAP7_75t_SL``. The worst setup
+slack in ``wide`` at SS went from -0.2 to +0.07 ps, with no setup path failing. The hold slack at the
+register's inputs went from 19.0 to 17.6 ps at FF. Hold in ``shift`` at FF stayed -7.1 ps, on the
+``scan_in[2]`` path that the flow now repairs (runs/clock_tree.rst). The ``wide`` SS figure comes
+from a complete session. The ``shift`` FF session stopped with an error when its script was edited
+under it, after it had written the worst slacks and that register's line, so the two FF figures rest
+on a session that did not finish. The swap on a database outside the flow is a trial; the next
+``make signoff`` runs it in the ECO stage.
+
 The ECO on the core_scan trial
 ------------------------------
 
