@@ -576,3 +576,90 @@ The sessions that read the shift tree arrivals on extracted wires and counted th
 stages were one-off OpenROAD scripts outside the project; the first repeats the sink collection and
 mean of flow/shift_balance.tcl with ``read_spef`` in place of the estimate. They are not committed, so
 those figures cannot be rebuilt with ``make``. The breakdowns came from flow/clock_breakdown.tcl.
+
+Clock slew: leaves across an SRAM
+---------------------------------
+
+The closing run's one clock slew miss (103.8 ps at TT against 60, on the far ten registers of
+``clknet_leaf_12_core_regs``) was read with ``make clock-nets`` (flow/clock_nets.tcl), which lists
+every clock net with its sinks' spread, how far its global-route guides reach outside its pins, their
+layers and its worst sink slew. On the closing run's final database with the TT SPEF:
+
+.. code-block:: text
+
+  # net                      sinks  spread x  spread y  guides outside  guide layers          worst sink slew
+  clknet_leaf_12_core_regs   30     28.9      13.2      22.2            M1 28 M2 58 M3 38 M4 4  103.8
+  net19407                   1      50.2      48.9      1.8             M1 2 ... M6 2           37.6
+  clknet_5_27_0_core_regs    14     41.1      33.5      1.4             M1 15 ... M6 6          59.3
+
+Its registers stand on both sides of SRAM 1 of the coefficient store (x 31.9 to 48.6 um, y 34.6 to
+118.6 um): twenty between SRAMs 0 and 1 with the leaf driver, ten beyond SRAM 1 at x 51 to 53 um. The
+router gives a leaf net the signal layers, and the guides of this one use M1 to M4 only, which the
+SRAM blocks; they run down 30 um below the SRAM and back. The DEF of the final database has the wire
+on M2 to M4 along that way. No other clock net reaches more than 1.8 um outside its pins. The tree
+builder clusters registers by distance alone (30 sinks within 60 um), so nothing keeps a cluster on
+one side of a macro. The placement estimate reads the net as a short one (29.3 ps at TT on the
+global-route database), so no stage of the flow could see the detour.
+
+Fix (flow/leaf_split.tcl, called from flow/cts_post.tcl after the SRAMs' own buffers): every sink
+that its leaf driver cannot reach by either L-shaped route without crossing an SRAM moves to a buffer
+of the leaf driver's cell, placed at those sinks' centre and fed from the leaf driver's input net, so
+that the sinks stay at the same depth of the tree. On the closing run's tree five leaves had such
+sinks: ``clknet_leaf_12_core_regs`` (10 of 30), ``clknet_leaf_69_core_regs`` (15 of 31),
+``clknet_leaf_70_core_regs`` (9 of 30), ``clknet_leaf_0_bb_root`` (4 of 30) and
+``clknet_leaf_44_u_lms_engine.datapath_clk`` (4 of 22).
+
+Trial: the clock tree and global-route stages of da1ce96's flow on the closing run's placed
+database (results of synthesis, floorplan and placement copied, 8 threads). The tree was built as in
+the closing run and the five leaves split. ``make clock-nets`` at TT on each global-route database,
+placement estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - closing run (02972ad)
+     - trial (da1ce96)
+   * - guides furthest outside a clock net's pins
+     - 22.2 um (``clknet_leaf_12_core_regs``)
+     - 3.3 um (a clock gate's output net, one sink)
+   * - ``clknet_leaf_12_core_regs``: sinks, spread, guide layers
+     - 30, 28.9 x 13.2 um, M1 to M4
+     - 20, 5.5 x 13.2 um, M1 to M4
+   * - the split leaf of those ten registers
+     - none
+     - 10, 1.9 x 3.8 um, M1 to M3, 13.5 ps
+   * - overflow at global route
+     - 0
+     - 0
+   * - setup at global route, the flow's estimate (ps)
+     - -40.6 (647 endpoints)
+     - -39.4 (628 endpoints)
+   * - hold buffers at global route
+     - 311
+     - 376
+
+flow/clock_breakdown.tcl in ``narrow`` at SS on the two tree databases (placement estimate, without
+derates) gave the same register arrivals (307.6 to 376.2 ps, median 326.3 ps). The level-5 nets that
+now also feed a split buffer put three SRAM clock pins later: bank 6 by 6.7 ps (330.3 to 337.0), SRAM 0
+of the coefficient store by 2.3 ps, bank 7 by 2.5 ps. The latest SRAM pin, bank 0 at 364.9 ps, did not
+move. The routed clock slew and insertion of the split trees are measured only by the next full run.
+
+Hold from the scan data inputs
+------------------------------
+
+The closing run's one hold miss in ``shift`` (-2.9 ps at TT, -7.1 ps at FF) runs from ``scan_in[2]``
+through ``scan_input_buffer_2`` into the scan input of chain 2's first flop, on a leaf 47 ps later
+than the tester's reference register. On the global-route database the placement estimate gave the
+wire from the buffer to the flop 65.1 ps at FF, and extraction 27.3 ps, so the flow read +30.9 ps and
+added nothing (runs/eco.rst). The same over-reading of long wires is what the delay chain and the
+25 ps hold uncertainty between the trees answer; here it sits on a port path, which neither covers.
+
+Fix (constraints/flow.sdc): the flow's minimum input delay on ``scan_in[*]`` in its ``scan_clk`` and
+``core_scan`` budgets is 40 ps below sign-off's, the 37.8 ps that the estimate over-read on this wire
+and a little more, so that the flow repairs those paths as extraction will time them. ``scan_en`` and
+``test_mode`` keep their budgets. On the trial above, the tree stage's repair put two hold buffers in
+front of ``scan_input_buffer_2`` and one behind it. ``make report-path`` on the trial's tree-stage
+database, ``shift`` at FF, placement estimate, with sign-off's shift.sdc: +54.7 ps into that scan
+input, where the closing run's global-route database read +30.9 ps. Whether extraction leaves it
+positive is measured only by the next full run.
