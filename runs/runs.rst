@@ -488,3 +488,33 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - README (15.1 minutes, pass)
+   * - clock nets of the closing run read with make clock-nets
+     - 478947e's tool, databases of 02972ad
+     - flow/clock_nets.tcl on the final database (TT SPEF) and the global-route database (placement estimate), 2 threads
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+     - clock_tree.rst (clock slew)
+   * - capture-register swap on the closing run's final database
+     - 2fafbd2's ECO scripts, database of 02972ad
+     - eco_timing in wide SS, wide FF and shift FF with the sign-off SPEF, one eco_swap, eco_timing again
+     - +0.07 (wide, SS, extracted, after the swap)
+     - 0
+     - shift -7.1 ps at FF (session stopped early, see record)
+     - not run
+     - not run
+     - not recorded
+     - eco.rst (capture register)
+   * - clock tree and global route with the leaf split and the scan_in budget
+     - da1ce96's flow, on the closing run's placed database
+     - clock tree and global route stages, 8 threads
+     - -39.4 (flow's estimate at global route, 628 endpoints)
+     - -3,859.9
+     - repaired to +10.0 in the flow's view (376 hold buffers)
+     - 0
+     - not run
+     - not recorded
+     - clock_tree.rst (clock slew, scan data inputs)
