@@ -500,12 +500,15 @@ corner:
 
 The SRAM clock pins are taken off the ``core`` net before the tree is built, because the builder
 would otherwise give them a macro tree of their own that arrives far from the registers. After the
-tree each SRAM becomes a leaf of its own beside the register leaf whose driver is nearest to its
-clock pin: a BUFx12 next to that driver, fed from the driver's input, drives the SRAM alone. Hung
-on the leaf itself, the SRAM's 25 fF pin and its wire of up to 46 um slowed the leaf's registers past
-the 60 ps clock slew limit; behind a buffer on the leaf, the SRAM came up to 87 ps after its
-neighbouring registers. The ``bb_clk`` tree is built separately from the
-baseband clock selector in the north-east corner.
+tree each SRAM gets a BUFx12 beside its clock pin, fed from the branch one level above the leaves
+whose driver stands nearest the pin, and each branch feeds one SRAM at most (flow/cts_post.tcl).
+Hung on a leaf itself, the SRAM's 25 fF pin and its wire of up to 46 um slowed the leaf's registers
+past the 60 ps clock slew limit; behind a BUFx12 beside the leaf driver, an SRAM 51 um away came up
+64 ps after its neighbours. A leaf whose registers stand on both sides of an SRAM is split at it:
+the registers beyond the SRAM move to a buffer of their own, fed from the same branch. Leaf nets
+route on the signal layers, which the SRAM blocks up to M4, and one such leaf was routed 30 um round
+an SRAM to 103.8 ps of clock slew (flow/leaf_split.tcl, runs/clock_tree.rst). The ``bb_clk`` tree is
+built separately from the baseband clock selector in the north-east corner.
 
 In ``shift`` both trees hang on ``scan_clk``. The ``bb_clk`` tree takes it straight through the
 baseband clock selector and the ``core`` tree through the scan clock gate, the OR and a deeper
