@@ -1,8 +1,198 @@
 Sign-off runs
 =============
 
-Closing run (02972ad)
+Closing run (da1ce96)
 ---------------------
+
+``make signoff`` ran from a clean checkout of commit da1ce96 with an empty build folder, every flow
+stage on 8 threads, from 07:35 to 10:41 (3 hours 5 minutes). Against the earlier closing run
+(02972ad, below) it changes, each at a cause read on that run's database:
+
+- flow/leaf_split.tcl, called from flow/cts_post.tcl: a leaf's registers that its driver cannot reach
+  without crossing an SRAM move to a buffer of their own, fed one level up. The clock slew miss was a
+  leaf that global routing took 22 um round SRAM 1 of the coefficient store on M1 to M4
+  (runs/clock_tree.rst). Five leaves were split.
+- constraints/flow.sdc: the flow's minimum input delay on ``scan_in[*]`` is 40 ps earlier than
+  sign-off's, for the placement estimate's over-reading of the port wires (65.1 ps against 27.3 ps
+  routed on the one failing path), so that the flow repairs those hold paths (runs/clock_tree.rst).
+- flow/eco_timing.tcl and flow/eco_swap.tcl: a setup path that its own cells leave short takes a
+  faster capture register where hold allows (runs/eco.rst).
+- flow/shift_balance.tcl: the delay chain's nets take a name apart from their buffers, which removes
+  the STA-1652 warnings of the ECO's SPEF reads.
+
+Flow
+~~~~
+
+Synthesis, floorplan and placement gave the same databases as the earlier closing run (equal
+checksums from the floorplan on). The clock tree stage took 13.0 minutes: the five leaves split, seven
+delay stages on the baseband selector, repair to -24.5 ps of setup on the flow's estimate and hold to
++5.2 ps. Global routing with repair took 10.7 minutes (setup -39.4 ps on the global-route estimate,
+376 hold buffers, no overflow); detailed routing 57.5 minutes (peak 36.4 GB; violations 25,586,
+2,420, 1,208, 26, 1, 1 and 0). The ECO ran four rounds of timing: setup in ``wide`` at SS went -18.9,
+-9.5, -6.3 and +0.01 ps, with 97 cells made faster, 20 of them capture registers, and no cell made
+slower. No hold path failed in any round. Sign-off took 29.8 minutes and the own checks 15. The
+routed block has 119,325 placed cells, 620,043 um of wire and 1,128,895 vias.
+
+Verdicts
+~~~~~~~~
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   FAIL  rebuilt      0 of 12 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 58 s
+   PASS  size         2 of 2 items passed, 58 s
+   PASS  structure    6 of 6 items passed, 62 s
+   PASS  grid         7 of 7 items passed, 80 s
+   PASS  design       14 of 14 items passed, 91 s
+   PASS  equiv        6 of 6 items passed, 168 s
+   PASS  bench        17 of 17 items passed, 172 s
+   PASS  crossings    13 of 13 items passed, 200 s
+   PASS  coverage     3 of 3 items passed, 236 s
+   PASS  lvs          7 of 7 items passed, 396 s
+   PASS  macros       11 of 11 items passed, 418 s
+   PASS  power        6 of 6 items passed, 774 s
+   PASS  parasitics   3 of 3 items passed, 1000 s
+   PASS  electrical   19 of 19 items passed, 1002 s
+   FAIL  slack        63 of 65 items passed, 1011 s
+           fail pending/hold/shift/*: nothing fails under the pending row aci:slack:hold/shift/*: remove the row
+           fail pending/setup/wide/SS: nothing fails under the pending row aci:slack:setup/wide/SS: remove the row
+   PASS  corners      14 of 14 items passed, 1012 s
+   PASS  gatesim      22 of 22 items passed, 1109 s
+   PASS  ir           2 of 2 items passed, 1271 s
+   OPEN  rtl          5 of 6 items passed, 1507 s
+   FAIL  clocks       21 of 22 items passed, 1600 s
+           fail pending/slew/*: nothing fails under the pending row aci:clocks:slew/*: remove the row
+   PASS  constrained  26 of 26 items passed, 1601 s
+   PASS  exceptions   3 of 3 items passed, 1601 s
+   PASS  sdc          32 of 32 items passed, 1601 s
+   PASS  drc          3 of 3 items passed, 1644 s
+   PASS  mutants      2 of 2 items passed, 1706 s
+   PASS  routing      5 of 5 items passed, 1787 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL aci (not signed off): 25 passed; failed: slack, clocks, rebuilt; open: rtl; not
+     applicable: frozen, antenna, levels, faults, record
+
+Every timing item and the clock slew now pass. Slack and clocks fail only on the three pending rows
+under which nothing fails any more, and rebuilt only because the committed views were the earlier
+closing run's; a run's own views can be committed only after it. rtl stays open under its pending row
+(2 of 16,731 registers, as before). The LMS loop measured 8 cycles, the clock switch in RTL passed,
+and checks/run_all.sh passed 6 of 6.
+
+Sign-off on the same database with its views and rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the run's views committed (``make views-update``) and the three pending rows removed (0c30171),
+``signoff run signoff/aci.toml -j 8 -D variant=eco --record --out build/signoff/post`` read the same
+final database, 10:34 to 11:04:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      12 of 12 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 61 s
+   PASS  placement    4 of 4 items passed, 70 s
+   PASS  structure    6 of 6 items passed, 71 s
+   PASS  design       14 of 14 items passed, 98 s
+   PASS  grid         7 of 7 items passed, 103 s
+   PASS  equiv        6 of 6 items passed, 181 s
+   PASS  bench        17 of 17 items passed, 219 s
+   PASS  crossings    13 of 13 items passed, 250 s
+   PASS  coverage     3 of 3 items passed, 294 s
+   PASS  macros       11 of 11 items passed, 381 s
+   PASS  lvs          7 of 7 items passed, 428 s
+   PASS  parasitics   3 of 3 items passed, 704 s
+   PASS  electrical   19 of 19 items passed, 704 s
+   PASS  slack        63 of 63 items passed, 712 s
+   PASS  corners      14 of 14 items passed, 712 s
+   PASS  power        6 of 6 items passed, 783 s
+   PASS  ir           2 of 2 items passed, 1139 s
+   PASS  gatesim      22 of 22 items passed, 1146 s
+   PASS  constrained  26 of 26 items passed, 1359 s
+   PASS  clocks       21 of 21 items passed, 1360 s
+   PASS  exceptions   3 of 3 items passed, 1360 s
+   PASS  sdc          32 of 32 items passed, 1360 s
+   PASS  drc          3 of 3 items passed, 1519 s
+   PASS  mutants      2 of 2 items passed, 1608 s
+   OPEN  rtl          5 of 6 items passed, 1627 s
+   PASS  routing      5 of 5 items passed, 1748 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN aci (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels,
+     faults, record
+
+SIGNOFF OPEN: everything that fails stands on the pending list, and the only such item is rtl. This
+is a sign-off of the clean run's database with files committed after that run, not a clean run of
+0c30171 itself. The flow repeated the earlier closing run's databases exactly up to the clock tree
+stage, so a clean run of 0c30171 is expected to rebuild this database and these views; that run has
+not been made.
+
+Slack
+~~~~~
+
+Worst slack in ps with the extracted parasitics of the final layout. Paths that touch an SRAM rest on
+the typical-only fakeram model with 10% derates, so their slow and fast figures are estimates. No
+endpoint fails; TNS is 0 in every mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF
+     - hold SS / TT / FF
+   * - ``wide``
+     - +0.01 / +177.0 / +243.7
+     - +24.3 / +14.1 / +2.8
+   * - ``narrow``
+     - +32.6 / +201.9 / +295.0
+     - +24.3 / +14.1 / +2.8
+   * - ``shift``
+     - +610.9 / +666.5 / +698.1
+     - +24.3 / +14.1 / +2.8
+
+Setup in ``wide`` at SS closes by 0.01 ps, from ``u_lms_engine.u_tap_registers.upper_taps[2]`` into
+the canceller's first tap multiplier; 39 endpoints lie within 5 ps. The ECO stops once no path fails,
+so this figure has no margin of its own. The hold figure at FF is into SRAM bank 2's ``wd_in[7]`` (an
+estimate). ``scan_in[2]`` into chain 2's first flop, the earlier closing run's miss, now reads +41.0 ps
+at FF. Data slew is 281.8 ps worst at SS against 320.
+
+Clocks
+~~~~~~
+
+checks/clock_tree on the final database with its SPEF, without derates: insertion at SS 346.0 ps in
+``wide`` and 347.0 ps in ``narrow`` (limit 350), 462.7 ps in ``shift`` (reported); register skew
+74.6 ps at SS, 67.0 ps at TT and 64.4 ps at FF (limit 80); ``bb_clk`` 176.0 ps and 18.9 ps at SS. The
+latest SRAM clock pin is capture bank 0 at 336.2 ps in ``narrow`` (estimate). Sign-off's clock slew at
+TT is 52.97 ps worst (``u_capture_buffer.capture_index[8]``), no pin over 60.
+
+flow/clock_breakdown.tcl in ``narrow`` at SS with the SPEF on both closing runs' final databases: the
+latest register was the far end of ``clknet_leaf_12_core_regs`` at 342.8 ps on 02972ad (32.3 ps of
+leaf wire, the detour). On da1ce96 it is a register of ``clknet_leaf_45_core_regs`` at 347.0 ps,
+behind ``clknet_5_10_0_core_regs``, the level-5 net that also feeds SRAM bank 0's own buffer: 39.5 ps
+of wire over 108.4 um, against 33.9 ps on the release run. ``make clock-nets`` reads 126.1 ps of slew
+at TT at that net's far sinks, leaf buffer inputs that the clock slew limit does not cover. So the
+insertion delay and the skew now rest on that net, with 3.0 ps and 5.4 ps of margin.
+
+Other figures
+~~~~~~~~~~~~~
+
+Static IR drop 2.00% on ``VDD`` (14.0 mV, at SRAM bank 6) and 1.98% on ``VSS`` (13.9 mV), estimates;
+power 113.2 mW in the workload in ``wide`` at TT, of which the SRAMs 72.8 mW (estimate); 114,178 cells
+at synthesis and 119,325 placed, 12,172 of them SLVT (10.2%); die 259.20 x 173.34 um (44,930 um2);
+utilization 54.1% at synthesis and 58.5% routed; 0 router violations, drc and lvs pass; port skew
+18.1 ps for ``core`` and 10.0 ps for ``bb_clk`` in ``wide`` at SS, 17.8 ps for ``scan_clk``.
+
+Earlier closing run (02972ad)
+-----------------------------
 
 ``make signoff`` ran from a clean checkout of commit 02972ad with an empty build folder, every flow
 stage on 8 threads, from 02:32 to 05:54 (3 hours 22 minutes). It runs the flow to the routed
