@@ -518,3 +518,43 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - clock_tree.rst (clock slew, scan data inputs)
+   * - make signoff on da1ce96, clean clone, empty build folder (closing run)
+     - da1ce96
+     - sign-off and own checks on the ECO's final database, 3 h 5 min
+     - +0.01 (wide, SS, extracted)
+     - 0
+     - +2.8 ps at FF (an SRAM pin, estimate), every mode; scan_in[2] into chain 2 +41.0 ps at FF
+     - none
+     - 0
+     - not recorded
+     - signoff.rst (closing run)
+   * - CI on a clean clone with an empty HOME, beside the closing run
+     - 7875443
+     - .ci/run (make ci), during the closing run's clock tree and global-route stages
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - README (13.3 minutes, pass)
+   * - sign-off of the closing run's database with its views committed and the emptied rows removed
+     - 0c30171's views and pending rows, database of da1ce96
+     - signoff run (every check), 30 minutes
+     - +0.01 (wide, SS)
+     - 0
+     - +2.8 ps at FF
+     - not run
+     - 0
+     - not recorded
+     - signoff.rst (closing run): SIGNOFF OPEN, 28 passed, rtl open
+   * - clock arrivals and clock nets of the closing run
+     - databases of da1ce96 and 02972ad
+     - flow/clock_breakdown.tcl in narrow at SS with each SPEF; make clock-nets at TT with the SPEF
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+     - signoff.rst (closing run, clocks)
