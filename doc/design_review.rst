@@ -188,11 +188,12 @@ own review and are listed here as F10 to F15.
        sign-off does, so the flow repairs the paths between the trees.
      - checks/clock_tree in ``shift``; sign-off hold in ``shift`` at SS and FF.
 
-On the closing run (make signoff on 02972ad, runs/signoff.rst) F10 and F11 hold: insertion is 341.8 ps
-in ``wide`` and 342.8 ps in ``narrow`` at SS and register skew 70.4 ps. F12 holds except setup in
-``wide`` at SS, which misses by 0.2 ps on one endpoint. F13 and F14 hold. F15 holds for skew (70.4 ps
-over both trees in ``shift``) and for every path between the trees: the trees' extracted mean
-arrivals lie within 9 ps, and hold into the synchronizers and the config FIFO words passes. One port
-path still misses hold in ``shift`` (``scan_in[2]`` into chain 2's first flop, -2.9 ps at TT and -7.1 ps
-at FF), because the placement estimate overstated its wire (runs/eco.rst). On the release run
-(768b8de) F15 missed hold by 11.9 ps at SS and 12.9 ps at TT on up to 133 endpoints.
+On the closing run (make signoff on da1ce96, runs/signoff.rst) F10 to F15 hold: insertion is 346.0 ps
+in ``wide`` and 347.0 ps in ``narrow`` at SS, register skew 74.6 ps in every mode, ``shift`` over both
+trees included, and setup and hold pass in every mode at every corner (setup in ``wide`` at SS by
+0.01 ps). The insertion and skew margins rest on one level-5 net that also feeds an SRAM's clock
+buffer (runs/signoff.rst). On the earlier closing run (02972ad) setup in ``wide`` at SS missed by
+0.2 ps, and one port path, ``scan_in[2]`` into chain 2's first flop, missed hold in ``shift`` by
+7.1 ps at FF, because the placement estimate overstated its wire; the flow now budgets that port
+40 ps earlier (runs/clock_tree.rst). On the release run (768b8de) F15 missed hold by 11.9 ps at SS
+and 12.9 ps at TT on up to 133 endpoints.

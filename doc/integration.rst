@@ -13,10 +13,10 @@ Source run
 
 Every figure from a layout run stands in the tables under Figures, each naming the run that made it,
 so that a new run replaces them in one place. The source run is the closing run: ``make signoff``
-from a clean checkout of commit 02972ad with an empty build folder (runs/signoff.rst); the views
+from a clean checkout of commit da1ce96 with an empty build folder (runs/signoff.rst); the views
 under views/ are that run's. Release 1.0 (768b8de, doc/release.rst) came before it. The block is not
-signed off: setup in ``wide`` at SS, hold in ``shift`` at TT and FF, clock slew at TT and two
-registers of the RTL comparison are open, as the README lists.
+signed off: sign-off of that run's database with its views gives SIGNOFF OPEN, with two registers of
+the RTL comparison open, as the README lists.
 
 Outline and layers
 ------------------
@@ -556,7 +556,8 @@ Figures
 -------
 
 All figures from layout runs stand here, from the closing run: ``make signoff`` from a clean checkout
-of commit 02972ad with an empty build folder, recorded in runs/signoff.rst. Figures that rest on the
+of commit da1ce96 with an empty build folder, and ``signoff run`` on its final database with its
+views committed, recorded in runs/signoff.rst. Figures that rest on the
 typical-only fakeram Liberty model (with 10% derates) are marked as estimates: the SRAM clock pins and
 SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at that power.
 
@@ -566,16 +567,16 @@ SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at t
    * - item
      - figure
    * - verdict
-     - SIGNOFF FAIL, not signed off: 25 checks pass; slack and clocks fail, rtl is open; rebuilt
-       failed on the previous views and passed on the same database once they were copied
+     - SIGNOFF OPEN, not signed off: 28 checks pass, rtl is open (the clean run itself gave FAIL
+       only on three emptied pending rows and the previous views)
    * - setup, SS / TT / FF
-     - ``wide`` -0.2 / +179.4 / +246.3 ps (one endpoint at SS), ``narrow`` +35.8 / +205.8 / +299.4
-       ps, ``shift`` +611.3 / +666.8 / +698.3 ps
+     - ``wide`` +0.01 / +177.0 / +243.7 ps, ``narrow`` +32.6 / +201.9 / +295.0 ps, ``shift`` +610.9
+       / +666.5 / +698.1 ps
    * - hold, SS / TT / FF
-     - ``wide`` and ``narrow`` +20.9 / +12.1 / +0.7 ps; ``shift`` +0.7 / -2.9 / -7.1 ps, one endpoint:
-       ``scan_in[2]`` into the scan input of chain 2's first flop
+     - +24.3 / +14.1 / +2.8 ps in every mode; the FF figure is into an SRAM write-data pin (an
+       estimate)
    * - data slew
-     - 262.3 ps worst at SS, against 320
+     - 281.8 ps worst at SS, against 320
    * - rtl
      - 2 of 16,731 registers differ
    * - routing, DRC, LVS
@@ -591,29 +592,29 @@ SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at t
      - TT
      - FF
    * - ``core`` in ``wide``, insertion from ``adc_w``
-     - 341.8 ps
-     - 272.3 ps
-     - 235.6 ps
+     - 346.0 ps
+     - 275.1 ps
+     - 237.5 ps
    * - ``core`` in ``narrow``, insertion from ``adc_n``
-     - 342.8 ps
-     - 273.1 ps
-     - 236.3 ps
+     - 347.0 ps
+     - 275.8 ps
+     - 238.2 ps
    * - ``core``, register skew in every mode
-     - 70.4 ps
-     - 63.9 ps
-     - 61.6 ps
+     - 74.6 ps
+     - 67.0 ps
+     - 64.4 ps
    * - SRAM clock pins in ``wide``, latest
-     - 328.2 ps, capture bank 0 (estimate)
+     - 335.2 ps, capture bank 0 (estimate)
      -
      -
    * - ``bb_clk``, insertion and register skew
-     - 174.5 ps, 17.2 ps
-     - 131.6 ps, 16.3 ps
-     - 109.3 ps, 16.1 ps
+     - 176.0 ps, 18.9 ps
+     - 133.3 ps, 18.1 ps
+     - 111.2 ps, 18.1 ps
    * - ``scan_clk`` in ``shift``, insertion and register skew over both trees
-     - 458.7 ps, 70.4 ps
-     - 362.6 ps, 63.9 ps
-     - 312.2 ps, 61.6 ps
+     - 462.7 ps, 74.6 ps
+     - 365.2 ps, 67.0 ps
+     - 313.9 ps, 64.4 ps
 
 .. list-table:: Mean register clock arrival that the port budgets count from (sign-off)
    :header-rows: 1
@@ -623,21 +624,21 @@ SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at t
      - TT
      - FF
    * - ``core``, ``wide``
-     - 289.6 ps
-     - 222.4 ps
-     - 186.0 ps
+     - 289.3 ps
+     - 222.2 ps
+     - 185.8 ps
    * - ``core``, ``narrow``
-     - 290.9 ps
-     - 223.5 ps
-     - 186.9 ps
+     - 290.6 ps
+     - 223.3 ps
+     - 186.7 ps
    * - ``bb_clk``
-     - 161.2 ps
-     - 120.4 ps
-     - 98.9 ps
+     - 161.3 ps
+     - 120.5 ps
+     - 99.1 ps
    * - ``scan_clk``, ``shift``
-     - 406.7 ps
-     - 312.5 ps
-     - 262.0 ps
+     - 406.1 ps
+     - 312.1 ps
+     - 261.6 ps
 
 .. list-table:: Clock figures of sign-off's clocks check
    :header-rows: 1
@@ -645,10 +646,9 @@ SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at t
    * - figure
      - value
    * - clock slew at TT
-     - 103.8 ps worst, 10 of 16,359 clock pins over the specification's 60 ps, the far end of one
-       leaf net (runs/signoff.rst)
+     - 52.97 ps worst, none of 16,359 clock pins over the specification's 60 ps
    * - port skew, registers on port paths against their clock's mean arrival, SS
-     - ``core`` 19.0 ps (limit 41.7 ps in ``wide``), ``bb_clk`` 8.8 ps, ``scan_clk`` 18.6 ps (limit
+     - ``core`` 18.1 ps (limit 41.7 ps in ``wide``), ``bb_clk`` 10.0 ps, ``scan_clk`` 17.8 ps (limit
        250 ps)
 
 .. list-table:: Power and static IR drop (sign-off power and ir)
@@ -689,7 +689,7 @@ SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at t
    * - netlist, slow corner
      - 187 of 187 cases pass, worst completion 5.12 ``adc_n`` cycles from ``wide`` to ``narrow`` and
        6.22 from ``narrow`` to ``wide``, return after a reversal within 8.56 cycles, shortest phase
-       at the leaves 363.9 ps low
+       at the leaves 363.6 ps low
    * - netlist, fast corner
      - 198 of 198 cases pass, worst completion 5.12 and 6.33 cycles, return within 8.44
    * - RTL

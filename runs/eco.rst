@@ -241,6 +241,42 @@ under it, after it had written the worst slacks and that register's line, so the
 on a session that did not finish. The swap on a database outside the flow is a trial; the next
 ``make signoff`` runs it in the ECO stage.
 
+The closing run's ECO (da1ce96)
+-------------------------------
+
+``make signoff`` on da1ce96 ran the ECO stage with the capture-register swap. Worst slack per round
+in ps, from the stage's timing sessions on the extraction before the swaps; no hold path failed in
+any mode at SS or FF in any round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup ``wide`` SS
+     - hold, every mode, SS / FF
+     - swaps after the round
+   * - 1
+     - -18.9 (65 paths)
+     - +24.8 / +2.8
+     - 93 faster, 20 of them capture registers
+   * - 2
+     - -9.5 (13)
+     - +24.3 / +2.8
+     - 3 faster
+   * - 3
+     - -6.3 (7)
+     - +24.3 / +2.8
+     - 1 faster
+   * - 4
+     - +0.01
+     - +24.3 / +2.8
+     - none: no path fails
+
+Sign-off on the final database read the same figures: setup in ``wide`` at SS +0.01 ps, hold +2.8 ps
+at FF (runs/signoff.rst). The 20 capture registers were all in round 1, on the canceller's basis
+product rows, whose cells were already SLVT. The stage stops once no path fails, so it leaves no margin
+of its own.
+
 The ECO on the core_scan trial
 ------------------------------
 
