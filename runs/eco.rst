@@ -273,8 +273,8 @@ any mode at SS or FF in any round:
      - none: no path fails
 
 Sign-off on the final database read the same figures: setup in ``wide`` at SS +0.01 ps, hold +2.8 ps
-at FF (runs/signoff.rst). The 20 capture registers were all in round 1, on the canceller's basis
-product rows, whose cells were already SLVT. The stage stops once no path fails, so it leaves no margin
+at FF (runs/signoff.rst). The 20 capture registers were all swapped in round 1: 16 in the canceller's basis
+product rows, 3 in the LMS engine's and one tap register. The stage stops once no path fails, so it leaves no margin
 of its own.
 
 The ECO on the core_scan trial
