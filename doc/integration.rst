@@ -495,8 +495,9 @@ is low and samples ``scan_out`` just before the rising edge. shift.sdc times eve
 No sign-off mode times ``scan_en`` itself either. The flow does: its SDC budgets ``scan_en`` 2000 ps
 of the 5000 ps ``scan_clk`` period against the core registers' mean arrival, and repairs it. On the
 closing run's final database, with its SPEF at SS (``make scan-en-timing``), ``scan_en`` reaches the
-scan enables through up to 36 buffer stages, the latest at 4,971.5 ps from the ``scan_clk`` edge at
-the port (the reference register's clock latency and the 2000 ps budget included), and meets that budget by 227.9 ps (runs/clock_tree.rst).
+scan enables through up to 36 buffer stages, the latest at 4,947.7 ps from the ``scan_clk`` edge at
+the port (the reference register's clock latency and the 2000 ps budget included), and meets that
+budget by 251.0 ps (make signoff on da1ce96; runs/clock_tree.rst has the earlier runs).
 A tester that changes ``scan_en`` should still leave at least two ``scan_clk`` periods (10 ns) before
 the next ``scan_clk`` rising edge, since no sign-off check holds the block to the flow's budget.
 

@@ -663,3 +663,28 @@ front of ``scan_input_buffer_2`` and one behind it. ``make report-path`` on the 
 database, ``shift`` at FF, placement estimate, with sign-off's shift.sdc: +54.7 ps into that scan
 input, where the closing run's global-route database read +30.9 ps. Whether extraction leaves it
 positive is measured only by the next full run.
+
+The closing run's trees (da1ce96)
+---------------------------------
+
+``make signoff`` on da1ce96 (runs/signoff.rst) split the same five leaves and put seven stages on the
+delay chain. On its final database with the TT SPEF, ``make clock-nets`` reads
+``clknet_leaf_12_core_regs`` at 19.0 ps of clock slew with its 20 registers, and the split leaf of the
+ten beyond the SRAM at 12.7 ps; the five split leaves read 12.1 to 15.8 ps. No clock net's guides
+reach more than 3.3 um outside its pins. The worst leaf is ``clknet_leaf_45_core_regs`` at 53.0 ps,
+where sign-off's clocks check reads 52.97 ps, against 60.
+
+``scan_in[2]`` into chain 2's first flop reads +41.0 ps of hold in ``shift`` at FF (sign-off), where the
+earlier closing run read -7.1 ps.
+
+``make shift-gap`` on the final database with 6_final.spef at SS: the baseband registers' mean arrival
+is 6.9 ps behind the core registers' (-8.3 ps on the earlier closing run). ``make scan-en-timing``
+at SS: 36 buffer stages, the latest scan enable at 4,947.7 ps, +251.0 ps against the flow's budget.
+
+The latest register of the core tree moved from the far end of ``clknet_leaf_12_core_regs`` (342.8 ps
+in ``narrow`` at SS, flow/clock_breakdown.tcl with the SPEF) to ``clknet_leaf_45_core_regs`` at
+347.0 ps, behind ``clknet_5_10_0_core_regs``. That level-5 net also feeds SRAM bank 0's own buffer;
+it carries 39.5 ps of wire delay over 108.4 um (33.9 ps on the release run), and its far sinks, leaf
+buffer inputs, see 126.1 ps of slew at TT. Insertion (347.0 against 350 ps) and skew (74.6 against
+80 ps) now rest on that net. Feeding each SRAM's buffer from a branch that drives no register leaf,
+or buffering that net at the SRAM's side, would remove it; neither was tried.
