@@ -550,11 +550,11 @@ synthesized standard-cell and SRAM area.
      - signoff.rst (closing run): SIGNOFF OPEN, 28 passed, rtl open
    * - clock arrivals and clock nets of the closing run
      - databases of da1ce96 and 02972ad
-     - flow/clock_breakdown.tcl in narrow at SS with each SPEF; make clock-nets at TT with the SPEF
+     - flow/clock_breakdown.tcl in narrow at SS with each SPEF; make clock-nets at TT, make shift-gap and make scan-en-timing at SS, with the SPEF
      - not timed
      - not timed
      - not timed
      - not run
      - not run
      - not recorded
-     - signoff.rst (closing run, clocks)
+     - signoff.rst (closing run, clocks), clock_tree.rst (closing run's trees)
