@@ -125,7 +125,8 @@ foreach path [lsort -real -index 1 [dict values $paths]] {
   # a setup path that its cells leave short takes a faster capture register, whose setup time is
   # shorter (SDFHx1 at SS: 21.4 ps in SLVT against 25.8 in LVT) and whose hold time is longer, so it
   # needs hold room at its data inputs as well as at its output
-  if {$side eq "max" && $need > 0} {
+  # (an output port ends a path without a register, and has none)
+  if {$side eq "max" && $need > 0 && [string first / $endpoint] >= 0} {
     set name [string map {[ \\[ ] \\]} [file dirname $endpoint]]
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
