@@ -27,9 +27,9 @@ signoff` from a clean checkout of commit da1ce96 with an empty build folder (run
 5 min. Every timing item, the clock slew and every other check passed in it. Its verdict was SIGNOFF
 FAIL only because three pending rows had nothing left under them and the committed views were the
 previous run's. With its views committed and those rows removed (0c30171), `signoff run` on the same
-final database gave **SIGNOFF OPEN: 28 passed; open: rtl**. A clean run of 0c30171 itself has not
-been made; the flow repeated the previous run's databases exactly up to the clock tree stage, so it is
-expected to rebuild the same database.
+final database gave **SIGNOFF OPEN: 28 passed; open: rtl**. No clean run of a commit that holds
+these views and rows has been made. The flow repeated the previous run's databases exactly up to the
+clock tree stage, so such a run is expected to rebuild the same database.
 
 The own checks (checks/run_all.sh, six of six), the LMS loop measurement (8 cycles) and the clock
 switch in RTL pass on that run.
@@ -43,7 +43,7 @@ What the closing run changed, each at a cause read on the previous closing run (
   of hold where extraction gave -7.1 ps. The flow's budget for `scan_in[*]` is now 40 ps earlier than
   sign-off's. That path now reads +41.0 ps at FF (runs/clock_tree.rst).
 - The ECO gives a setup path that its own cells leave short a faster capture register (runs/eco.rst).
-  20 such swaps took setup in `wide` at SS from -18.9 ps to +0.01 ps.
+  With 20 such swaps among 97, setup in `wide` at SS went from -18.9 ps to +0.01 ps.
 
 Open, with their causes:
 
@@ -61,6 +61,9 @@ Weaknesses seen and left:
   bank 0's buffer; its far leaf buffer inputs see 126 ps of slew at TT (runs/signoff.rst).
 - **Hold margin.** Hold is +2.8 ps at FF into an SRAM write-data pin (an estimate).
 - **Capture mode** is not timed.
+- **ECO port guard.** The ECO's capture-register step skips paths that end at an output port, where
+  it would have stopped; the guard came after the closing run. It was tried on a database copy, and
+  has not been through a full run. No failing path of the closing run's ECO ended at a port.
 
 ## Targets and results
 
