@@ -558,3 +558,23 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - signoff.rst (closing run, clocks), clock_tree.rst (closing run's trees)
+   * - CI on a clean clone with an empty HOME, beside two-thread probe sessions
+     - 57be46b
+     - .ci/run (make ci)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - README (19.4 minutes, pass)
+   * - CI on a clean clone with an empty HOME, machine otherwise idle
+     - 8dae0a1
+     - .ci/run (make ci)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - README (20.5 minutes, pass; over the 20-minute aim)

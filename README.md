@@ -96,7 +96,7 @@ figures are estimates.
 | cells | 115,000 (specification's limit); about 50,000 in the requirements' estimate | 114,178 at synthesis, 119,325 placed (TAPS 4) | sign-off size, da1ce96 |
 | die area | 45,000 um2 at most | 259.20 x 173.34 um, 44,930 um2 | sign-off size, da1ce96 |
 | utilization | 54% at synthesis | 54.1% at synthesis, 58.5% routed | checks/layout, da1ce96 |
-| CI time | 20 minutes | 13.3 minutes, beside the closing run's clock tree and global-route stages | `.ci/run` on a clean clone of 7875443 with an empty HOME |
+| CI time | 20 minutes | 20.5 minutes on an idle machine (over by 27 s); 19.4 and 13.3 minutes on earlier commits | `.ci/run` on clean clones of 8dae0a1, 57be46b and 7875443 with an empty HOME |
 
 The requirements estimated about 50,000 cells; the measured count at the lowest accepted tap count
 is 114,178 in the closing run, broken down by unit in `doc/plan.rst` (from an earlier synthesis of
@@ -126,9 +126,16 @@ rumur (Debian package `rumur`) runs the protocol models.
 | `make views` | hand-off views into `build/views` from the ECO's `6_final.odb`, which it never rebuilds: GDS, LEF abstract, netlist, SPEF and Liberty at SS, TT and FF, a standalone SDC for each mode and the scan chains with their table, each then read back in OpenROAD, OpenSTA or KLayout; `make views-update` copies the SDCs and Liberty models to `views/` for sign-off's comparison |
 | `make unit-place UNIT=name`, `make unit-timing UNIT=name` | one unit placed alone and timed, for quick timing work |
 
-`.ci/run` took 15.1 minutes on a clean clone of cd2e1ab with an empty HOME and an environment
-cleared to PATH, FLOW_HOME and PYTHON_EXE, with nothing else running, and passed, within the
-20-minute aim. On 76ed8ef it took 16.8 minutes beside the closing run's own checks. The commits
-after cd2e1ab change only this README and the run records.
+`.ci/run` on a clean clone with an empty HOME and an environment cleared to PATH, FLOW_HOME and
+PYTHON_EXE passed each time it ran in this round, and its time varied with the machine more than with the commit:
+
+- **8dae0a1:** 20.5 minutes, with nothing else running. That is over the 20-minute aim by 27 s.
+- **57be46b:** 19.4 minutes, beside short two-thread probe sessions.
+- **7875443:** 13.3 minutes, beside the closing run's clock tree and global-route stages.
+
+The flow's stages took about half as long again in the last two runs as in the first, the global
+placement 336 s and 323 s against 218 s. The earlier measurement was 15.1 minutes on cd2e1ab. Only
+records, documents and the ECO's port guard changed between 7875443 and 8dae0a1, and CI runs none of
+them.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
