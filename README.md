@@ -134,8 +134,8 @@ PYTHON_EXE passed each time it ran in this round, and its time varied with the m
 - **7875443:** 13.3 minutes, beside the closing run's clock tree and global-route stages.
 
 The flow's stages took about half as long again in the last two runs as in the first, the global
-placement 336 s and 323 s against 218 s. The earlier measurement was 15.1 minutes on cd2e1ab. Only
-records, documents and the ECO's port guard changed between 7875443 and 8dae0a1, and CI runs none of
-them.
+placement 336 s and 323 s against 218 s. The earlier measurement was 15.1 minutes on cd2e1ab.
+Between 7875443 and 8dae0a1 only records, documents, views, pending rows and the ECO's port guard
+changed; CI's flow, checks and sign-off subsets read none of the views or the ECO.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
