@@ -127,7 +127,7 @@ rumur (Debian package `rumur`) runs the protocol models.
 | `make unit-place UNIT=name`, `make unit-timing UNIT=name` | one unit placed alone and timed, for quick timing work |
 
 `.ci/run` on a clean clone with an empty HOME and an environment cleared to PATH, FLOW_HOME and
-PYTHON_EXE passed each time it ran in this round, and its time varied with the machine more than with the commit:
+PYTHON_EXE passed on each of three commits after the closing run started. Its time varied with the machine more than with the commit:
 
 - **8dae0a1:** 20.5 minutes, with nothing else running. That is over the 20-minute aim by 27 s.
 - **57be46b:** 19.4 minutes, beside short two-thread probe sessions.
