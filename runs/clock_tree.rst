@@ -580,10 +580,10 @@ those figures cannot be rebuilt with ``make``. The breakdowns came from flow/clo
 Clock slew: leaves across an SRAM
 ---------------------------------
 
-The closing run's one clock slew miss (103.8 ps at TT against 60, on the far ten registers of
+The earlier closing run's (02972ad) one clock slew miss (103.8 ps at TT against 60, on the far ten registers of
 ``clknet_leaf_12_core_regs``) was read with ``make clock-nets`` (flow/clock_nets.tcl), which lists
 every clock net with its sinks' spread, how far its global-route guides reach outside its pins, their
-layers and its worst sink slew. On the closing run's final database with the TT SPEF:
+layers and its worst sink slew. On that run's final database with the TT SPEF:
 
 .. code-block:: text
 
@@ -604,14 +604,14 @@ global-route database), so no stage of the flow could see the detour.
 Fix (flow/leaf_split.tcl, called from flow/cts_post.tcl after the SRAMs' own buffers): every sink
 that its leaf driver cannot reach by either L-shaped route without crossing an SRAM moves to a buffer
 of the leaf driver's cell, placed at those sinks' centre and fed from the leaf driver's input net, so
-that the sinks stay at the same depth of the tree. On the closing run's tree five leaves had such
+that the sinks stay at the same depth of the tree. On 02972ad's tree five leaves had such
 sinks: ``clknet_leaf_12_core_regs`` (10 of 30), ``clknet_leaf_69_core_regs`` (15 of 31),
 ``clknet_leaf_70_core_regs`` (9 of 30), ``clknet_leaf_0_bb_root`` (4 of 30) and
 ``clknet_leaf_44_u_lms_engine.datapath_clk`` (4 of 22).
 
-Trial: the clock tree and global-route stages of da1ce96's flow on the closing run's placed
+Trial: the clock tree and global-route stages of da1ce96's flow on 02972ad's placed
 database (results of synthesis, floorplan and placement copied, 8 threads). The tree was built as in
-the closing run and the five leaves split. ``make clock-nets`` at TT on each global-route database,
+02972ad and the five leaves split. ``make clock-nets`` at TT on each global-route database,
 placement estimate:
 
 .. list-table::
@@ -648,7 +648,7 @@ move. The routed clock slew and insertion of the split trees are measured only b
 Hold from the scan data inputs
 ------------------------------
 
-The closing run's one hold miss in ``shift`` (-2.9 ps at TT, -7.1 ps at FF) runs from ``scan_in[2]``
+The earlier closing run's (02972ad) one hold miss in ``shift`` (-2.9 ps at TT, -7.1 ps at FF) runs from ``scan_in[2]``
 through ``scan_input_buffer_2`` into the scan input of chain 2's first flop, on a leaf 47 ps later
 than the tester's reference register. On the global-route database the placement estimate gave the
 wire from the buffer to the flop 65.1 ps at FF, and extraction 27.3 ps, so the flow read +30.9 ps and
@@ -661,7 +661,7 @@ and a little more, so that the flow repairs those paths as extraction will time 
 ``test_mode`` keep their budgets. On the trial above, the tree stage's repair put two hold buffers in
 front of ``scan_input_buffer_2`` and one behind it. ``make report-path`` on the trial's tree-stage
 database, ``shift`` at FF, placement estimate, with sign-off's shift.sdc: +54.7 ps into that scan
-input, where the closing run's global-route database read +30.9 ps. Whether extraction leaves it
+input, where 02972ad's global-route database read +30.9 ps. Whether extraction leaves it
 positive is measured only by the next full run.
 
 The closing run's trees (da1ce96)

@@ -163,8 +163,8 @@ the baseband tree, which runs behind the core tree in ``shift`` (runs/clock_tree
 them 2 to 4 ps worse than the stage's sessions (-11.9 ps at SS, -11.8 ps at FF) and read setup in
 ``wide`` the same (+1.8 ps).
 
-The closing run's ECO
----------------------
+The earlier closing run's ECO (02972ad)
+---------------------------------------
 
 ``make signoff`` on 02972ad ran the ECO stage with eight rounds allowed. Worst slack per round in
 ps, from the stage's timing sessions (flow/eco_timing.tcl on the extraction before the swaps):
@@ -210,11 +210,11 @@ the buffer to that flop 65.1 ps at a slew of 218.7 ps, and routing made it far f
 The capture register
 --------------------
 
-The setup path that the closing run's ECO left, into
+The setup path that the earlier closing run's ECO (02972ad) left, into
 ``u_canceller.u_basis.u_product_rows_i_q.g_bit[177].g_live.held_q``, had only SLVT cells between its
 registers, and its capture register was an LVT ``SDFHx1``. flow/eco_timing.tcl listed the cells that
 drive the path, back to the launching register, so a capture register never took a faster flavor.
-``make report-path`` on the closing run's final database with the SS SPEF (``wide``, SS):
+``make report-path`` on that run's final database with the SS SPEF (``wide``, SS):
 
 .. code-block:: text
 
@@ -231,7 +231,7 @@ register's worst hold slack at its data inputs, and flow/eco_swap.tcl gives a se
 cells leave short a faster capture register, where both that slack and the slack at the register's
 output keep the 15 ps guard.
 
-On a copy of the closing run's final database with its SPEF (eco_timing in ``wide`` at SS, ``wide``
+On a copy of 02972ad's final database with its SPEF (eco_timing in ``wide`` at SS, ``wide``
 at FF and ``shift`` at FF, then one eco_swap), the register took ``SDFHx1_ASAP7_75t_SL``. The worst setup
 slack in ``wide`` at SS went from -0.2 to +0.07 ps, with no setup path failing. The hold slack at the
 register's inputs went from 19.0 to 17.6 ps at FF. Hold in ``shift`` at FF stayed -7.1 ps, on the
@@ -240,6 +240,13 @@ from a complete session. The ``shift`` FF session stopped with an error when its
 under it, after it had written the worst slacks and that register's line, so the two FF figures rest
 on a session that did not finish. The swap on a database outside the flow is a trial; the next
 ``make signoff`` runs it in the ECO stage.
+
+A setup path that ends at an output port has no capture register; the first form of the step looked
+for an instance named ``.`` there and would have stopped on FLW-33. The step now skips such paths
+(9119e7c). One eco_swap on a copy of 02972ad's final database, with the ``wide`` SS and ``shift`` FF
+timing files and a made-up failing path to ``scan_out[4]``, swapped that path's launch register and
+went on. The closing run's ECO met no failing path that ended at a port (85 path lines read), so this
+guard has not acted in a full run.
 
 The closing run's ECO (da1ce96)
 -------------------------------

@@ -488,7 +488,7 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - README (15.1 minutes, pass)
-   * - clock nets of the closing run read with make clock-nets
+   * - clock nets of the earlier closing run (02972ad) read with make clock-nets
      - 478947e's tool, databases of 02972ad
      - flow/clock_nets.tcl on the final database (TT SPEF) and the global-route database (placement estimate), 2 threads
      - not timed
@@ -498,7 +498,7 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - clock_tree.rst (clock slew)
-   * - capture-register swap on the closing run's final database
+   * - capture-register swap on 02972ad's final database
      - 2fafbd2's ECO scripts, database of 02972ad
      - eco_timing in wide SS, wide FF and shift FF with the sign-off SPEF, one eco_swap, eco_timing again
      - +0.07 (wide, SS, extracted, after the swap)
@@ -509,7 +509,7 @@ synthesized standard-cell and SRAM area.
      - not recorded
      - eco.rst (capture register)
    * - clock tree and global route with the leaf split and the scan_in budget
-     - da1ce96's flow, on the closing run's placed database
+     - da1ce96's flow, on 02972ad's placed database
      - clock tree and global route stages, 8 threads
      - -39.4 (flow's estimate at global route, 628 endpoints)
      - -3,859.9
@@ -578,3 +578,13 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - README (20.5 minutes, pass; over the 20-minute aim)
+   * - ECO port guard on a copy of the earlier closing run's final database
+     - 9119e7c's eco_swap.tcl, database of 02972ad
+     - one eco_swap with two eco_timing files and a made-up failing setup path to scan_out[4]
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+     - eco.rst (capture register): the port path's launch register was swapped and the stage went on

@@ -391,8 +391,8 @@ aci.gds 147.2 MB, aci.lef 31.7 kB, aci.v 15.4 MB, the SPEF at each corner 166.1 
 SDCs, nine Liberty models (150 to 151 kB) and the scan chains (DEF 1.4 MB, table 0.6 kB). The SDCs and
 Liberty models are committed under views/ (``make views-update``).
 
-Follow-up on the closing run's database
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Follow-up on 02972ad's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After ``make views-update`` (the closing run's SDCs and Liberty models into views/) and the shift
 hold row rewritten, ``signoff run signoff/aci.toml -D variant=eco --only rebuilt,slack --out
