@@ -45,14 +45,14 @@ What the closing run changed, each at a cause read on the previous closing run (
 - The ECO gives a setup path that its own cells leave short a faster capture register (runs/eco.rst).
   With 20 such swaps among 97, setup in `wide` at SS went from -18.9 ps to +0.01 ps.
 
-Open, with their causes:
+Open, with their causes (rtl from the closing run, the tone from tests/units/band_splitter/desired_tone.py):
 
 | item | figure | cause | in `signoff/pending` |
 |---|---|---|---|
 | rtl | 2 of 16,731 registers differ | synthesis merges two down-mix sine-product bits with equal registers | yes, after three attempts |
 | desired tone | -22.6 dB at +140 MHz | the channel filter's transition band overlaps the desired channel's outer 40 MHz | yes |
 
-Weaknesses seen and left:
+Weaknesses seen and left, with figures from the closing run (da1ce96):
 
 - **Setup margin.** Setup in `wide` at SS closes by 0.01 ps, with 39 endpoints within 5 ps. The ECO
   stops as soon as no path fails.
