@@ -588,3 +588,23 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - eco.rst (capture register): the port path's launch register was swapped and the stage went on
+   * - make signoff on 3f17405, clean clone, empty build folder
+     - 3f17405
+     - sign-off and own checks on the ECO's final database, 2 h 58 min; SIGNOFF OPEN (open: rtl)
+     - +0.01 (wide, SS, extracted)
+     - 0
+     - +2.8 ps at FF (an SRAM pin, estimate), every mode
+     - none
+     - 0
+     - 23,636 (synthesis report)
+     - signoff.rst (clean run of 3f17405): every item as on da1ce96's database
+   * - rtl check on the synthesized netlist of three mixer trials
+     - 3f17405's RTL changed in rtl/mixer.v (and rtl/estimator.v in the third)
+     - make synth, signoff --only rtl
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - rtl_matching.rst (the last two registers): OPEN, FAIL (random runs), PASS

@@ -1,6 +1,67 @@
 Sign-off runs
 =============
 
+Clean run of 3f17405
+--------------------
+
+``make signoff`` ran from a clean checkout of commit 3f17405 with an empty build folder, every flow
+stage on 8 threads, from 12:06 to 15:04 (2 hours 58 minutes). 3f17405 is da1ce96 (below) with that
+run's views committed, the three emptied pending rows removed, the ECO's guard for output-port
+endpoints, and records.
+
+The flow repeated da1ce96's run: the floorplan, placed, tree and scan-chain databases have the same
+checksums, the global-route log differs only in its times, and the ECO went the same way (setup in
+``wide`` at SS -18.9, -9.5, -6.3 and +0.01 ps in four rounds). The synthesized netlist differs from
+da1ce96's only in the numbering of three buffers; the floorplan databases are equal all the same. Every sign-off
+item reads as in the sign-off of da1ce96's database with 0c30171's views below, apart from folder
+names, and runs/signoff.csv came out unchanged, so the figures of that section stand for this run.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      12 of 12 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  placement    4 of 4 items passed, 48 s
+   PASS  structure    6 of 6 items passed, 58 s
+   PASS  design       14 of 14 items passed, 58 s
+   PASS  grid         7 of 7 items passed, 72 s
+   PASS  equiv        6 of 6 items passed, 132 s
+   PASS  bench        17 of 17 items passed, 142 s
+   PASS  coverage     3 of 3 items passed, 190 s
+   PASS  crossings    13 of 13 items passed, 312 s
+   PASS  lvs          7 of 7 items passed, 352 s
+   PASS  parasitics   3 of 3 items passed, 586 s
+   PASS  electrical   19 of 19 items passed, 586 s
+   PASS  slack        63 of 63 items passed, 594 s
+   PASS  corners      14 of 14 items passed, 595 s
+   PASS  power        6 of 6 items passed, 640 s
+   PASS  macros       11 of 11 items passed, 823 s
+   PASS  gatesim      22 of 22 items passed, 939 s
+   PASS  ir           2 of 2 items passed, 1019 s
+   PASS  constrained  26 of 26 items passed, 1170 s
+   PASS  clocks       21 of 21 items passed, 1170 s
+   PASS  sdc          32 of 32 items passed, 1171 s
+   PASS  exceptions   3 of 3 items passed, 1171 s
+   PASS  routing      5 of 5 items passed, 1248 s
+   PASS  drc          3 of 3 items passed, 1344 s
+   PASS  mutants      2 of 2 items passed, 1396 s
+   OPEN  rtl          5 of 6 items passed, 1427 s
+           fail registers: 2 of 16731 registers' next states differ from the RTL:
+             u_band_splitter.u_down_mix.g_minus.u_minus_q.pair_q[24], u_band_splitter.u_down_mix.u_plus_i.pair_q[24]
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN aci (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels,
+     faults, record
+
+The LMS loop measured 8 cycles, the clock switch passed in RTL and on the netlist at SS and FF
+(completion at most 6.22 and 6.33 ``adc_n`` cycles), and checks/run_all.sh passed 6 of 6 (clock
+tree: insertion 347.0 ps at SS in ``narrow``, skew 74.6 ps; scan: 8 chains, core chains 2,216 or
+2,217 flops, chain 7 751 on ``bb_clk``).
+
 Closing run (da1ce96)
 ---------------------
 
