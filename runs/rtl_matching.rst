@@ -82,14 +82,13 @@ the LMS loop measures 8 cycles, and the sign-off bench, coverage and mutants pas
 registers (17 to 21 per run) are points whose proof ran out of time, and their list changes from
 run to run.
 
-What remains
-------------
+What remained after 8831bc0
+---------------------------
 
-The two registers that still differ are ``pair_q[24]`` of the down-mix outputs ``u_plus_i`` and
-``g_minus.u_minus_q``. Synthesis proves two bits of the down-mix sine products
-(``pair_qs_q[23]`` and ``[24]``) equal to other registers and merges them, so the output rows fed
-by them no longer have the RTL's form. This follows from the values in the sine table and is left
-as it is.
+The two registers that still differed were ``pair_q[24]`` of the down-mix outputs ``u_plus_i`` and
+``g_minus.u_minus_q``. They were read then as two bits of the down-mix sine
+products (``pair_qs_q[23]`` and ``[24]``) that synthesis merges with equal registers; the section
+below corrects that reading.
 
 The 48 RTL registers without a partner are bits that synthesis proves constant or equal to another
 register, beyond what the row layout shows. They are listed in the table below and are left as
@@ -108,3 +107,76 @@ they are.
      - 28 (4 bits)
    * - canceller tap products, one whenever the product is not cleared
      - 30 and 31 (16 bits)
+
+The last two registers
+----------------------
+
+The two registers that still differed, ``pair_q[24]`` of the down-mix outputs ``u_plus_i`` and
+``g_minus.u_minus_q``, were read again on the RTL of 3f17405. The earlier reading, that synthesis
+merges the sine pair's bits 23 and 24 with equal registers, was wrong: they hold constants.
+
+Cause
+~~~~~
+
+A simulation of ``mixer_product`` alone over all 4,096 coefficients, 64 random data words each,
+gave the same fixed bits in every product pair, whatever the operands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mixer
+     - always one
+     - always zero
+   * - down-mix, 12-bit data (pair of 2 x 25 bits)
+     - sum bits 23 and 24
+     - carry bits 0 to 3, 5 and 24
+   * - remix, 16-bit data (pair of 2 x 29 bits)
+     - sum bit 28
+     - carry bits 0 to 3 and 5
+
+These are the Booth correction row's bits, as in ``complex_multiplier``. Synthesis removes all of
+them from the four pair registers of both mixers. The rtl check reported no difference from the other
+fixed bits, but found no partner for the sine pair's bits 23 and 24, so the output rows fed by them
+differed.
+
+Trials
+~~~~~~
+
+Each trial is ``make synth`` and ``signoff run signoff/aci.toml --only rtl`` on its netlist, on
+scratch copies of 3f17405.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - rtl
+     - what it showed
+   * - the fixed bits loaded as constants into the same registers
+     - OPEN: 2 of 16,735 registers differ, the same two
+     - a register loaded with a constant still has no partner
+   * - the fixed bits wired through ``trimmed_register`` (``PAIR_FIXED``, ``PAIR_VALUE``)
+     - FAIL: registers 16,662 of 16,679 proved and 17 on random runs; the random runs gave 60
+       differences in cycle 0, the first five on ``u_estimator.envelope_decayed``
+     - every register's next state proved; the five differences named are bits of
+       ``envelope_decayed``, computed from the two-word array ``envelope`` (the other 55 are not
+       named in the report)
+   * - as above, and the estimator's ``short_power``, ``floor_power``, ``envelope`` and ``packet``
+       as vectors with an indexed part select instead of two-word arrays
+     - PASS: 7 of 7 items, registers 16,661 of 16,678 proved, 17 on random runs with 0 differences
+     - the RTL of c89374b
+
+On the third trial 36 RTL registers have no partner, against 48: the sum rows' bits 0 and 1 of the
+``mixer_output`` and ``complex_fir`` pairs (20 bits) and the canceller's tap product bits 30 and 31
+(16 bits), as in the table above; the down-mix and remix rows of that table are gone.
+
+The 17 points on random runs are the same multiplier bits as before (``square_rows_q1[28]`` and
+``[56]``, ``product_i[62]`` and ``[63]``, ``square_rows[29]``). The reason for the cycle-0
+differences was not found: the registers item proved ``envelope_decayed``'s next state from matched
+states, so they can only come from start states that the random runs set apart. That reasoning was
+not checked against the tool.
+
+The mixer outputs of both mixers were compared with those of 3f17405's RTL in a 100,000-cycle
+simulation with random data and phases and full-scale inputs every thousandth cycle: equal. On
+c89374b, ``make check-cases`` and ``make unit-tests``, the datapath, model-trace and LMS-loop tests
+and the Verilator lint of the units passed; the sign-off bench, coverage and mutants ran in the run
+below.
