@@ -130,7 +130,7 @@ ECO_REPORTS = $(WORK_HOME)/reports/asap7/aci/eco
 # -0.4 ps, runs/eco.rst); eight leave room for paths that need more flavor steps
 ECO_ROUNDS = 8
 
-.PHONY: eco eco-timing eco-swap shift-gap scan-en-timing report-path clock-nets
+.PHONY: eco eco-timing eco-swap shift-gap scan-en-timing report-path clock-nets clock-breakdown
 
 # the variant's later stages are cleared, so fill and the final stage always follow the swaps
 eco: route
@@ -190,6 +190,16 @@ clock-nets:
 	mkdir -p $(dir $(CLOCK_NETS_OUT))
 	$(ORFS) run RUN_SCRIPT=flow/clock_nets.tcl RUN_LOG_NAME_STEM=clock_nets_$(CORNER_NAME) \
 		ODB=$(abspath $(CLOCK_NETS_ODB)) TIMING_CORNER=$(CORNER_NAME) SPEF=$(SPEF) CLOCK_NETS_OUT=$(abspath $(CLOCK_NETS_OUT))
+
+# the clock path of the latest register, the latest sram and the median register of a mode, stage by
+# stage, and the arrival spread of registers and sram pins (flow/clock_breakdown.tcl), at one corner
+BREAKDOWN_ODB ?= $(ECO_RESULTS)/6_final.odb
+BREAKDOWN_WORK ?= build/clock_breakdown
+clock-breakdown:
+	mkdir -p $(BREAKDOWN_WORK)
+	$(ORFS) run RUN_SCRIPT=flow/clock_breakdown.tcl RUN_LOG_NAME_STEM=clock_breakdown_$(MODE)_$(CORNER_NAME) \
+		ODB=$(abspath $(BREAKDOWN_ODB)) TIMING_CORNER=$(CORNER_NAME) SPEF=$(SPEF) BREAKDOWN_MODE=$(MODE) \
+		BREAKDOWN_WORK=$(abspath $(BREAKDOWN_WORK))
 
 eco-swap:
 	$(ORFS) run RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=eco_swap ECO_ODB=$(ECO_ODB) ECO_TIMING="$(ECO_TIMING)"

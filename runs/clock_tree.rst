@@ -576,6 +576,9 @@ The sessions that read the shift tree arrivals on extracted wires and counted th
 stages were one-off OpenROAD scripts outside the project; the first repeats the sink collection and
 mean of flow/shift_balance.tcl with ``read_spef`` in place of the estimate. They are not committed, so
 those figures cannot be rebuilt with ``make``. The breakdowns came from flow/clock_breakdown.tcl.
+It now loads through flow/timing_session.tcl and runs as ``make clock-breakdown``; on the final
+database of the clean run of 3f17405 with sign-off's SS SPEF, in ``narrow``, it gives the latest
+register at 347.0 ps and the latest SRAM pin at 336.2 ps, the figures above.
 
 Clock slew: leaves across an SRAM
 ---------------------------------

@@ -22,17 +22,24 @@ keeps the review findings and the tests that cover them.
 ## Status
 
 The block is **not signed off**: sign-off gives SIGNOFF OPEN, with rtl open under its pending row.
-Release 1.0 is commit 768b8de (doc/release.rst). The latest whole run is the closing run: `make
-signoff` from a clean checkout of commit da1ce96 with an empty build folder (runs/signoff.rst), 3 h
-5 min. Every timing item, the clock slew and every other check passed in it. Its verdict was SIGNOFF
-FAIL only because three pending rows had nothing left under them and the committed views were the
-previous run's. With its views committed and those rows removed (0c30171), `signoff run` on the same
-final database gave **SIGNOFF OPEN: 28 passed; open: rtl**. No clean run of a commit that holds
-these views and rows has been made. The flow repeated the previous run's databases exactly up to the
-clock tree stage, so such a run is expected to rebuild the same database.
+Release 1.0 is commit 768b8de (doc/release.rst). The latest whole run is `make signoff` from a clean
+checkout of commit 3f17405 with an empty build folder, 2 h 58 min (runs/signoff.rst): **SIGNOFF
+OPEN: 28 passed; open: rtl**, with `rebuilt` passing on the committed views. It repeated the
+closing run of da1ce96 exactly (the same floorplan, placed and tree databases, the same ECO, every
+sign-off item alike), so the figures below, which name da1ce96, stand for both. The own checks
+(checks/run_all.sh, six of six), the LMS loop measurement (8 cycles) and the clock switch in RTL
+and on the netlist pass on that run.
 
-The own checks (checks/run_all.sh, six of six), the LMS loop measurement (8 cycles) and the clock
-switch in RTL pass on that run.
+The rtl miss now has a fix at its cause that has **not been through the flow**. Its two registers
+differed because two sum bits of the down-mix sine product pair are constant (the Booth correction
+row), which synthesis removes, not because of merged registers as first read. Commit a5ab68a on
+the branch `rtl-matching` wires the fixed bits of every mixer product pair and keeps the
+estimator's two-entry state in vectors; on its synthesized netlist sign-off's rtl check passes 7 of
+7 items and the mutants check 2 of 2, and the unit, datapath, model-trace and LMS-loop tests pass
+(runs/rtl_matching.rst). It changes the whole netlist, so it needs a clean `make signoff`, its views
+committed, and the closure of that new layout. A first run of an earlier form of it (c89374b) was
+stopped in detailed routing when its indexed part selects failed the mutants check; up to global
+route it stood 13.5 ps better in setup than 3f17405 (runs/signoff.rst).
 
 What the closing run changed, each at a cause read on the previous closing run (02972ad):
 
@@ -45,11 +52,12 @@ What the closing run changed, each at a cause read on the previous closing run (
 - The ECO gives a setup path that its own cells leave short a faster capture register (runs/eco.rst).
   With 20 such swaps among 97, setup in `wide` at SS went from -18.9 ps to +0.01 ps.
 
-Open, with their causes (rtl from the closing run, the tone from tests/units/band_splitter/desired_tone.py):
+Open, with their causes (rtl from the clean run of 3f17405 and runs/rtl_matching.rst, the tone from
+tests/units/band_splitter/desired_tone.py):
 
 | item | figure | cause | in `signoff/pending` |
 |---|---|---|---|
-| rtl | 2 of 16,731 registers differ | synthesis merges two down-mix sine-product bits with equal registers | yes, after three attempts |
+| rtl | 2 of 16,731 registers differ | two sum bits of the down-mix sine product pair are constant, synthesis removes them, and the output rows they feed have no partner | yes; fixed at the cause on the branch `rtl-matching` (a5ab68a), not through the flow |
 | desired tone | -22.6 dB at +140 MHz | the channel filter's transition band overlaps the desired channel's outer 40 MHz | yes |
 
 Weaknesses seen and left, with figures from the closing run (da1ce96):
@@ -68,7 +76,8 @@ Weaknesses seen and left, with figures from the closing run (da1ce96):
 ## Targets and results
 
 Figures from the closing run (`make signoff` on da1ce96; sign-off figures from `signoff run` on its
-final database with 0c30171's views and rows, runs/signoff.rst) unless the row names another. SRAM
+final database with 0c30171's views and rows, runs/signoff.rst) unless the row names another. The
+clean run of 3f17405 gave the same figures in every sign-off item. SRAM
 paths and power rest on the fakeram typical-only Liberty model with 10% derates, so their slow and fast
 figures are estimates.
 
@@ -123,6 +132,7 @@ rumur (Debian package `rumur`) runs the protocol models.
 | `make scan-en-timing SPEF=f CORNER_NAME=c` | `scan_en`'s buffer stages and its slack against the flow's budget, on the ECO's final database |
 | `PATH_TO=pin make report-path MODE=m CORNER_NAME=c PATH_SIDE=min` | the worst path into one pin with its clocks expanded |
 | `make clock-nets CORNER_NAME=c SPEF=f` | every clock net with its sinks, their spread, how far its global-route guides reach outside its pins, and its worst sink slew, on the ECO's final database or any `CLOCK_NETS_ODB` |
+| `make clock-breakdown MODE=m CORNER_NAME=c SPEF=f` | the clock path of the latest register, the latest SRAM and the median register of a mode, stage by stage, and the arrival spread of registers and SRAM pins, on the ECO's final database or any `BREAKDOWN_ODB` |
 | `make views` | hand-off views into `build/views` from the ECO's `6_final.odb`, which it never rebuilds: GDS, LEF abstract, netlist, SPEF and Liberty at SS, TT and FF, a standalone SDC for each mode and the scan chains with their table, each then read back in OpenROAD, OpenSTA or KLayout; `make views-update` copies the SDCs and Liberty models to `views/` for sign-off's comparison |
 | `make unit-place UNIT=name`, `make unit-timing UNIT=name` | one unit placed alone and timed, for quick timing work |
 
