@@ -143,7 +143,7 @@ Trials
 ~~~~~~
 
 Each trial is ``make synth`` and ``signoff run signoff/aci.toml --only rtl`` on its netlist, on
-scratch copies of 3f17405.
+scratch copies of 3f17405; the last two also ``signoff run --only mutants``.
 
 .. list-table::
    :header-rows: 1
@@ -161,22 +161,63 @@ scratch copies of 3f17405.
        ``envelope_decayed``, computed from the two-word array ``envelope`` (the other 55 are not
        named in the report)
    * - as above, and the estimator's ``short_power``, ``floor_power``, ``envelope`` and ``packet``
-       as vectors with an indexed part select instead of two-word arrays
+       as vectors read and written with an indexed part select (``[current*24 +: 24]``) (c89374b)
      - PASS: 7 of 7 items, registers 16,661 of 16,678 proved, 17 on random runs with 0 differences
-     - the RTL of c89374b
+     - mutants ERROR: with no mutant on, the training test fails on the RTL as Yosys reads it
+       (wide_training word 2811, 10 errors); the bench on the RTL itself passes. Found by
+       ``.ci/run`` on c89374b; with only the estimator change the same error, with only the mixer
+       change mutants pass
+   * - as above, with each vector's halves selected by the tag (``current ? x[47:24] : x[23:0]``,
+       and an ``if (tag_4)`` around the writes) (a5ab68a)
+     - PASS: 7 of 7 items, registers 16,661 of 16,678 proved, 17 on random runs with 0 differences
+     - mutants PASS, 2 of 2; 114,252 cells at synthesis (114,178 on 3f17405)
 
-On the third trial 36 RTL registers have no partner, against 48: the sum rows' bits 0 and 1 of the
-``mixer_output`` and ``complex_fir`` pairs (20 bits) and the canceller's tap product bits 30 and 31
-(16 bits), as in the table above; the down-mix and remix rows of that table are gone.
+On the last two trials 36 RTL registers have no partner, against 48: the sum rows' bits 0 and 1 of
+the ``mixer_output`` and ``complex_fir`` pairs (20 bits) and the canceller's tap product bits 30 and
+31 (16 bits), as in the table above; the down-mix and remix rows of that table are gone.
 
 The 17 points on random runs are the same multiplier bits as before (``square_rows_q1[28]`` and
 ``[56]``, ``product_i[62]`` and ``[63]``, ``square_rows[29]``). The reason for the cycle-0
-differences was not found: the registers item proved ``envelope_decayed``'s next state from matched
-states, so they can only come from start states that the random runs set apart. That reasoning was
-not checked against the tool.
+differences of the second trial was not found: the registers item proved ``envelope_decayed``'s
+next state from matched states, so they can only come from start states that the random runs set
+apart. That reasoning was not checked against the tool. Why Yosys's reading of the indexed part
+select fails the training test was not found either; the explicit form avoids the question.
 
 The mixer outputs of both mixers were compared with those of 3f17405's RTL in a 100,000-cycle
 simulation with random data and phases and full-scale inputs every thousandth cycle: equal. On
 c89374b, ``make check-cases`` and ``make unit-tests``, the datapath, model-trace and LMS-loop tests
-and the Verilator lint of the units passed; the sign-off bench, coverage and mutants ran in the run
-below.
+(8 cycles) and the Verilator lint of the units passed; on a5ab68a the datapath, model-trace and
+LMS-loop tests (8 cycles) and the lint passed again, and ``.ci/run`` as below.
+
+The change stands as commit a5ab68a on the branch ``rtl-matching``, not on the main line, because it
+has not been through the flow: it changes the netlist (a different mapping throughout, as any RTL
+change does here), so the layout, the ECO and the views must be made again. Its code, for the
+record:
+
+.. code-block:: verilog
+
+   // rtl/mixer.v
+   localparam [WIDTH-1:0] SUM_FIXED = (IN_WIDTH == 12) ? {2'b11, {(WIDTH-2){1'b0}}} :
+                                      (IN_WIDTH == 16) ? {1'b1, {(WIDTH-1){1'b0}}} : {WIDTH{1'b0}};
+   localparam [WIDTH-1:0] CARRY_FIXED = (IN_WIDTH == 12) ? {1'b1, {(WIDTH-7){1'b0}}, 6'b101111} :
+                                        (IN_WIDTH == 16) ? {{(WIDTH-6){1'b0}}, 6'b101111} : {WIDTH{1'b0}};
+   localparam [2*WIDTH-1:0] PAIR_FIXED = {CARRY_FIXED, SUM_FIXED};
+   localparam [2*WIDTH-1:0] PAIR_VALUE = {{WIDTH{1'b0}}, SUM_FIXED};
+   // each of pair_ic_q, pair_qs_q, pair_qc_q, pair_is_q becomes a wire, held by
+   trimmed_register #(.WIDTH(2*WIDTH), .FIXED(PAIR_FIXED), .VALUE(PAIR_VALUE)) u_pair_qs_q (
+       .clk(clk), .enable(1'b1), .data(pair_qs), .held(pair_qs_q)
+   );
+
+   // rtl/estimator.v: reg [47:0] short_power, floor_power; reg [23:0] envelope; reg [1:0] packet;
+   assign short_old = current ? short_power[47:24] : short_power[23:0];
+   // in the update, under valid_4
+   if (tag_4) begin
+       short_power[47:24] <= short_power[47:24] + short_step[23:0];
+       // floor_power[47:24] likewise unless hold_floor; envelope[23:12]; packet[1]
+   end else begin
+       short_power[23:0] <= short_power[23:0] + short_step[23:0];
+       // floor_power[23:0], envelope[11:0], packet[0]
+   end
+
+A ``make signoff`` on c89374b (the third trial) was started before its mutants error was known and
+stopped in detailed routing once it was (runs/signoff.rst).

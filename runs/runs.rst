@@ -608,3 +608,33 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - rtl_matching.rst (the last two registers): OPEN, FAIL (random runs), PASS
+   * - make signoff on c89374b, clean clone, empty build folder, stopped in detailed routing
+     - c89374b (branch mixer-constants)
+     - global route; stopped at 30% of the first detailed-routing pass once its mutants error was known
+     - -25.9 (global-route estimate)
+     - -1,991.2
+     - 252 hold buffers at global route
+     - none
+     - not run
+     - 23,755 (synthesis report)
+     - signoff.rst (stopped run of c89374b)
+   * - CI on a clean clone with an empty HOME, beside that run's detailed routing
+     - c89374b (branch mixer-constants)
+     - .ci/run (make ci): stopped after 7.1 minutes, mutants ERROR on the RTL as Yosys reads it
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - rtl_matching.rst (trials)
+   * - mutants check alone on the mixer change and on the estimator change
+     - 3f17405 with c89374b's rtl/mixer.v, and with its rtl/estimator.v
+     - signoff --only mutants
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - rtl_matching.rst (trials): mixer PASS, estimator ERROR

@@ -62,6 +62,46 @@ The LMS loop measured 8 cycles, the clock switch passed in RTL and on the netlis
 tree: insertion 347.0 ps at SS in ``narrow``, skew 74.6 ps; scan: 8 chains, core chains 2,216 or
 2,217 flops, chain 7 751 on ``bb_clk``).
 
+Stopped run of c89374b
+----------------------
+
+``make signoff`` on a clean checkout of c89374b, the third RTL trial of runs/rtl_matching.rst (the
+mixer's fixed bits wired, the estimator's arrays as indexed vectors, the rtl pending row removed),
+started at 14:04 beside the clean run of 3f17405 and was stopped at 15:41 in detailed routing, once
+``.ci/run`` on the same commit had shown that sign-off's mutants check fails on that RTL. Its
+figures up to then, against the clean run of 3f17405 at the same stages (placement estimate after
+the tree, global-route estimate after repair, setup at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 3f17405
+     - c89374b
+   * - cells at synthesis
+     - 114,178
+     - 115,329
+   * - setup after the tree's repair, WNS / TNS (ps)
+     - -24.5 / -3,020.5
+     - -21.0 / -1,584.3
+   * - hold after the tree's repair (ps)
+     - +5.2
+     - +6.0
+   * - setup at global route, WNS / TNS (ps)
+     - -39.4 / -3,859.9
+     - -25.9 / -1,991.2
+   * - hold buffers at global route
+     - 376
+     - 252
+   * - cells after global route
+     - 119,321
+     - 120,869
+
+The synthesized netlist changed throughout: its count of each cell type differs from 3f17405's, as
+that of the first trial did, whose RTL only loads constants into registers that synthesis removes
+anyway. So these figures show how far an RTL change moves the closure, not what the change itself
+gains. Five leaves were split at an SRAM, as on 3f17405, but other ones.
+
 Closing run (da1ce96)
 ---------------------
 
