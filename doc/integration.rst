@@ -14,9 +14,10 @@ Source run
 Every figure from a layout run stands in the tables under Figures, each naming the run that made it,
 so that a new run replaces them in one place. The source run is the closing run: ``make signoff``
 from a clean checkout of commit da1ce96 with an empty build folder (runs/signoff.rst); the views
-under views/ are that run's. Release 1.0 (768b8de, doc/release.rst) came before it. The block is not
-signed off: sign-off of that run's database with its views gives SIGNOFF OPEN, with two registers of
-the RTL comparison open, as the README lists.
+under views/ are that run's. A clean ``make signoff`` of commit 3f17405, which holds those views,
+rebuilt the same database and gave the same figures in every sign-off item. Release 1.0 (768b8de,
+doc/release.rst) came before it. The block is not signed off: sign-off gives SIGNOFF OPEN, with two
+registers of the RTL comparison open, as the README lists.
 
 Outline and layers
 ------------------
@@ -558,7 +559,7 @@ Figures
 
 All figures from layout runs stand here, from the closing run: ``make signoff`` from a clean checkout
 of commit da1ce96 with an empty build folder, and ``signoff run`` on its final database with its
-views committed, recorded in runs/signoff.rst. Figures that rest on the
+views committed, recorded in runs/signoff.rst; the clean run of 3f17405 repeated them. Figures that rest on the
 typical-only fakeram Liberty model (with 10% derates) are marked as estimates: the SRAM clock pins and
 SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at that power.
 
