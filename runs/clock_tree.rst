@@ -691,3 +691,41 @@ it carries 39.5 ps of wire delay over 108.4 um (33.9 ps on the release run), and
 buffer inputs, see 126.1 ps of slew at TT. Insertion (347.0 against 350 ps) and skew (74.6 against
 80 ps) now rest on that net. Feeding each SRAM's buffer from a branch that drives no register leaf,
 or buffering that net at the SRAM's side, would remove it; neither was tried.
+
+Trial: SRAM buffers fed from a tap one level up
+-----------------------------------------------
+
+Cause read: on the closing run the latest register sits behind ``clknet_5_10_0_core_regs``, a
+level-5 net of 108 um that also carries the wire to SRAM bank 0's buffer (above). The idea was to
+take that wire off the branch: each SRAM's buffer hangs on the branch's parent through a second
+BUFx12 (the tap) placed beside the branch's driver, so the branch keeps only its register leaves.
+
+Trial: flow/cts_post.tcl so changed, run as the tree stage with ``CTS_TRIAL=1`` on the placed
+database of the clean run of 3f17405 (no new placement), and ``make clock-breakdown`` at SS with the
+placement estimate on both tree databases (before repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - registers: median / p99 / latest (ps)
+     - SRAM pins: earliest / latest (ps)
+   * - 3f17405, ``narrow``
+     - 326.3 / 348.5 / 376.2
+     - 331.2 / 364.9
+   * - trial, ``narrow``
+     - 328.0 / 369.4 / 396.4
+     - 302.4 / 330.2
+   * - 3f17405, ``wide``
+     - 325.0 / 347.3 / 374.9
+     - 329.9 / 363.6
+   * - trial, ``wide``
+     - 326.8 / 368.2 / 395.1
+     - 301.1 / 329.0
+
+The SRAM pins came 30 ps earlier, but the latest register 20 ps later. The parents are level-3 nets,
+and four taps went on ``clknet_3_2_0_core_regs`` (capture banks 0 and 1 and both coefficient SRAMs)
+and three on each of two others, each tap where its branch's driver stands, so those nets gained
+sinks and wire that every register below them pays for. Rejected; the flow is unchanged. Feeding the
+SRAMs from their own branch of the tree would need the tree builder to see them as sinks from the
+start, which it does not here (the SRAMs are taken off before the tree and hung on after).

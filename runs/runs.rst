@@ -638,3 +638,13 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - rtl_matching.rst (trials): mixer PASS, estimator ERROR
+   * - tree trial: SRAM buffers fed from a tap one level up
+     - 3f17405's flow with flow/cts_post.tcl changed (not committed), placed database of the clean run of 3f17405
+     - tree stage with CTS_TRIAL=1, before repair; make clock-breakdown at SS, placement estimate
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+     - clock_tree.rst (tap one level up): latest register 396.4 ps against 376.2 in narrow, rejected
