@@ -66,7 +66,9 @@ Weaknesses seen and left, with figures from the closing run (da1ce96):
   stops as soon as no path fails.
 - **Insertion delay and skew margins.** Insertion is 347.0 ps against 350, and skew is 74.6 ps
   against 80. Both rest on `clknet_5_10_0_core_regs`, a level-5 net of 108 um that also feeds SRAM
-  bank 0's buffer; its far leaf buffer inputs see 126 ps of slew at TT (runs/signoff.rst).
+  bank 0's buffer; its far leaf buffer inputs see 126 ps of slew at TT (runs/signoff.rst). Feeding each
+  SRAM buffer from a tap one level up was tried on the tree and made the latest register 20 ps later
+  (runs/clock_tree.rst).
 - **Hold margin.** Hold is +2.8 ps at FF into an SRAM write-data pin (an estimate).
 - **Capture mode** is not timed.
 - **ECO port guard.** The ECO's capture-register step skips paths that end at an output port, where
