@@ -25,7 +25,7 @@ The block is **not signed off**: sign-off gives SIGNOFF OPEN, with rtl open unde
 Release 1.0 is commit 768b8de (doc/release.rst). The latest whole run is `make signoff` from a clean
 checkout of commit 3f17405 with an empty build folder, 2 h 58 min (runs/signoff.rst): **SIGNOFF
 OPEN: 28 passed; open: rtl**, with `rebuilt` passing on the committed views. It repeated the
-closing run of da1ce96 exactly (the same floorplan, placed and tree databases, the same ECO, every
+closing run of da1ce96 (the same floorplan, placed and tree databases, the same ECO, every
 sign-off item alike), so the figures below, which name da1ce96, stand for both. The own checks
 (checks/run_all.sh, six of six), the LMS loop measurement (8 cycles) and the clock switch in RTL
 and on the netlist pass on that run.
@@ -39,7 +39,9 @@ estimator's two-entry state in vectors; on its synthesized netlist sign-off's rt
 (runs/rtl_matching.rst). It changes the whole netlist, so it needs a clean `make signoff`, its views
 committed, and the closure of that new layout. A first run of an earlier form of it (c89374b) was
 stopped in detailed routing when its indexed part selects failed the mutants check; up to global
-route it stood 13.5 ps better in setup than 3f17405 (runs/signoff.rst).
+route it stood 13.5 ps better in setup than 3f17405 (runs/signoff.rst). The rtl pending row's wording
+was changed after the clean run to give this cause. The only other change that `make signoff`
+reads is the Makefile's new `clock-breakdown` target, which it does not run.
 
 What the closing run changed, each at a cause read on the previous closing run (02972ad):
 
