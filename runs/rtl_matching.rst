@@ -187,7 +187,8 @@ The mixer outputs of both mixers were compared with those of 3f17405's RTL in a 
 simulation with random data and phases and full-scale inputs every thousandth cycle: equal. On
 c89374b, ``make check-cases`` and ``make unit-tests``, the datapath, model-trace and LMS-loop tests
 (8 cycles) and the Verilator lint of the units passed; on a5ab68a the datapath, model-trace and
-LMS-loop tests (8 cycles) and the lint passed again, and ``.ci/run`` as below.
+LMS-loop tests (8 cycles) and the lint passed again, and ``.ci/run`` on a clean clone passed
+(16.8 minutes).
 
 The change stands as commit a5ab68a on the branch ``rtl-matching``, not on the main line, because it
 has not been through the flow: it changes the netlist (a different mapping throughout, as any RTL

@@ -648,3 +648,23 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - clock_tree.rst (tap one level up): latest register 396.4 ps against 376.2 in narrow, rejected
+   * - CI on a clean clone with an empty HOME, beside a sign-off rtl check and unit tests
+     - a5ab68a (branch rtl-matching)
+     - .ci/run (make ci)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - rtl_matching.rst (trials): pass, 16.8 minutes
+   * - CI on a clean clone with an empty HOME, machine otherwise idle
+     - b56e983
+     - .ci/run (make ci)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - README (16.4 minutes, pass)

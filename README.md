@@ -109,7 +109,7 @@ figures are estimates.
 | cells | 115,000 (specification's limit); about 50,000 in the requirements' estimate | 114,178 at synthesis, 119,325 placed (TAPS 4) | sign-off size, da1ce96 |
 | die area | 45,000 um2 at most | 259.20 x 173.34 um, 44,930 um2 | sign-off size, da1ce96 |
 | utilization | 54% at synthesis | 54.1% at synthesis, 58.5% routed | checks/layout, da1ce96 |
-| CI time | 20 minutes | 20.5 minutes on an idle machine (over by 27 s); 19.4 and 13.3 minutes on earlier commits | `.ci/run` on clean clones of 8dae0a1, 57be46b and 7875443 with an empty HOME |
+| CI time | 20 minutes | 16.4 minutes on an idle machine; 20.5 minutes on 8dae0a1, also idle | `.ci/run` on clean clones of b56e983 and 8dae0a1 with an empty HOME |
 
 The requirements estimated about 50,000 cells; the measured count at the lowest accepted tap count
 is 114,178 in the closing run, broken down by unit in `doc/plan.rst` (from an earlier synthesis of
@@ -141,7 +141,10 @@ rumur (Debian package `rumur`) runs the protocol models.
 | `make unit-place UNIT=name`, `make unit-timing UNIT=name` | one unit placed alone and timed, for quick timing work |
 
 `.ci/run` on a clean clone with an empty HOME and an environment cleared to PATH, FLOW_HOME and
-PYTHON_EXE passed on each of three commits after the closing run started. Its time varied with the machine more than with the commit:
+PYTHON_EXE passed on b56e983 in **16.4 minutes** with nothing else running (global placement 254 s).
+Only the README changed after b56e983. It passed on a5ab68a of the branch `rtl-matching` in 16.8
+minutes, beside a sign-off rtl check. It had passed on three earlier commits after the closing run
+started; its time varied with the machine more than with the commit:
 
 - **8dae0a1:** 20.5 minutes, with nothing else running. That is over the 20-minute aim by 27 s.
 - **57be46b:** 19.4 minutes, beside short two-thread probe sessions.
