@@ -668,3 +668,13 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - README (16.4 minutes, pass)
+   * - flow of the rtl-matching branch to global route, clean clone, empty build folder
+     - a5ab68a (branch rtl-matching)
+     - global route (the flow's grt target)
+     - -57.8 (global-route estimate)
+     - -6,331.1
+     - 480 hold buffers at global route
+     - 0
+     - not run
+     - not recorded
+     - signoff.rst (flow of a5ab68a to global route)

@@ -62,6 +62,47 @@ The LMS loop measured 8 cycles, the clock switch passed in RTL and on the netlis
 tree: insertion 347.0 ps at SS in ``narrow``, skew 74.6 ps; scan: 8 chains, core chains 2,216 or
 2,217 flops, chain 7 751 on ``bb_clk``).
 
+Flow of a5ab68a to global route
+-------------------------------
+
+The flow of a5ab68a (branch ``rtl-matching``, the fifth RTL trial of runs/rtl_matching.rst) ran from
+a clean checkout with an empty build folder to global route (the flow's ``grt`` target, 8 threads),
+16:27 to 17:09, to judge the new netlist's closure before a full run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 3f17405
+     - a5ab68a
+   * - cells at synthesis
+     - 114,178
+     - 114,252
+   * - setup after the tree's repair, WNS / TNS (ps)
+     - -24.5 / -3,020.5
+     - -46.9 / -6,561.0
+   * - hold after the tree's repair (ps)
+     - +5.2
+     - +4.6
+   * - setup at global route, WNS / TNS (ps)
+     - -39.4 / -3,859.9
+     - -57.8 / -6,331.1
+   * - hold buffers at global route
+     - 376
+     - 480
+   * - global-route overflow
+     - 0
+     - 0
+   * - tree before repair, ``narrow`` at SS, placement estimate: registers median / latest, SRAM
+       pins latest (ps, ``make clock-breakdown``)
+     - 326.3 / 376.2, 364.9
+     - 341.4 / 366.7, 372.8
+
+On 3f17405 the routed database read -18.9 ps in ``wide`` at SS before the ECO, 20.5 ps better than
+at global route, and the ECO closed it in four rounds. a5ab68a starts 18.4 ps further behind, so its
+closure is not assured; it was not routed here. Its tree's register spread is narrower (47 ps
+against 69 ps from first to latest), with the whole tree about 15 ps later at the median.
+
 Stopped run of c89374b
 ----------------------
 

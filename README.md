@@ -39,7 +39,9 @@ estimator's two-entry state in vectors; on its synthesized netlist sign-off's rt
 (runs/rtl_matching.rst). It changes the whole netlist, so it needs a clean `make signoff`, its views
 committed, and the closure of that new layout. A first run of an earlier form of it (c89374b) was
 stopped in detailed routing when its indexed part selects failed the mutants check; up to global
-route it stood 13.5 ps better in setup than 3f17405 (runs/signoff.rst). The rtl pending row's wording
+route it stood 13.5 ps better in setup than 3f17405 (runs/signoff.rst). The flow of a5ab68a itself reached
+global route at -57.8 ps of setup against -39.4 ps on 3f17405, so its closure is not assured.
+The rtl pending row's wording
 was changed after the clean run to give this cause. The only other change that `make signoff`
 reads is the Makefile's new `clock-breakdown` target, which it does not run.
 
