@@ -134,8 +134,9 @@ gave the same fixed bits in every product pair, whatever the operands:
      - sum bit 28
      - carry bits 0 to 3 and 5
 
-These are the Booth correction row's bits, as in ``complex_multiplier``. Synthesis removes all of
-them from the four pair registers of both mixers. The rtl check reported no difference from the other
+They follow the pattern that ``complex_multiplier`` attributes to the Booth correction row. In the
+down-mix, synthesis removes all of them from the four pair registers (read in the netlist of
+3f17405); in the remix, sum bit 28 was among the RTL registers without a partner. The rtl check reported no difference from the other
 fixed bits, but found no partner for the sine pair's bits 23 and 24, so the output rows fed by them
 differed.
 
