@@ -198,7 +198,7 @@ BREAKDOWN_WORK ?= build/clock_breakdown
 clock-breakdown:
 	mkdir -p $(BREAKDOWN_WORK)
 	$(ORFS) run RUN_SCRIPT=flow/clock_breakdown.tcl RUN_LOG_NAME_STEM=clock_breakdown_$(MODE)_$(CORNER_NAME) \
-		ODB=$(abspath $(BREAKDOWN_ODB)) TIMING_CORNER=$(CORNER_NAME) SPEF=$(SPEF) BREAKDOWN_MODE=$(MODE) \
+		ODB=$(abspath $(BREAKDOWN_ODB)) TIMING_CORNER=$(CORNER_NAME) SPEF=$(SPEF) MODE=$(MODE) \
 		BREAKDOWN_WORK=$(abspath $(BREAKDOWN_WORK))
 
 eco-swap:

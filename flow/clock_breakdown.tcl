@@ -1,12 +1,12 @@
 # clock path breakdown at one corner: for the latest register, the latest sram and the median register of
 # a mode's functional clock, each stage from the clock pin to the sink (cell delay, wire delay, distance),
 # and the arrival spread of registers and sram pins. Used to judge clock tree trials (runs/clock_tree.rst).
-#   ODB, TIMING_CORNER (slow, typical or fast), SPEF (empty: placement estimate), BREAKDOWN_MODE (wide),
+#   ODB, TIMING_CORNER (slow, typical or fast), SPEF (empty: placement estimate), MODE,
 #   BREAKDOWN_WORK (a folder for the library copies)
 source flow/timing_session.tcl
 timing_load $::env(TIMING_CORNER) $::env(ODB) $::env(BREAKDOWN_WORK)
 set parasitics [timing_parasitics $::env(SPEF)]
-set mode [expr {[info exists ::env(BREAKDOWN_MODE)] ? $::env(BREAKDOWN_MODE) : "wide"}]
+set mode $::env(MODE)
 read_sdc constraints/$mode.sdc
 unset_timing_derate
 set_propagated_clock [all_clocks]

@@ -598,8 +598,8 @@ synthesized standard-cell and SRAM area.
      - 0
      - 23,636 (synthesis report)
      - signoff.rst (clean run of 3f17405): every item as on da1ce96's database
-   * - rtl check on the synthesized netlist of three mixer trials
-     - 3f17405's RTL changed in rtl/mixer.v (and rtl/estimator.v in the third)
+   * - rtl check on the synthesized netlist of the first three RTL trials
+     - 3f17405's RTL changed in rtl/mixer.v (and rtl/estimator.v in the third, c89374b)
      - make synth, signoff --only rtl
      - not timed
      - not timed
@@ -678,3 +678,13 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - signoff.rst (flow of a5ab68a to global route)
+   * - rtl and mutants checks on the synthesized netlist of the fifth RTL trial
+     - a5ab68a (branch rtl-matching)
+     - make synth, signoff --only mutants, signoff --only rtl
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - rtl_matching.rst (trials): mutants PASS 2 of 2, rtl PASS 7 of 7
