@@ -550,6 +550,13 @@ and netlist in OpenROAD with the SPEF and each mode's SDC, and each Liberty mode
 short timing report against its mode's SDC. The Liberty boundary reports are a check that the model
 reads. Their slacks were not compared with sign-off's port paths.
 
+Hold inside the block is +2.8 ps at FF (into an SRAM write-data pin, an estimate). ``signoff help
+closing`` (asap7, at 20,000 cells and more) reports hold inside a block reading 4 to 6 ps worse in
+flat timing at a top (both netlists, their SPEF) than in the block alone, which is more than this
+block keeps. The Liberty views were written one corner a session (flow/views.tcl), as that note
+asks, but hold inside the block is not in them, so chip integration should time the block flat at
+FF before the top's sign-off. That was not done here.
+
 The bloated abstract obstructs the whole outline on every layer the block uses, the keep-out
 included, so a chip tool that reads only the LEF sees the keep-out as blocked from M1 to M9, although
 the layout leaves it empty below M5.

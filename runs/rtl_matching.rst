@@ -191,10 +191,20 @@ c89374b, ``make check-cases`` and ``make unit-tests``, the datapath, model-trace
 LMS-loop tests (8 cycles) and the lint passed again, and ``.ci/run`` on a clean clone passed
 (16.8 minutes).
 
-The change stands as commit a5ab68a on the branch ``rtl-matching``, not on the main line, because it
-has not been through the flow: it changes the netlist (a different mapping throughout, as any RTL
-change does here), so the layout, the ECO and the views must be made again. Its code, for the
-record:
+The change stands as commit a5ab68a on the branch ``rtl-matching``, not on the main line. It changes
+the netlist (a different mapping throughout, as any RTL change does here), and two full runs of that
+RTL passed rtl, 7 of 7, through the flow, but neither signed off (runs/signoff.rst):
+
+- a5ab68a itself missed setup in ``wide`` at SS by 11.7 ps after the ECO, with data slew at
+  332.8 ps against 320 and clock slew at 69.7 ps at TT against 60. The setup miss came from the
+  placement of the LMS basis's I product rows (runs/placement.rst).
+- 70e8fbc (branch ``gpl-timing``), the same RTL with the global placement timed without the shift
+  budgets, closed setup (+0.06 ps) and every sign-off item but the clock slew (66.4 ps at TT on 9
+  register clock pins behind a configuration staging gate), and the own clock-tree check failed on
+  insertion (360.5 ps at SS in ``narrow`` against 350).
+
+The main line keeps 3f17405's RTL, whose layout passes every item but rtl, and the rtl miss stays
+pending with those figures. Its code, for the record:
 
 .. code-block:: verilog
 

@@ -688,3 +688,67 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - rtl_matching.rst (trials): mutants PASS 2 of 2, rtl PASS 7 of 7
+   * - the flow of a5ab68a taken on from global route to sign-off in the same build folder
+     - a5ab68a (branch rtl-matching)
+     - make signoff (detailed route, ECO of eight rounds, views, sign-off)
+     - -11.7 (wide, SS, extracted, sign-off after the ECO); -29.2 before the ECO
+     - -16.4 (3 endpoints)
+     - +0.09 ps at FF (estimate, SRAM pin)
+     - 0
+     - 0 router violations; drc PASS
+     - cell area 17,279
+     - signoff.rst (full run of a5ab68a): SIGNOFF FAIL, failed slack, clocks (clock slew 69.7 ps at TT),
+       electrical (data slew 332.8 ps), rebuilt (stale views); rtl PASS 7 of 7
+   * - global placement with ``-timing_driven_net_weight_max 5``, from a5ab68a's 3_2_place_iop.odb
+     - a5ab68a with that setting
+     - detailed placement
+     - -90.4 (equal to the base)
+     - not read
+     - not run
+     - not read
+     - not run
+     - not recorded
+     - placement.rst: same checksum as the base
+   * - global placement with ``GPL_KEEP_OVERFLOW = 0``, from a5ab68a's 3_2_place_iop.odb
+     - a5ab68a with that setting
+     - detailed placement
+     - -424.8 (whole design)
+     - -406,206
+     - not run
+     - not read
+     - not run
+     - not recorded
+     - placement.rst: rejected
+   * - global placement with scan_clk left out of its session, from a5ab68a's 3_2_place_iop.odb
+     - a5ab68a with flow/gpl_timing.tcl
+     - detailed placement
+     - -79.8 (worst functional path); -550.7 on the scan enable into the output packer
+     - not read
+     - not run
+     - not read
+     - not run
+     - not recorded
+     - placement.rst: taken into 70e8fbc (branch gpl-timing)
+   * - useful skew after the tree's repair_design, from a5ab68a's placed database
+     - a5ab68a with a useful-skew step (not kept)
+     - clock tree and its repair
+     - -46.9 (propagated clocks, after the tree's repair, equal to the base)
+     - -3,168.1 (base -6,561.0)
+     - 6,580 hold buffers (base 6,621)
+     - not run
+     - not run
+     - not recorded
+     - placement.rst: rejected; the worst registers' clocks are the latest of the tree
+   * - clean run of the rtl fix with the global placement timed without the shift budgets, empty
+       build folder
+     - 70e8fbc (branch gpl-timing)
+     - make signoff
+     - +0.06 (wide, SS, sign-off after four ECO rounds); -21.9 routed before the ECO; -42.8 at
+       global route
+     - 0
+     - +0.15 ps at FF (estimate, SRAM pin)
+     - 0
+     - 0 router violations; drc PASS
+     - cell area 17,273
+     - signoff.rst (clean run of 70e8fbc): SIGNOFF FAIL, failed clocks (clock slew 66.4 ps at TT on 9
+       pins) and rebuilt (stale views); checks/clock_tree FAIL, insertion 360.5 ps against 350

@@ -1,6 +1,48 @@
 Sign-off runs
 =============
 
+Clean run of 70e8fbc (branch gpl-timing)
+----------------------------------------
+
+``make signoff`` ran from a clean checkout of 70e8fbc with an empty build folder, every flow stage
+on 8 threads, from 19:12 to 22:00 (2 hours 48 minutes). 70e8fbc is 1f1c677 with
+a5ab68a merged (the rtl fix, runs/rtl_matching.rst), the global placement timed without the shift
+budgets (flow/gpl_timing.tcl, runs/placement.rst) and twelve ECO rounds. It stands on the branch
+``gpl-timing``, with its views committed after it (03b1037); the main line does not hold it.
+
+Setup in ``wide`` at SS: -60.6 ps after the tree's repair, -42.8 ps and TNS -4,167.2 ps at global
+route (558 hold buffers, no overflow), -21.9 ps routed (0 router violations), and in the ECO -11.9,
+-9.9, -9.3 and +0.06 ps over four rounds of swaps. Sign-off with the committed views of 3f17405
+(so ``rebuilt`` fails on them):
+
+.. code-block:: text
+
+   FAIL  rebuilt      0 of 12 items passed, 0 s
+   PASS  electrical   19 of 19 items passed, 574 s
+   PASS  slack        63 of 63 items passed, 577 s
+   PASS  rtl          7 of 7 items passed, 708 s
+   FAIL  clocks       18 of 21 items passed, 1156 s
+           fail slew/wide/TT: 66.411 ps (at most 60),
+             u_config_parser.u_decoder.g_staging[3].word[31]$_DFF_P_/CLK; 9 of 16358 pins over
+   SIGNOFF FAIL aci (not signed off): 27 passed; failed: clocks, rebuilt; not applicable: frozen,
+     antenna, levels, faults, record
+
+Every other item passed (lock, placement, size, structure, grid, design, equiv, bench, coverage,
+lvs, macros, parasitics, corners, power, crossings, gatesim, ir, constrained, exceptions, sdc, drc,
+routing, mutants, goals); the clock slew item fails alike in ``narrow`` and ``shift``. Figures:
+setup +0.064 ps and hold +0.15 ps (at FF, an estimate), power 113.41 mW, cell area 17,273 um2,
+1.1425e+05 cells at synthesis (sign-off's rounded figure). The LMS loop measured 8 cycles, the clock switch and the scan, xprop and
+switch-SDF checks passed, but checks/clock_tree failed: insertion 360.5 ps at SS in ``narrow``
+against 350 (TT 284.0, FF 243.4), skew 62.0 ps; checks/run_all.sh passed 5 of 6.
+
+The nine pins hang on ``clknet_3_5__leaf_u_config_parser.u_decoder.g_staging[3].u_gate.gated_clk``,
+a BUFx12 leaf of 10 registers over 27.6 by 11.1 um whose routing runs 15.3 um outside its pins on
+M1 to M4, fed from the staging gate's ICGx3 at 58.2 ps of slew (make clock-nets at TT with
+sign-off's SPEF). The latest register at SS stands under ``clknet_5_10_0_core_regs``, a level-5 net
+of 105 um (make clock-breakdown on the tree before repair: 382.2 ps by the placement estimate,
+against 376.2 on 3f17405). Neither could be changed on the routed database by a swap, so the run
+ends here; the views were committed on the branch only.
+
 Clean run of 3f17405
 --------------------
 
@@ -62,8 +104,8 @@ The LMS loop measured 8 cycles, the clock switch passed in RTL and on the netlis
 tree: insertion 347.0 ps at SS in ``narrow``, skew 74.6 ps; scan: 8 chains, core chains 2,216 or
 2,217 flops, chain 7 751 on ``bb_clk``).
 
-Flow of a5ab68a to global route
--------------------------------
+Full run of a5ab68a
+-------------------
 
 The flow of a5ab68a (branch ``rtl-matching``, the fifth RTL trial of runs/rtl_matching.rst) ran from
 a clean checkout with an empty build folder to global route (the flow's ``grt`` target, 8 threads),
@@ -100,8 +142,76 @@ a clean checkout with an empty build folder to global route (the flow's ``grt`` 
 
 On 3f17405 the routed database read -18.9 ps in ``wide`` at SS before the ECO, 20.5 ps better than
 at global route, and the ECO closed it in four rounds. a5ab68a starts 18.4 ps further behind, so its
-closure is not assured; it was not routed here. Its tree's register spread is narrower (47 ps
-against 69 ps from first to latest), with the whole tree about 15 ps later at the median.
+closure was not assured. Its tree's register spread is narrower (47 ps against 69 ps from first to
+latest), with the whole tree about 15 ps later at the median.
+
+The same build folder was then taken on with ``make signoff`` in that checkout (17:33 to 19:35; the
+stages up to global route were left as they were). Detailed routing ended with 0 violations. The ECO
+(eight rounds at the time) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO round
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - setup in ``wide`` at SS (ps)
+     - -29.2
+     - -27.0
+     - -26.2
+     - -25.7
+     - -23.8
+     - -19.8
+     - -12.5
+     - -11.7
+   * - cells swapped faster for setup
+     - 225
+     - 6
+     - 3
+     - 1
+     - 1
+     - 1
+     - 1
+     - (last round, timing only)
+
+From the fourth round on, each round swapped one launch register of the square rows from LVT to
+SLVT; every other cell of those paths was SLVT already, and three paths had no cell left to swap
+(``eco: no cell to swap on the max path``). One register, ``u_capture_buffer.g_bank[1].replay_data[5]``,
+drove a pin over its slew limit and had no faster flavor.
+
+Sign-off of that database with the committed views (3f17405's, so ``rebuilt`` fails on them):
+
+.. code-block:: text
+
+   FAIL  rebuilt      0 of 12 items passed, 0 s
+   FAIL  electrical   16 of 19 items passed, 557 s
+           fail slew/wide/SS: 3 pins over; worst _114183_/B2 0.3328 ns (at most 0.32),
+             u_capture_buffer.g_bank[1].replay_data[12]$_SDFF_PN0_/SI 0.3246 ns (at most 0.32)
+   FAIL  slack        62 of 63 items passed, 560 s
+           fail setup/wide/SS: -0.01168 ns (at least 0),
+             u_lms_engine.u_basis.g_power[0].square_rows_q1[36]$_DFFE_PP_/QN to
+             u_lms_engine.u_basis.u_product_rows_i_q.g_bit[36].g_live.held_q$_DFFE_PP_/D;
+             3 of 33503 endpoints miss, by 0.01638 ns in all
+   PASS  rtl          7 of 7 items passed, 600 s
+   FAIL  clocks       18 of 21 items passed, 1023 s
+           fail slew/wide/TT: 69.712 ps (at most 60),
+             u_config_parser.u_decoder.g_staging[4].word[51]$_DFF_P_/CLK; 5 of 16358 pins over
+   PASS  mutants      2 of 2 items passed, 1246 s
+   SIGNOFF FAIL aci (not signed off): 25 passed; failed: slack, clocks, electrical, rebuilt;
+     not applicable: frozen, antenna, levels, faults, record
+
+The electrical and clock slew items fail in ``narrow`` and ``shift`` too, with the same pins. Every
+other item passed, among them lvs, drc, routing, crossings, gatesim, power and ir. Hold at FF read
++0.09 ps (``hold_slack_ns``, into an SRAM pin, an estimate). The LMS loop measured 8 cycles, the
+clock switch passed, and the scan bench passed 8 chains (16,264 flops). The rtl fix of a5ab68a thus
+passes rtl through the flow, but its layout misses setup by 11.7 ps and two slew limits. The cause
+of the setup miss is the placement of the LMS basis (runs/placement.rst).
 
 Stopped run of c89374b
 ----------------------

@@ -30,20 +30,26 @@ sign-off item alike), so the figures below, which name da1ce96, stand for both. 
 (checks/run_all.sh, six of six), the LMS loop measurement (8 cycles) and the clock switch in RTL
 and on the netlist pass on that run.
 
-The rtl miss now has a fix at its cause that has **not been through the flow**. Its two registers
-differed because two sum bits of the down-mix sine product pair are constant (the Booth correction
-row), which synthesis removes, not because of merged registers as first read. Commit a5ab68a on
-the branch `rtl-matching` wires the fixed bits of every mixer product pair and keeps the
-estimator's two-entry state in vectors; on its synthesized netlist sign-off's rtl check passes 7 of
-7 items and the mutants check 2 of 2, and the unit, datapath, model-trace and LMS-loop tests pass
-(runs/rtl_matching.rst). It changes the whole netlist, so it needs a clean `make signoff`, its views
-committed, and the closure of that new layout. A first run of an earlier form of it (c89374b) was
-stopped in detailed routing when its indexed part selects failed the mutants check; up to global
-route it stood 13.5 ps better in setup than 3f17405 (runs/signoff.rst). The flow of a5ab68a itself reached
-global route at -57.8 ps of setup against -39.4 ps on 3f17405, so its closure is not assured.
-The rtl pending row's wording
-was changed after the clean run to give this cause. The only other change that `make signoff`
-reads is the Makefile's new `clock-breakdown` target, which it does not run.
+The rtl miss has a fix at its cause, but **no run of it has signed off**, so the main line keeps
+3f17405's RTL. The two registers differ because two sum bits of the down-mix sine product pair are
+constant (the Booth correction row), which synthesis removes. Commit a5ab68a on the branch
+`rtl-matching` wires the fixed bits of every mixer product pair and keeps the estimator's two-entry
+state in vectors (runs/rtl_matching.rst). Two full runs of that RTL passed rtl 7 of 7 through the
+flow (runs/signoff.rst):
+
+- a5ab68a itself missed setup in `wide` at SS by 11.7 ps after the ECO, with data slew at 332.8 ps
+  against 320 and clock slew at 69.7 ps at TT against 60. The setup miss comes from placement: the
+  LMS basis's I product rows were placed about 130 um in x from the square rows that feed them (161
+  um between their medians, against 57 um on 3f17405, runs/placement.rst).
+- Global placement's timing-driven mode read a worst slack of -2 ns from the shift budgets before
+  the tree. Leaving those out of its session, with twelve ECO rounds (70e8fbc, branch
+  `gpl-timing`), closed setup (+0.06 ps) and every sign-off item but clock slew: 66.4 ps at TT on
+  9 register clock pins of one leaf behind a configuration staging gate. Its own clock-tree check
+  failed on insertion, 360.5 ps at SS in `narrow` against 350.
+
+With c89374b (stopped in detailed routing, runs/signoff.rst), three attempts at the rtl miss
+through the flow have not closed it, so it stays pending with its cause and best figures. The
+pending row's wording changed after the clean run of 3f17405; the row is otherwise the same.
 
 What the closing run changed, each at a cause read on the previous closing run (02972ad):
 
@@ -61,7 +67,7 @@ tests/units/band_splitter/desired_tone.py):
 
 | item | figure | cause | in `signoff/pending` |
 |---|---|---|---|
-| rtl | 2 of 16,731 registers differ | two sum bits of the down-mix sine product pair are constant, synthesis removes them, and the output rows they feed have no partner | yes; fixed at the cause on the branch `rtl-matching` (a5ab68a), not through the flow |
+| rtl | 2 of 16,731 registers differ | two sum bits of the down-mix sine product pair are constant, synthesis removes them, and the output rows they feed have no partner | yes; fixed at the cause (a5ab68a, branch `rtl-matching`); its best run (70e8fbc, branch `gpl-timing`) passes rtl and setup but fails clock slew (66.4 ps at TT) and insertion (360.5 ps) |
 | desired tone | -22.6 dB at +140 MHz | the channel filter's transition band overlaps the desired channel's outer 40 MHz | yes |
 
 Weaknesses seen and left, with figures from the closing run (da1ce96):
@@ -73,7 +79,10 @@ Weaknesses seen and left, with figures from the closing run (da1ce96):
   bank 0's buffer; its far leaf buffer inputs see 126 ps of slew at TT (runs/signoff.rst). Feeding each
   SRAM buffer from a tap one level up was tried on the tree and made the latest register 20 ps later
   (runs/clock_tree.rst).
-- **Hold margin.** Hold is +2.8 ps at FF into an SRAM write-data pin (an estimate).
+- **Hold margin.** Hold is +2.8 ps at FF into an SRAM write-data pin (an estimate). `signoff help
+  closing` (asap7, at 20,000 cells and more) reports hold inside a block reading 4 to 6 ps worse in
+  flat timing at a top than alone; this block keeps less than that, so chip integration should time
+  it flat at FF (doc/integration.rst).
 - **Capture mode** is not timed.
 - **ECO port guard.** The ECO's capture-register step skips paths that end at an output port, where
   it would have stopped; the guard came after the closing run. It was tried on a database copy, and
