@@ -91,7 +91,8 @@ estimate, the flow SDC):
      - 20.1 to 70.8
      - -90.4
      - the global placement's database has the same checksum as the base: the weight changed
-       nothing, which fits weights scaled from a worst slack that shift paths set
+       nothing. Weights scaled from a worst slack that shift paths set would explain it; the
+       placer's weights were not read
    * - ``GPL_KEEP_OVERFLOW = 0`` (virtual timing-driven iterations)
      - -2e-09
      - 20.9 to 79.5
@@ -102,8 +103,8 @@ estimate, the flow SDC):
      - -5e-10
      - 20.0 to 62.2
      - -79.8
-     - taken into 70e8fbc on the branch ``gpl-timing``. The I product rows still sit on the left; the worst functional
-       path is 10.6 ps better. The scan enable's paths into the output packer read -550.7 ps after
+     - taken into 70e8fbc on the branch ``gpl-timing``. The I product rows still sit on the left;
+       the worst functional path is 10.6 ps better. The scan enable's paths into the output packer read -550.7 ps after
        placement, against -90.4 ps or better before; the tree's repair and sign-off time shift with
        its own clock (5 ns).
 

@@ -43,13 +43,16 @@ flow (runs/signoff.rst):
   um between their medians, against 57 um on 3f17405, runs/placement.rst).
 - Global placement's timing-driven mode read a worst slack of -2 ns from the shift budgets before
   the tree. Leaving those out of its session, with twelve ECO rounds (70e8fbc, branch
-  `gpl-timing`), closed setup (+0.06 ps) and every sign-off item but clock slew: 66.4 ps at TT on
-  9 register clock pins of one leaf behind a configuration staging gate. Its own clock-tree check
+  `gpl-timing`), closed setup (+0.06 ps) and every sign-off item but clock slew (66.4 ps at TT on
+  9 register clock pins of one leaf behind a configuration staging gate) and `rebuilt`, which read
+  views not yet made from its layout. Its own clock-tree check
   failed on insertion, 360.5 ps at SS in `narrow` against 350.
 
 With c89374b (stopped in detailed routing, runs/signoff.rst), three attempts at the rtl miss
 through the flow have not closed it, so it stays pending with its cause and best figures. The
 pending row's wording changed after the clean run of 3f17405; the row is otherwise the same.
+Besides that row and the records, the main line changed after 3f17405 only in `make clock-breakdown`
+and flow/clock_breakdown.tcl, which `make signoff` does not run.
 
 What the closing run changed, each at a cause read on the previous closing run (02972ad):
 
