@@ -752,3 +752,13 @@ synthesized standard-cell and SRAM area.
      - cell area 17,273
      - signoff.rst (clean run of 70e8fbc): SIGNOFF FAIL, failed clocks (clock slew 66.4 ps at TT on 9
        pins) and rebuilt (stale views); checks/clock_tree FAIL, insertion 360.5 ps against 350
+   * - CI on a clean clone with an empty HOME, machine otherwise idle
+     - 1375e94
+     - .ci/run (make ci)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - README (14.4 minutes, pass)

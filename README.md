@@ -156,7 +156,8 @@ rumur (Debian package `rumur`) runs the protocol models.
 
 `.ci/run` on a clean clone with an empty HOME and an environment cleared to PATH, FLOW_HOME and
 PYTHON_EXE passed on b56e983 in **16.4 minutes** with nothing else running (global placement 254 s).
-Only the README changed after b56e983. It passed on a5ab68a of the branch `rtl-matching` in 16.8
+It passed on 1375e94 in **14.4 minutes** (864 s) the same way, with nothing else running; only the
+README and records changed after that. It passed on a5ab68a of the branch `rtl-matching` in 16.8
 minutes, beside a sign-off rtl check. It had passed on three earlier commits after the closing run
 started; its time varied with the machine more than with the commit:
 
