@@ -209,7 +209,8 @@ Sign-off of that database with the committed views (3f17405's, so ``rebuilt`` fa
 The electrical and clock slew items fail in ``narrow`` and ``shift`` too, with the same pins. Every
 other item passed, among them lvs, drc, routing, crossings, gatesim, power and ir. Hold at FF read
 +0.09 ps (``hold_slack_ns``, into an SRAM pin, an estimate). The LMS loop measured 8 cycles, the
-clock switch passed, and the scan bench passed 8 chains (16,264 flops). The rtl fix of a5ab68a thus
+clock switch passed, and the scan bench passed 8 chains (16,264 flops); checks/clock_tree failed on
+insertion, 355.2 ps at SS in ``narrow`` against 350 (skew 59.0 ps), so checks/run_all.sh passed 5 of 6. The rtl fix of a5ab68a thus
 passes rtl through the flow, but its layout misses setup by 11.7 ps and two slew limits. The cause
 of the setup miss is the placement of the LMS basis (runs/placement.rst).
 

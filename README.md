@@ -38,7 +38,8 @@ state in vectors (runs/rtl_matching.rst). Two full runs of that RTL passed rtl 7
 flow (runs/signoff.rst):
 
 - a5ab68a itself missed setup in `wide` at SS by 11.7 ps after the ECO, with data slew at 332.8 ps
-  against 320 and clock slew at 69.7 ps at TT against 60. The setup miss comes from placement: the
+  against 320, clock slew at 69.7 ps at TT against 60, and its own clock-tree check failed on
+  insertion (355.2 ps against 350). The setup miss comes from placement: the
   LMS basis's I product rows were placed about 130 um in x from the square rows that feed them (161
   um between their medians, against 57 um on 3f17405, runs/placement.rst).
 - Global placement's timing-driven mode read a worst slack of -2 ns from the shift budgets before
