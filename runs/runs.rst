@@ -762,3 +762,13 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - README (14.4 minutes, pass)
+   * - sign-off rtl check alone, to read back the reworded rtl pending row
+     - c2b37ae's signoff/pending on 3f17405's final database
+     - signoff run --only rtl
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - signoff.rst (read-back of the rtl pending row): OPEN, 2 of 16,731 registers

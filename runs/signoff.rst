@@ -43,6 +43,14 @@ of 105 um (make clock-breakdown on the tree before repair: 382.2 ps by the place
 against 376.2 on 3f17405). Neither could be changed on the routed database by a swap, so the run
 ends here; the views were committed on the branch only.
 
+Read-back of the rtl pending row
+--------------------------------
+
+The rtl row of signoff/pending was reworded after the runs above. ``signoff run signoff/aci.toml
+--only rtl -D variant=eco`` on 3f17405's final database (the same as da1ce96's) with the reworded
+row read ``OPEN  rtl 5 of 6 items passed`` (the same two registers) and ``SIGNOFF PARTIAL ... open:
+rtl``, so the row still covers the miss.
+
 Clean run of 3f17405
 --------------------
 

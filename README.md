@@ -21,8 +21,10 @@ keeps the review findings and the tests that cover them.
 
 ## Status
 
-The block is **not signed off**: sign-off gives SIGNOFF OPEN, with rtl open under its pending row.
-Release 1.0 is commit 768b8de (doc/release.rst). The latest whole run is `make signoff` from a clean
+The block is **not signed off**: sign-off gives SIGNOFF OPEN, with rtl open under its pending row;
+every other item passes. The project's own desired-tone test still fails (-22.6 dB at +140 MHz,
+`make desired-tone` run again on this commit) and stays listed.
+Release 1.0 is commit 768b8de (doc/release.rst). The latest whole run of the main line's design is `make signoff` from a clean
 checkout of commit 3f17405 with an empty build folder, 2 h 58 min (runs/signoff.rst): **SIGNOFF
 OPEN: 28 passed; open: rtl**, with `rebuilt` passing on the committed views. It repeated the
 closing run of da1ce96 (the same floorplan, placed and tree databases, the same ECO, every
