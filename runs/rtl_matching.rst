@@ -196,7 +196,8 @@ the netlist (a different mapping throughout, as any RTL change does here), and t
 RTL passed rtl, 7 of 7, through the flow, but neither signed off (runs/signoff.rst):
 
 - a5ab68a itself missed setup in ``wide`` at SS by 11.7 ps after the ECO, with data slew at
-  332.8 ps against 320 and clock slew at 69.7 ps at TT against 60. The setup miss came from the
+  332.8 ps against 320 and clock slew at 69.7 ps at TT against 60, and the own clock-tree check
+  failed on insertion (355.2 ps against 350). The setup miss came from the
   placement of the LMS basis's I product rows (runs/placement.rst).
 - 70e8fbc (branch ``gpl-timing``), the same RTL with the global placement timed without the shift
   budgets, closed setup (+0.06 ps) and every sign-off item but the clock slew (66.4 ps at TT on 9
