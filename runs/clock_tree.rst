@@ -729,3 +729,75 @@ and three on each of two others, each tap where its branch's driver stands, so t
 sinks and wire that every register below them pays for. Rejected; the flow is unchanged. Feeding the
 SRAMs from their own branch of the tree would need the tree builder to see them as sinks from the
 start, which it does not here (the SRAMs are taken off before the tree and hung on after).
+
+Buffer sizes, gate drive and gated leaves (70e8fbc's placement)
+----------------------------------------------------------------
+
+The clean run of 70e8fbc (runs/signoff.rst) failed two clock items: clock slew 66.4 ps at TT on nine
+registers of ``clknet_3_5__leaf_u_config_parser.u_decoder.g_staging[3].u_gate.gated_clk``, and the own
+clock-tree check's insertion, 360.5 ps at SS in ``narrow`` (limit 350), at SRAM bank 0.
+
+Causes, read on that run's final database (``make clock-nets`` at TT with sign-off's TT SPEF, and
+odb for positions):
+
+* The staging leaf's BUFx12 stood at (29.5, 97.6) um, in the channel between the coefficient
+  store's two SRAMs, and its nine registers at x 52 to 57 um, beyond SRAM 1 (x 31.9 to 48.6 um).
+  Its guides ran 15.3 um outside its pins, on M1 to M4 but for two M5 guides. flow/leaf_split.tcl
+  splits such leaves, but it was called with ``clknet_leaf_*``, and the leaves of the gated branches
+  are named ``clknet_<level>_<n>__leaf_...``, so none of them was looked at.
+* SRAM bank 0's buffer and the latest registers hang on ``clknet_5_10_0_core_regs``, whose BUFx8
+  stood at (51.2, 89.2) um, just east of the same SRAM 1, and drove 13 leaves and the SRAM buffer in
+  the channel to the west, up to (20.0, 171.3) um: 115.5 um of wire, 39.2 ps of wire delay at SS, and
+  126 ps of slew at its far sinks at TT. Three more level-5 nets read 95 to 108 ps there. The leaf
+  BUFx12s behind such slews took 44 to 46 ps each.
+* The unit clock gates stand beside the mux (above) and each drives the wire to its branch; the
+  replay gates of banks 4 and 5 drive 135 um, with 88 to 91 ps of slew at its end at TT from ICGx3.
+
+Trials: the tree stage with ``CTS_TRIAL=1`` from 70e8fbc's own 3_place.odb (results of synthesis,
+floorplan and placement copied, 3 threads each, four side by side), then ``make clock-breakdown`` at
+SS with the placement estimate and without derates, on each tree before repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - ``narrow`` registers: earliest / median / p90 / latest (ps)
+     - ``narrow`` SRAM pins: earliest / latest (ps)
+     - ``wide`` registers: latest (ps); SRAM pins: latest (ps)
+   * - 70e8fbc's flow, again
+     - 320.5 / 341.9 / 354.7 / 382.2
+     - 350.4 / 377.5
+     - 380.8; 376.1
+   * - buffer list BUFx16f and BUFx12 (for BUFx12, BUFx8 and BUFx4), gated leaves split
+     - 282.2 / 307.1 / 322.3 / 346.6
+     - 317.3 / 351.6
+     - 344.8; 349.8
+   * - as the last, and the unit gates ICGx5 (for ICGx3) once beside the mux
+     - 282.2 / 303.9 / 316.1 / 346.6
+     - 317.3 / 351.6
+     - 344.8; 349.8
+   * - unit gates ICGx5 and gated leaves split, buffer list as before
+     - 305.8 / 329.4 / 343.4 / 367.5
+     - 335.7 / 362.8
+     - 366.1; 361.3
+   * - the third, and a leaf whose every sink lies beyond an SRAM moves its driver among them
+     - 282.2 / 303.9 / 316.1 / 346.6
+     - 317.3 / 351.6
+     - 344.8; 349.8
+
+The first row reproduced 70e8fbc's tree to the tenth of a picosecond. With BUFx16f the builder
+characterizes on it and puts it on every level and leaf; the level-5 nets keep their length and
+their far sinks' slew rises (147 ps at TT on ``clknet_5_10_0_core_regs``, placement estimate), but on
+the latest register's path each stage's cell is 3 to 11 ps faster and the wires up to 7 ps slower. ICGx5 took the
+gate nets' worst slew from 85.8 to 73.8 ps at TT and the median register 3.2 ps earlier; the latest
+sinks, in the register tree, did not move. With the wider pattern 39 leaves were split (9 before),
+and three staging leaves had every sink beyond an SRAM; the last trial moves their drivers among
+them (42 leaves changed in all).
+
+The last form went into the flow (0c16531): the insertion estimate to the latest sink fell 30.6 ps
+in ``narrow`` (382.2 to 351.6 ps at the SRAM, 346.6 ps at the latest register), and the spread from
+the earliest register to the latest sink grew from 61.7 to 69.4 ps. On 70e8fbc and on 3f17405 the
+placement estimate read the latest sink 17 to 29 ps above sign-off's extraction. Routed figures come
+only from the run of 0c16531 (runs/signoff.rst). Left as they are: ``clknet_5_10_0_core_regs``, still
+the latest path (its driver east of the SRAM, its sinks west), and the two delay buffers at the head
+of the register tree.
