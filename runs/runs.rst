@@ -772,3 +772,27 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - signoff.rst (read-back of the rtl pending row): OPEN, 2 of 16,731 registers
+   * - clock-tree trials on 70e8fbc's placement: 70e8fbc's flow again, buffer list BUFx16f and
+       BUFx12, unit gates ICGx5, gated leaves split, and a leaf driver moved among sinks all beyond
+       an SRAM (five trees, CTS_TRIAL=1, from 70e8fbc's 3_place.odb)
+     - 70e8fbc with those changes; the last is 0c16531 (branch ``tree-buffers``)
+     - clock tree, before repair
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - clock_tree.rst (buffer sizes, gate drive and gated leaves): latest sink in ``narrow`` 382.2 to
+       351.6 ps, placement estimate
+   * - CI on a clean clone with an empty HOME and an environment cleared to PATH, FLOW_HOME and
+       PYTHON_EXE, beside the clock-tree stage of the run of 0c16531
+     - 6564bd4 (0c16531's RTL and flow)
+     - .ci/run (make ci)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - README (16.3 minutes, pass)
