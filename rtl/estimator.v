@@ -36,15 +36,16 @@ module estimator (
     reg  [1:0]  tag_3;
     reg  [5:0]  sample_index;
 
-    reg  [23:0] short_power [0:1];
-    reg  [23:0] floor_power [0:1];
-    reg  [11:0] envelope [0:1];
-    reg         packet [0:1];
+    reg  [47:0] short_power;
+    reg  [47:0] floor_power;
+    reg  [23:0] envelope;
+    reg  [1:0]  packet;
 
     wire        current;
     wire [23:0] short_old;
     wire [23:0] floor_old;
     wire [11:0] envelope_old;
+    wire [11:0] envelope_next;
     wire [30:0] threshold;
     wire        packet_now;
 
@@ -118,9 +119,9 @@ module estimator (
 
     // packet[m - 1] from the stored state, and the differences
     assign current = tag_3[1];
-    assign short_old = short_power[current];
-    assign floor_old = floor_power[current];
-    assign envelope_old = envelope[current];
+    assign short_old = current ? short_power[47:24] : short_power[23:0];
+    assign floor_old = current ? floor_power[47:24] : floor_power[23:0];
+    assign envelope_old = current ? envelope[23:12] : envelope[11:0];
     assign threshold = {7'd0, floor_old} << detect_shift;
     assign packet_now = ({7'd0, short_old} > threshold) & (envelope_old >= envelope_min);
 
@@ -152,26 +153,32 @@ module estimator (
     end
 
     // second half: S, P, E and packet of this reference
+    assign envelope_next = (amplitude_4 > envelope_decayed) ? amplitude_4 : envelope_decayed;
     assign short_step = $signed(short_change) >>> 3;
     assign floor_step = $signed(floor_change) >>> power_shift;
 
     always @(posedge clk) begin
         if (reset) begin
-            short_power[0] <= 24'd0;
-            short_power[1] <= 24'd0;
-            floor_power[0] <= 24'd0;
-            floor_power[1] <= 24'd0;
-            envelope[0] <= 12'd0;
-            envelope[1] <= 12'd0;
-            packet[0] <= 1'b0;
-            packet[1] <= 1'b0;
+            short_power <= 48'd0;
+            floor_power <= 48'd0;
+            envelope <= 24'd0;
+            packet <= 2'd0;
         end else if (valid_4) begin
-            short_power[tag_4] <= short_power[tag_4] + short_step[23:0];
-            if (!hold_floor) begin
-                floor_power[tag_4] <= floor_power[tag_4] + floor_step[23:0];
+            if (tag_4) begin
+                short_power[47:24] <= short_power[47:24] + short_step[23:0];
+                if (!hold_floor) begin
+                    floor_power[47:24] <= floor_power[47:24] + floor_step[23:0];
+                end
+                envelope[23:12] <= envelope_next;
+                packet[1] <= hold_floor;
+            end else begin
+                short_power[23:0] <= short_power[23:0] + short_step[23:0];
+                if (!hold_floor) begin
+                    floor_power[23:0] <= floor_power[23:0] + floor_step[23:0];
+                end
+                envelope[11:0] <= envelope_next;
+                packet[0] <= hold_floor;
             end
-            envelope[tag_4] <= (amplitude_4 > envelope_decayed) ? amplitude_4 : envelope_decayed;
-            packet[tag_4] <= hold_floor;
         end
     end
 

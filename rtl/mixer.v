@@ -79,10 +79,21 @@ module mixer #(
     wire [2*WIDTH-1:0]     pair_qc;
     wire [2*WIDTH-1:0]     pair_is;
 
-    reg  [2*WIDTH-1:0]     pair_ic_q;
-    reg  [2*WIDTH-1:0]     pair_qs_q;
-    reg  [2*WIDTH-1:0]     pair_qc_q;
-    reg  [2*WIDTH-1:0]     pair_is_q;
+    wire [2*WIDTH-1:0]     pair_ic_q;
+    wire [2*WIDTH-1:0]     pair_qs_q;
+    wire [2*WIDTH-1:0]     pair_qc_q;
+    wire [2*WIDTH-1:0]     pair_is_q;
+
+    // bits of every product pair that the Booth correction row fixes whatever the operands: for
+    // 12-bit data sum bits 23 and 24 at one and carry bits 0 to 3, 5 and 24 at zero, for 16-bit data
+    // sum bit 28 at one and carry bits 0 to 3 and 5 at zero (mixer_product simulated over every
+    // coefficient; synthesis removes the same registers as constant). They are wired, not registered.
+    localparam [WIDTH-1:0] SUM_FIXED = (IN_WIDTH == 12) ? {2'b11, {(WIDTH-2){1'b0}}} :
+                                       (IN_WIDTH == 16) ? {1'b1, {(WIDTH-1){1'b0}}} : {WIDTH{1'b0}};
+    localparam [WIDTH-1:0] CARRY_FIXED = (IN_WIDTH == 12) ? {1'b1, {(WIDTH-7){1'b0}}, 6'b101111} :
+                                         (IN_WIDTH == 16) ? {{(WIDTH-6){1'b0}}, 6'b101111} : {WIDTH{1'b0}};
+    localparam [2*WIDTH-1:0] PAIR_FIXED = {CARRY_FIXED, SUM_FIXED};
+    localparam [2*WIDTH-1:0] PAIR_VALUE = {{WIDTH{1'b0}}, SUM_FIXED};
 
     // table values for the coming phase; conjugate mixing uses the negated sine
     always @(posedge clk) begin
@@ -98,12 +109,18 @@ module mixer #(
     mixer_product #(.DIGITS(DIGITS), .WIDTH(WIDTH)) u_qc (.digits(digits_q), .coefficient(table_cosine), .pair(pair_qc));
     mixer_product #(.DIGITS(DIGITS), .WIDTH(WIDTH)) u_is (.digits(digits_i), .coefficient(table_sine), .pair(pair_is));
 
-    always @(posedge clk) begin
-        pair_ic_q <= pair_ic;
-        pair_qs_q <= pair_qs;
-        pair_qc_q <= pair_qc;
-        pair_is_q <= pair_is;
-    end
+    trimmed_register #(.WIDTH(2*WIDTH), .FIXED(PAIR_FIXED), .VALUE(PAIR_VALUE)) u_pair_ic_q (
+        .clk(clk), .enable(1'b1), .data(pair_ic), .held(pair_ic_q)
+    );
+    trimmed_register #(.WIDTH(2*WIDTH), .FIXED(PAIR_FIXED), .VALUE(PAIR_VALUE)) u_pair_qs_q (
+        .clk(clk), .enable(1'b1), .data(pair_qs), .held(pair_qs_q)
+    );
+    trimmed_register #(.WIDTH(2*WIDTH), .FIXED(PAIR_FIXED), .VALUE(PAIR_VALUE)) u_pair_qc_q (
+        .clk(clk), .enable(1'b1), .data(pair_qc), .held(pair_qc_q)
+    );
+    trimmed_register #(.WIDTH(2*WIDTH), .FIXED(PAIR_FIXED), .VALUE(PAIR_VALUE)) u_pair_is_q (
+        .clk(clk), .enable(1'b1), .data(pair_is), .held(pair_is_q)
+    );
 
     // (i c + q s, q c - i s) and, for the dual mixer, (i c - q s, q c + i s)
     mixer_output #(.WIDTH(WIDTH), .SHIFT(SHIFT), .OUT_WIDTH(OUT_WIDTH)) u_plus_i (
