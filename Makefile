@@ -127,8 +127,9 @@ ECO_RESULTS = $(WORK_HOME)/results/asap7/aci/eco
 ECO_REPORTS = $(WORK_HOME)/reports/asap7/aci/eco
 # rounds of timing; each but the last is followed by swaps, which move a cell one flavor at most. On
 # the routed core_scan trial, setup in wide at SS took all five rounds (-19.2, -13.3, -6.5, -2.0 and
-# -0.4 ps, runs/eco.rst); eight leave room for paths that need more flavor steps
-ECO_ROUNDS = 8
+# -0.4 ps, runs/eco.rst); on a5ab68a's routed database the rounds from the fifth on each swapped one
+# launch register and still gained 0.8 to 4 ps at the eighth (runs/signoff.rst), so twelve
+ECO_ROUNDS = 12
 
 .PHONY: eco eco-timing eco-swap shift-gap scan-en-timing report-path clock-nets clock-breakdown
 

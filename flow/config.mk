@@ -50,6 +50,7 @@ export CAP_MARGIN = 20
 # placement
 export HOLD_SLACK_MARGIN = 10
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/clock_root.tcl
+export PRE_GLOBAL_PLACE_TCL = flow/gpl_timing.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 
 # clock tree
