@@ -2,7 +2,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# clock gates drive a branch of the tree each, and the mux or drives its root
+# clock gates drive a branch of the tree each, and the mux or drives its root; flow/cts_pre.tcl sizes
+# the gates up again once they stand beside the mux
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_SL" && ![string match "u_clock_mux.*" [$inst getName]]} {
     $inst swapMaster [$db findMaster ICGx3_ASAP7_75t_SL]

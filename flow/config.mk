@@ -56,8 +56,11 @@ export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 # clock tree
 # slvt buffers keep the insertion delay inside its budget; repair waits for the tree, see cts_post.tcl
 # clusters of 30 sinks within 60 um take one level off the register tree (median insertion 415 to 389 ps)
+# BUFx16f and BUFx12 only: with BUFx8 the builder's levels drove up to 116 um of wire and 13 leaves each,
+# and on the same placement the latest register came 382.2 ps against 346.6 ps with these two
+# (placement estimate, narrow, slow corner, runs/clock_tree.rst)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -buf_list "BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL" \
+                  -buf_list "BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL" \
                   -sink_clustering_size 30 -sink_clustering_max_diameter 60
 export PRE_CTS_TCL = flow/cts_pre.tcl
 export POST_CTS_TCL = flow/cts_post.tcl

@@ -90,8 +90,10 @@ foreach entry $hung {
 }
 
 # leaves that reach round an sram split at it (flow/leaf_split.tcl); the estimate is made again in
-# the balance below
-set split [split_macro_leaves clknet_leaf_*]
+# the balance below. The pattern takes the leaves of the gated branches too (clknet_3_5__leaf_...):
+# left out, a configuration staging leaf whose driver stood west of an sram and its nine registers east
+# of it met 66.4 ps of clock slew at TT after routing (make signoff on 70e8fbc)
+set split [split_macro_leaves clknet_*leaf_*]
 utl::report "cts: $split leaves split at an sram"
 
 # shift: the baseband tree delayed to the core tree's arrivals (flow/shift_balance.tcl)

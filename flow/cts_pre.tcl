@@ -18,7 +18,9 @@ set_wire_rc -clock -layer M5
 
 # unit clock gates beside the mux, each the first-level driver of its branch, which took 47 ps off the
 # median register (runs/clock_tree.rst). They are FIRM because the builder otherwise moves each gate to
-# the middle of its registers, and cts_post.tcl releases them once the tree is built.
+# the middle of its registers, and cts_post.tcl releases them once the tree is built. Beside the mux each
+# gate drives the wire to its branch, up to 143 um, so it is sized up here from the ICGx3 that placement
+# used: ICGx5 took the median register 3.2 ps and the 90th percentile 6.2 ps earlier (runs/clock_tree.rst).
 set dbu [$block getDbUnitsPerMicron]
 lassign [[$block findInst u_clock_mux.u_or] getLocation] root_x root_y
 set ::root_gates {}
@@ -30,6 +32,7 @@ foreach inst [$block getInsts] {
 }
 set index 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $::root_gates] {
+  $inst swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
   set column [expr {$index % 7 - 3}]
   set row [expr {$index / 7 + 1}]
   $inst setLocation [expr {$root_x + $column * round(2.16 * $dbu)}] [expr {$root_y + $row * round(0.54 * $dbu)}]

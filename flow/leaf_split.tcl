@@ -5,7 +5,8 @@
 # registers saw 103.8 ps of clock slew at TT against 60, the next worst leaf 52.1 ps (runs/clock_tree.rst).
 # Each register that its leaf driver cannot reach by either L-shaped route without crossing an sram
 # moves to a buffer of the leaf driver's own cell, placed among those registers and fed from the
-# leaf driver's input net, so that they stay at the same depth of the tree.
+# leaf driver's input net, so that they stay at the same depth of the tree. Where every sink lies beyond
+# the sram, the leaf driver itself moves to their middle.
 
 # whether the segment from (x0 y0) to (x1 y1), horizontal or vertical, enters the box's interior
 proc leaf_split_crosses {x0 y0 x1 y1 box} {
@@ -76,8 +77,30 @@ proc split_macro_leaves {pattern} {
     if {[llength $blocked] == 0} {
       continue
     }
+    # every sink beyond the sram: the leaf driver itself moves among its sinks, and its input net, a
+    # tree net routed on M5 and above, crosses the sram instead; legalization follows in cts_post.tcl
     if {[llength $blocked] == $sinks} {
-      utl::warn FLW 60 "cts: every sink of [$net getName] lies beyond an sram from its driver; left as it is"
+      set x [expr {$sum_x / $sinks}]
+      set y [expr {$sum_y / $sinks}]
+      set inside 0
+      foreach box $boxes {
+        if {[leaf_split_crosses $x $y $x $y $box]} {
+          set inside 1
+        }
+      }
+      if {$inside} {
+        utl::warn FLW 60 "cts: every sink of [$net getName] lies beyond an sram, and their middle inside one; left as it is"
+        continue
+      }
+      set leaf [$driver getInst]
+      set master [$leaf getMaster]
+      set x [expr {$x - [$master getWidth] / 2}]
+      set y [expr {$y - [$master getHeight] / 2}]
+      $leaf setLocation $x $y
+      $leaf setPlacementStatus PLACED
+      utl::report "cts: every sink of [$net getName] lies beyond an sram; [$leaf getName] moves among them\
+        to ([format %.1f [expr {double($x) / $dbu}]], [format %.1f [expr {double($y) / $dbu}]])"
+      incr split
       continue
     }
     set leaf [$driver getInst]
@@ -88,9 +111,10 @@ proc split_macro_leaves {pattern} {
     set pins [lmap iterm $blocked {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
     insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins $pins -location [list $x $y] \
       -buffer_name $name -net_name split_[$net getName]
-    # the buffer is found through its loads, since insert_buffer may number the names it is given
+    # the buffer is found through its loads, since insert_buffer may number the names it is given; the
+    # name is compared as a prefix, since a gated branch's name holds escaped brackets
     set buffer [[[[lindex $blocked 0] getNet] getFirstOutput] getInst]
-    if {$buffer eq $leaf || ![string match $name* [$buffer getName]]} {
+    if {$buffer eq $leaf || [string first $name [$buffer getName]] != 0} {
       utl::error FLW 61 "cts: no buffer $name in front of the sinks beyond the sram"
     }
     lappend moves [list $buffer $input]
