@@ -6,9 +6,12 @@ read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# room a swap must leave on the other check, in ps
+# room a swap must leave on the other check, in ps. A faster flavor costs hold at FF about its own
+# delay change: SDFHx1 from LVT to SLVT took 5.5 ps (12.4 to 6.9 ps) and gave 15.8 ps of setup at SS on
+# the run of 0c16531, where a guard of 15 ps had left that launch register, and with it setup in wide
+# at SS (-2.06 ps), without a candidate (runs/eco.rst); 10 ps covers that loss and leaves 4.5 ps
 set setup_guard 40
-set hold_guard 15
+set hold_guard 10
 
 set setup {}
 set hold {}
