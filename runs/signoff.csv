@@ -2,16 +2,16 @@ name,figure,value
 aci,bench_backoff_latency_cycles,5
 aci,bench_narrow_samples_per_cycle,1
 aci,bench_wide_samples_per_cycle,1
-aci,cell_area_um2,17165.1
+aci,cell_area_um2,17487
 aci,core_area_um2,44000.1
 aci,die_area_um2,44929.7
 aci,excepted_endpoints,3498
 aci,exceptions,40
-aci,hold_slack_ns,0.002753
+aci,hold_slack_ns,0.000387
 aci,max_delays_ns,1.8
 aci,period_ns,0.833333
-aci,power_mw,113.202
-aci,setup_slack_ns,1e-05
-aci,synth_cells,114178
-aci,timed_endpoints,100896
-aci,wire_length_um,620043
+aci,power_mw,115.03
+aci,setup_slack_ns,7.1e-05
+aci,synth_cells,114252
+aci,timed_endpoints,100890
+aci,wire_length_um,631845
