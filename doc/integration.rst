@@ -12,12 +12,12 @@ Source run
 ----------
 
 Every figure from a layout run stands in the tables under Figures, each naming the run that made it,
-so that a new run replaces them in one place. The source run is the closing run: ``make signoff``
-from a clean checkout of commit da1ce96 with an empty build folder (runs/signoff.rst); the views
-under views/ are that run's. A clean ``make signoff`` of commit 3f17405, which holds those views,
-rebuilt the same database and gave the same figures in every sign-off item. Release 1.0 (768b8de,
-doc/release.rst) came before it. The block is not signed off: sign-off gives SIGNOFF OPEN, with two
-registers of the RTL comparison open, as the README lists.
+so that a new run replaces them in one place. The source run is the closing run (runs/signoff.rst):
+``make signoff`` from a clean checkout of commit 0c16531 with an empty build folder through routing,
+the ECO run again on that routed database with 53de7c9's hold guard, and ``signoff run`` on its
+final database; the views under views/ are that database's (3fdaf40). Sign-off gives SIGNOFF PASS.
+One clean ``make signoff`` of the closing commit from end to end has not been run. Release 1.0
+(768b8de, doc/release.rst) came before it.
 
 Outline and layers
 ------------------
@@ -498,7 +498,8 @@ of the 5000 ps ``scan_clk`` period against the core registers' mean arrival, and
 closing run's final database, with its SPEF at SS (``make scan-en-timing``), ``scan_en`` reaches the
 scan enables through up to 36 buffer stages, the latest at 4,947.7 ps from the ``scan_clk`` edge at
 the port (the reference register's clock latency and the 2000 ps budget included), and meets that
-budget by 251.0 ps (make signoff on da1ce96; runs/clock_tree.rst has the earlier runs).
+budget by 251.0 ps (``make scan-en-timing`` on da1ce96's final database; it was not run on the
+closing run's; runs/clock_tree.rst has the earlier runs).
 A tester that changes ``scan_en`` should still leave at least two ``scan_clk`` periods (10 ns) before
 the next ``scan_clk`` rising edge, since no sign-off check holds the block to the flow's budget.
 
@@ -550,7 +551,7 @@ and netlist in OpenROAD with the SPEF and each mode's SDC, and each Liberty mode
 short timing report against its mode's SDC. The Liberty boundary reports are a check that the model
 reads. Their slacks were not compared with sign-off's port paths.
 
-Hold inside the block is +2.8 ps at FF (into an SRAM write-data pin, an estimate). ``signoff help
+Hold inside the block is +0.39 ps at FF (into an SRAM write-data pin, an estimate). ``signoff help
 closing`` (asap7, at 20,000 cells and more) reports hold inside a block reading 4 to 6 ps worse in
 flat timing at a top (both netlists, their SPEF) than in the block alone, which is more than this
 block keeps. The Liberty views were written one corner a session (flow/views.tcl), as that note
@@ -564,9 +565,8 @@ the layout leaves it empty below M5.
 Figures
 -------
 
-All figures from layout runs stand here, from the closing run: ``make signoff`` from a clean checkout
-of commit da1ce96 with an empty build folder, and ``signoff run`` on its final database with its
-views committed, recorded in runs/signoff.rst; the clean run of 3f17405 repeated them. Figures that rest on the
+All figures from layout runs stand here, from the closing run (Source run above, runs/signoff.rst):
+``signoff run`` on its final database with its views committed, and the own checks on it. Figures that rest on the
 typical-only fakeram Liberty model (with 10% derates) are marked as estimates: the SRAM clock pins and
 SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at that power.
 
@@ -576,18 +576,17 @@ SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at t
    * - item
      - figure
    * - verdict
-     - SIGNOFF OPEN, not signed off: 28 checks pass, rtl is open (the clean run itself gave FAIL
-       only on three emptied pending rows and the previous views)
+     - SIGNOFF PASS: 28 checks pass (lock, read on the main line's checkout, passes as well)
    * - setup, SS / TT / FF
-     - ``wide`` +0.01 / +177.0 / +243.7 ps, ``narrow`` +32.6 / +201.9 / +295.0 ps, ``shift`` +610.9
-       / +666.5 / +698.1 ps
+     - ``wide`` +0.07 / +184.5 / +247.5 ps, ``narrow`` +71.4 / +232.5 / +313.2 ps, ``shift`` +620.0
+       / +673.6 / +703.7 ps
    * - hold, SS / TT / FF
-     - +24.3 / +14.1 / +2.8 ps in every mode; the FF figure is into an SRAM write-data pin (an
+     - +24.2 / +12.3 / +0.39 ps in every mode; the FF figure is into an SRAM write-data pin (an
        estimate)
    * - data slew
-     - 281.8 ps worst at SS, against 320
+     - 313.6 ps worst at SS, against 320
    * - rtl
-     - 2 of 16,731 registers differ
+     - every register matched; 17 of 50,447 compare points rest on 20,000 random cycles
    * - routing, DRC, LVS
      - 0 router violations; drc and lvs pass
    * - keep-out (checks/layout)
@@ -601,29 +600,29 @@ SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at t
      - TT
      - FF
    * - ``core`` in ``wide``, insertion from ``adc_w``
-     - 346.0 ps
-     - 275.1 ps
-     - 237.5 ps
+     - 325.2 ps
+     - 261.3 ps
+     - 229.4 ps
    * - ``core`` in ``narrow``, insertion from ``adc_n``
-     - 347.0 ps
-     - 275.8 ps
-     - 238.2 ps
-   * - ``core``, register skew in every mode
-     - 74.6 ps
-     - 67.0 ps
-     - 64.4 ps
+     - 327.8 ps
+     - 263.1 ps
+     - 230.8 ps
+   * - ``core``, register skew in ``wide`` and ``narrow``
+     - 54.1 ps
+     - 54.1 ps
+     - 55.1 ps
    * - SRAM clock pins in ``wide``, latest
-     - 335.2 ps, capture bank 0 (estimate)
+     - 325.2 ps, SRAM 0 of the coefficient store (estimate)
      -
      -
    * - ``bb_clk``, insertion and register skew
-     - 176.0 ps, 18.9 ps
-     - 133.3 ps, 18.1 ps
-     - 111.2 ps, 18.1 ps
+     - 162.4 ps, 33.6 ps
+     - 124.4 ps, 27.2 ps
+     - 105.3 ps, 24.4 ps
    * - ``scan_clk`` in ``shift``, insertion and register skew over both trees
-     - 462.7 ps, 74.6 ps
-     - 365.2 ps, 67.0 ps
-     - 313.9 ps, 64.4 ps
+     - 437.4 ps, 62.8 ps
+     - 349.7 ps, 66.7 ps
+     - 306.0 ps, 73.5 ps
 
 .. list-table:: Mean register clock arrival that the port budgets count from (sign-off)
    :header-rows: 1
@@ -633,21 +632,21 @@ SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at t
      - TT
      - FF
    * - ``core``, ``wide``
-     - 289.3 ps
-     - 222.2 ps
-     - 185.8 ps
+     - 274.1 ps
+     - 216.2 ps
+     - 187.2 ps
    * - ``core``, ``narrow``
-     - 290.6 ps
-     - 223.3 ps
-     - 186.7 ps
+     - 277.0 ps
+     - 218.2 ps
+     - 188.9 ps
    * - ``bb_clk``
-     - 161.3 ps
-     - 120.5 ps
-     - 99.1 ps
+     - 145.8 ps
+     - 110.3 ps
+     - 92.3 ps
    * - ``scan_clk``, ``shift``
-     - 406.1 ps
-     - 312.1 ps
-     - 261.6 ps
+     - 385.6 ps
+     - 303.4 ps
+     - 262.1 ps
 
 .. list-table:: Clock figures of sign-off's clocks check
    :header-rows: 1
@@ -655,9 +654,9 @@ SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at t
    * - figure
      - value
    * - clock slew at TT
-     - 52.97 ps worst, none of 16,359 clock pins over the specification's 60 ps
+     - 48.6 ps worst, none of 16,358 clock pins over the specification's 60 ps
    * - port skew, registers on port paths against their clock's mean arrival, SS
-     - ``core`` 18.1 ps (limit 41.7 ps in ``wide``), ``bb_clk`` 10.0 ps, ``scan_clk`` 17.8 ps (limit
+     - ``core`` 25.0 ps (limit 41.7 ps in ``wide``), ``bb_clk`` 20.1 ps, ``scan_clk`` 26.6 ps (limit
        250 ps)
 
 .. list-table:: Power and static IR drop (sign-off power and ir)
@@ -666,17 +665,17 @@ SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at t
    * - figure
      - value
    * - power, workload, ``wide``, TT
-     - 113.2 mW (estimate)
+     - 115.0 mW (estimate)
    * - SRAMs
      - 72.8 mW (estimate)
    * - sequential, combinational, clock tree, leakage
-     - 17.3, 15.9, 7.2 and 1.5 mW
+     - 17.3, 16.1, 8.9 and 1.5 mW
    * - static drop on ``VDD``
-     - 2.00% of the supply (14.0 mV), 67% of the 3% budget (estimate)
+     - 2.02% of the supply (14.1 mV), 67% of the 3% budget (estimate)
    * - static drop on ``VSS``
      - 1.98% of the supply (13.9 mV), 66% of the 3% budget (estimate)
    * - left to the chip's grid under a 3% budget
-     - ``VDD`` 1.00% (7.0 mV), ``VSS`` 1.02% (7.1 mV)
+     - ``VDD`` 0.98% (6.9 mV), ``VSS`` 1.02% (7.1 mV)
 
 .. list-table:: Scan chains (checks/scan and flow/views_scan.tcl on the final netlist and DEF)
    :header-rows: 1
@@ -688,7 +687,7 @@ SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at t
    * - 7, ``bb_clk``
      - 751
    * - all
-     - 16,265, shifted through every chain without error; chains 3, 6 and 7 invert at their output
+     - 16,264, shifted through every chain without error; chains 6 and 7 invert at their output
 
 .. list-table:: Clock switch (checks/switch_sdf on the final netlist with SDF, tests/switch in RTL)
    :header-rows: 1
@@ -698,9 +697,9 @@ SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at t
    * - netlist, slow corner
      - 187 of 187 cases pass, worst completion 5.12 ``adc_n`` cycles from ``wide`` to ``narrow`` and
        6.22 from ``narrow`` to ``wide``, return after a reversal within 8.56 cycles, shortest phase
-       at the leaves 363.6 ps low
+       at the leaves 364.5 ps low
    * - netlist, fast corner
-     - 198 of 198 cases pass, worst completion 5.12 and 6.33 cycles, return within 8.44
+     - 198 of 198 cases pass, worst completion 5.27 and 6.33 cycles, return within 8.44
    * - RTL
      - 736 and 736 cases pass from ``narrow`` and ``wide``, worst completion 5.48 and 6.42 cycles,
        return within 8.49

@@ -801,3 +801,10 @@ placement estimate read the latest sink 17 to 29 ps above sign-off's extraction.
 only from the run of 0c16531 (runs/signoff.rst). Left as they are: ``clknet_5_10_0_core_regs``, still
 the latest path (its driver east of the SRAM, its sinks west), and the two delay buffers at the head
 of the register tree.
+
+Routed, on the closing run (runs/signoff.rst), extracted: insertion 325.2 ps in ``wide`` and 327.8 ps
+in ``narrow`` at SS (360.5 ps on 70e8fbc), both at SRAM 0 of the coefficient store (bank 0 of the
+capture buffer 326.7 ps in ``narrow``);
+``shift`` 437.4 ps; register skew 54.1 ps at SS in ``wide`` and ``narrow`` and 73.5 ps at FF in
+``shift`` over both trees (checks/clock_tree). Sign-off's clock slew is 48.6 ps at TT (66.4 ps on
+70e8fbc), its skew figure 69.7 ps, and clock power 8.9 mW against 7.3 mW on 70e8fbc.

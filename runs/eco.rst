@@ -330,6 +330,68 @@ cover it, so a path that needs several flavor steps takes several rounds; five r
 gave four of swaps and left one path. ``make eco`` now runs eight. The trial's ``shift`` hold paths
 left at FF are ``cfg_data`` into the config FIFO words, whose flow budget the closing run corrects.
 
+The hold guard (run of 0c16531)
+-------------------------------
+
+The clean run of 0c16531 (runs/signoff.rst) routed with -19.3 ps in ``wide`` at SS and -3.2 ps of
+hold at FF. Its ECO took setup to -13.3, -11.6, -7.2 and -2.1 ps in five rounds of swaps (206 faster
+for setup, 2 slower for hold, 1 for slew; hold +0.39 ps at FF from the second round on), and then
+stopped: ``no cell to swap on the max path to
+u_canceller.u_basis.u_product_rows_q_q.g_bit[66].g_live.held_q$_DFF_P_/D (-2.0631 ps)``, and the
+next round swapped nothing.
+
+Cause, read with ``make report-path`` at SS in ``wide`` on the ECO's database and SPEF: every cell
+of the path was SLVT and so was its capture register, but the launch register,
+``u_canceller.u_basis.g_power[1].square_rows_q1[39]``, was an LVT SDFHx1 (78.6 ps from clock to
+QN). Its worst hold slack at FF through the register was 12.4 ps, and a faster flavor needs more
+than the ECO's hold guard of 15 ps. The launch clock also came 74 ps after the capture clock (its
+leaf behind ``clknet_5_7_0_core_regs``, 27.1 ps of wire), which is what left the path short.
+
+Trial, on a copy of that database with the same SPEF and the ECO's own timing sessions: the launch
+register swapped to SLVT by hand gave setup through it -2.06 to +13.7 ps at SS (15.8 ps) and hold
+through it 12.4 to 6.9 ps at FF (5.5 ps). Setup in ``wide`` at SS moved to -0.18 ps, on the next path
+from ``square_rows_q1[35]``, an LVT launch register with 19.8 ps of hold room, which the ECO would
+take in its next round. The worst hold at FF stayed +0.39 ps.
+
+Fix (flow/eco_swap.tcl, 53de7c9): the hold guard is 10 ps, which covers a register's 5.5 ps and
+leaves 4.5 ps; hold is timed again in every mode at FF in the next round, which makes any cell it
+fails slower. The ECO was then run again on the same routed database (runs/signoff.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - guard 15 ps: ``wide`` SS setup (ps)
+     - guard 10 ps: ``wide`` SS setup (ps)
+     - FF hold, both (ps)
+   * - 1
+     - -19.3 (129 paths)
+     - -19.3 (129 paths)
+     - -3.2
+   * - 2
+     - -13.3
+     - -13.3
+     - +0.39
+   * - 3
+     - -11.6
+     - -11.6
+     - +0.39
+   * - 4
+     - -7.2
+     - -7.2
+     - +0.39
+   * - 5
+     - -2.1
+     - -0.85
+     - +0.39
+   * - 6
+     - -2.1, nothing to swap
+     - +0.07, no failing path
+     - +0.39
+
+Swaps in all: 206 faster for setup with the old guard, 213 with the new, 2 slower for hold and one
+driver for slew in both. Sign-off on the result passed slack in every mode and corner.
+
 Earlier forms
 -------------
 

@@ -204,8 +204,13 @@ RTL passed rtl, 7 of 7, through the flow, but neither signed off (runs/signoff.r
   register clock pins behind a configuration staging gate), and the own clock-tree check failed on
   insertion (360.5 ps at SS in ``narrow`` against 350).
 
-The main line keeps 3f17405's RTL, whose layout passes every item but rtl, and the rtl miss stays
-pending with those figures. Its code, for the record:
+- 0c16531 (branch ``tree-buffers``), 70e8fbc with the clock tree's buffer list, gate drive and
+  gated leaves changed (runs/clock_tree.rst), closed the clock slew and insertion; its ECO stopped
+  at -2.06 ps of setup on a launch register held by the ECO's hold guard. With the guard at 10 ps
+  (53de7c9) the ECO, run again on the same routed database, closed setup, and sign-off on that
+  database passed rtl with every other item (runs/signoff.rst, runs/eco.rst).
+
+The fix reached the main line with that run, and the rtl pending row was removed. Its code:
 
 .. code-block:: verilog
 

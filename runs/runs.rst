@@ -787,7 +787,7 @@ synthesized standard-cell and SRAM area.
        351.6 ps, placement estimate
    * - CI on a clean clone with an empty HOME and an environment cleared to PATH, FLOW_HOME and
        PYTHON_EXE, beside the clock-tree stage of the run of 0c16531
-     - 6564bd4 (0c16531's RTL and flow)
+     - 6564bd4 (branch ``closing7``: 0c16531's RTL and flow merged with the main line's records)
      - .ci/run (make ci)
      - not timed
      - not timed
@@ -796,3 +796,28 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - README (16.3 minutes, pass)
+   * - clean run of the clock-tree change, empty build folder; stopped in make views once its ECO
+       had stopped short
+     - 0c16531 (branch ``tree-buffers``)
+     - make signoff, to the ECO and the final stage
+     - -54.4 after the tree's repair; -46.2 at global route; -19.3 routed; -2.1 after the ECO
+       (no cell left to swap)
+     - -5,579.1 at global route
+     - +0.39 ps at FF after the ECO (estimate, SRAM pin)
+     - 0
+     - 0 router violations
+     - cell area 17,487
+     - signoff.rst (closing run): not signed off; the ECO's hold guard held the launch register
+       (eco.rst)
+   * - the ECO again with a hold guard of 10 ps on that routed database, views, sign-off with
+       --record and the own checks
+     - 53de7c9, views 3fdaf40, runs/signoff.csv e60d9f5 (branch ``tree-buffers``, merged into the main
+       line)
+     - make eco, make views, signoff run, checks/run_all.sh
+     - +0.07 (wide, SS, sign-off)
+     - 0
+     - +0.39 ps at FF (estimate, SRAM pin)
+     - 0
+     - 0 router violations; drc PASS
+     - cell area 17,487
+     - signoff.rst (closing run): SIGNOFF PASS, 28 passed; checks/run_all.sh 6 of 6

@@ -10,7 +10,7 @@ clips. The block is flat, in ASAP7, with ten SRAM macros, built with OpenROAD-fl
 
 ![layout](runs/layout.png)
 
-The picture is drawn from the final database of the closing run (da1ce96): placed cells in grey, the ten SRAMs
+The picture is drawn from the final database of the closing run (0c16531 with the ECO of 53de7c9): placed cells in grey, the ten SRAMs
 in blue, the keep-out for the RF synthesizer in the south-east corner in pink, the M8 and M9 supply
 straps in orange and green, and the signal pins in black on the north and south edges.
 
@@ -21,115 +21,109 @@ keeps the review findings and the tests that cover them.
 
 ## Status
 
-The block is **not signed off**: sign-off gives SIGNOFF OPEN, with rtl open under its pending row;
-every other item passes. The project's own desired-tone test still fails (-22.6 dB at +140 MHz,
-`make desired-tone` run again on this commit) and stays listed.
-Release 1.0 is commit 768b8de (doc/release.rst). The latest whole run of the main line's design is `make signoff` from a clean
-checkout of commit 3f17405 with an empty build folder, 2 h 58 min (runs/signoff.rst): **SIGNOFF
-OPEN: 28 passed; open: rtl**, with `rebuilt` passing on the committed views. It repeated the
-closing run of da1ce96 (the same floorplan, placed and tree databases, the same ECO, every
-sign-off item alike), so the figures below, which name da1ce96, stand for both. The own checks
-(checks/run_all.sh, six of six), the LMS loop measurement (8 cycles) and the clock switch in RTL
-and on the netlist pass on that run.
+Sign-off gives **SIGNOFF PASS: 28 passed** on the closing run's database, in `wide`, `narrow` and
+`shift` at SS, TT and FF, with no pending row but the project's own desired-tone miss below. The own
+checks (checks/run_all.sh, six of six), the LMS loop measurement (8 cycles) and the clock switch in
+RTL and on the netlist pass on it (runs/signoff.rst).
 
-The rtl miss has a fix at its cause, but **no run of it has signed off**, so the main line keeps
-3f17405's RTL. The two registers differ because two sum bits of the down-mix sine product pair are
-constant (the Booth correction row), which synthesis removes. Commit a5ab68a on the branch
-`rtl-matching` wires the fixed bits of every mixer product pair and keeps the estimator's two-entry
-state in vectors (runs/rtl_matching.rst). Two full runs of that RTL passed rtl 7 of 7 through the
-flow (runs/signoff.rst):
+How the closing run was made, and what it is not:
 
-- a5ab68a itself missed setup in `wide` at SS by 11.7 ps after the ECO, with data slew at 332.8 ps
-  against 320, clock slew at 69.7 ps at TT against 60, and its own clock-tree check failed on
-  insertion (355.2 ps against 350). The setup miss comes from placement: the
-  LMS basis's I product rows were placed about 130 um in x from the square rows that feed them (161
-  um between their medians, against 57 um on 3f17405, runs/placement.rst).
-- Global placement's timing-driven mode read a worst slack of -2 ns from the shift budgets before
-  the tree. Leaving those out of its session, with twelve ECO rounds (70e8fbc, branch
-  `gpl-timing`), closed setup (+0.06 ps) and every sign-off item but clock slew (66.4 ps at TT on
-  9 register clock pins of one leaf behind a configuration staging gate) and `rebuilt`, which read
-  views not yet made from its layout. Its own clock-tree check
-  failed on insertion, 360.5 ps at SS in `narrow` against 350.
+- `make signoff` ran from a clean checkout of 0c16531 with an empty build folder through routing
+  and its ECO. The ECO stopped at -2.06 ps of setup in `wide` at SS, because its 15 ps hold guard
+  kept an LVT launch register from a faster flavor (12.4 ps of hold room at FF).
+- The guard became 10 ps (53de7c9, runs/eco.rst). `make eco` ran again on the same routed database
+  and closed setup (+0.07 ps). The views were made and committed (3fdaf40), and then sign-off with
+  `--record` and the own checks ran on that database.
+- **Not done:** one `make signoff` from a clean checkout of the closing commit, end to end. The
+  main line holds 0c16531's RTL, constraints and flow with 53de7c9's ECO; the stages before the ECO
+  repeated 70e8fbc's placement and the trial's tree by their logs.
 
-With c89374b (stopped in detailed routing, runs/signoff.rst), three attempts at the rtl miss
-through the flow have not closed it, so it stays pending with its cause and best figures. The
-pending row's wording changed after the clean run of 3f17405; the row is otherwise the same.
-Besides that row and the records, the main line changed after 3f17405 only in `make clock-breakdown`
-and flow/clock_breakdown.tcl, which `make signoff` does not run.
+The project's own desired-tone test still fails (-22.6 dB at +140 MHz, `make desired-tone` run again
+on this commit) and stays listed. Release 1.0 is commit 768b8de (doc/release.rst).
 
-What the closing run changed, each at a cause read on the previous closing run (02972ad):
+What changed on the main line since 3f17405 (the last design that had signed off OPEN on rtl), each
+at a cause read on a run:
 
-- A clock leaf whose registers stood on both sides of an SRAM was routed 22 um round it on M1 to M4,
-  to 103.8 ps of clock slew at TT. Such leaves are now split at the SRAM (flow/leaf_split.tcl). The
-  worst clock slew is 52.97 ps (runs/clock_tree.rst).
-- The placement estimate over-read the wire from `scan_in[2]`'s port buffer, so the flow saw +30.9 ps
-  of hold where extraction gave -7.1 ps. The flow's budget for `scan_in[*]` is now 40 ps earlier than
-  sign-off's. That path now reads +41.0 ps at FF (runs/clock_tree.rst).
-- The ECO gives a setup path that its own cells leave short a faster capture register (runs/eco.rst).
-  With 20 such swaps among 97, setup in `wide` at SS went from -18.9 ps to +0.01 ps.
+- **rtl** (runs/rtl_matching.rst): two sum bits of the down-mix sine product pair are constant and
+  synthesis removed them, so two registers had no RTL partner. The fixed bits of every mixer
+  product pair are now wired, and the estimator's two-entry state is kept in vectors (a5ab68a).
+  Sign-off's rtl check passes 7 of 7.
+- **Global placement** (runs/placement.rst): its timing-driven mode read a worst slack of -2 ns from
+  the shift budgets before the tree, and placed the LMS basis's I product rows 130 um from the square
+  rows that feed them. `scan_clk` is now left out of the placer's session (flow/gpl_timing.tcl).
+  The ECO has twelve rounds.
+- **Clock tree** (runs/clock_tree.rst): on 70e8fbc the tree missed its insertion limit (360.5 ps
+  against 350) and clock slew (66.4 ps at TT against 60). Causes:
+  - level-5 buffers (BUFx8) drove up to 116 um of wire and 13 leaves;
+  - the clock gates beside the mux drove up to 143 um from ICGx3;
+  - the leaf split at the SRAMs missed the gated branches' leaves, by their names.
 
-Open, with their causes (rtl from the clean run of 3f17405 and runs/rtl_matching.rst, the tone from
-tests/units/band_splitter/desired_tone.py):
+  The builder now uses BUFx16f and BUFx12, the gates are ICGx5 once beside the mux, and the split
+  takes every leaf. A leaf whose every sink lies beyond an SRAM moves its driver among them.
+  Insertion is now 327.8 ps and clock slew 48.6 ps.
+- **ECO** (runs/eco.rst): the hold guard for a faster flavor is 10 ps, from 15.
+
+Open: the desired tone, from tests/units/band_splitter/desired_tone.py.
 
 | item | figure | cause | in `signoff/pending` |
 |---|---|---|---|
-| rtl | 2 of 16,731 registers differ | two sum bits of the down-mix sine product pair are constant, synthesis removes them, and the output rows they feed have no partner | yes; fixed at the cause (a5ab68a, branch `rtl-matching`); its best run (70e8fbc, branch `gpl-timing`) passes rtl and setup but fails clock slew (66.4 ps at TT) and insertion (360.5 ps) |
-| desired tone | -22.6 dB at +140 MHz | the channel filter's transition band overlaps the desired channel's outer 40 MHz | yes |
+| desired tone | -22.6 dB at +140 MHz | the channel filter's transition band overlaps the desired channel's outer 40 MHz | yes (the project's own row; no sign-off check reads it) |
 
-Weaknesses seen and left, with figures from the closing run (da1ce96):
+Weaknesses seen and left, with figures from the closing run:
 
-- **Setup margin.** Setup in `wide` at SS closes by 0.01 ps, with 39 endpoints within 5 ps. The ECO
-  stops as soon as no path fails.
-- **Insertion delay and skew margins.** Insertion is 347.0 ps against 350, and skew is 74.6 ps
-  against 80. Both rest on `clknet_5_10_0_core_regs`, a level-5 net of 108 um that also feeds SRAM
-  bank 0's buffer; its far leaf buffer inputs see 126 ps of slew at TT (runs/signoff.rst). Feeding each
-  SRAM buffer from a tap one level up was tried on the tree and made the latest register 20 ps later
-  (runs/clock_tree.rst).
-- **Hold margin.** Hold is +2.8 ps at FF into an SRAM write-data pin (an estimate). `signoff help
-  closing` (asap7, at 20,000 cells and more) reports hold inside a block reading 4 to 6 ps worse in
-  flat timing at a top than alone; this block keeps less than that, so chip integration should time
-  it flat at FF (doc/integration.rst).
+- **Setup margin.** Setup in `wide` at SS closes by 0.07 ps. The ECO stops as soon as no path fails.
+- **Hold margin.** Hold is +0.39 ps at FF, into SRAM bank 1's write-data pin (an estimate).
+  `signoff help closing` (asap7, at 20,000 cells and more) reports hold inside a block reading 4 to
+  6 ps worse in flat timing at a top than alone. This block keeps less than that, so chip integration
+  should time it flat at FF (doc/integration.rst).
+- **Data slew margin.** The worst data slew is 313.6 ps at SS against 320 (281.8 ps on 3f17405).
+- **Clock power.** The larger tree buffers put clock power at 8.9 mW, against 7.3 mW on 70e8fbc
+  (total 115.0 mW).
+- **Insertion path left as it is.** On the tree's placement estimate the latest register still
+  hangs on `clknet_5_10_0_core_regs`, whose driver stands east of the coefficient store's SRAM 1
+  and its leaves to the west (runs/clock_tree.rst). The two delay buffers at the head of the
+  register tree also stay.
+- **rtl proof.** 17 of 50,447 compare points of sign-off's rtl check rest on 20,000 random cycles
+  rather than a proof: squares' rows of the canceller's basis.
 - **Capture mode** is not timed.
-- **ECO port guard.** The ECO's capture-register step skips paths that end at an output port, where
-  it would have stopped; the guard came after the closing run. It was tried on a database copy, and
-  has not been through a full run. No failing path of the closing run's ECO ended at a port.
+- **Yosys run to run.** Synthesis of the same RTL names a few output buffers differently between
+  runs. The placement logs came out the same.
 
 ## Targets and results
 
-Figures from the closing run (`make signoff` on da1ce96; sign-off figures from `signoff run` on its
-final database with 0c30171's views and rows, runs/signoff.rst) unless the row names another. The
-clean run of 3f17405 gave the same figures in every sign-off item. SRAM
-paths and power rest on the fakeram typical-only Liberty model with 10% derates, so their slow and fast
-figures are estimates.
+Figures from the closing run (runs/signoff.rst): sign-off figures from `signoff run` on the ECO's
+final database of 0c16531's routed layout with 53de7c9's ECO and the views of 3fdaf40, own figures
+from the checks on that database. SRAM paths and power rest on the fakeram typical-only Liberty
+model with 10% derates, so their slow and fast figures are estimates.
 
 | target | specification | result | run |
 |---|---|---|---|
-| throughput, wide and narrow | 1 sample/cycle | 1.0 and 1.0 | sign-off bench, da1ce96 |
-| backoff latency | 7 cycles at most | 5 cycles | sign-off bench, da1ce96 |
-| LMS loop latency | 9 cycles at most | 8 cycles | tests/units/lms_loop, da1ce96 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, da1ce96 |
-| coverage | 90% of lines and branches | 99.4% and 98.1% | sign-off coverage, da1ce96 |
-| setup, SS | met | wide +0.01 ps, narrow +32.6 ps, shift +610.9 ps | sign-off slack, da1ce96 |
-| setup, TT and FF | met | wide +177.0 and +243.7 ps, narrow +201.9 and +295.0 ps, shift +666.5 and +698.1 ps | sign-off slack, da1ce96 |
-| hold, every mode | met | +24.3 ps (SS), +14.1 ps (TT), +2.8 ps (FF, into an SRAM pin, an estimate) | sign-off slack, da1ce96 |
-| insertion delay, SS | 350 ps at most in wide and narrow | 346.0 ps wide, 347.0 ps narrow, at a register (the SRAM clock pins 336.2 ps at most, an estimate); shift 462.7 ps reported | checks/clock_tree, da1ce96 |
-| skew | 80 ps at most | 74.6 ps in every mode, shift over both trees | checks/clock_tree, da1ce96 |
-| clock slew | 60 ps at TT | 52.97 ps worst of 16,359 clock pins | sign-off clocks, da1ce96 |
-| data slew | 320 ps | 281.8 ps worst (SS) | sign-off electrical, da1ce96 |
-| clock switch | 8 slow cycles, no clipped pulse | 6.22 (SS) and 6.33 (FF) `adc_n` cycles on the netlist, 6.42 in RTL, no short pulse | checks/switch_sdf, tests/switch, da1ce96 |
-| scan shift | every chain shifts | 8 chains, 16,265 flops, core chains 2,216 or 2,217, chain 7 751 on `bb_clk` | checks/scan, da1ce96 |
-| four-state reset | no unknown control output | RTL and netlist pass, 7,198 output samples | checks/xprop, da1ce96 |
-| routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | sign-off, da1ce96 |
-| static IR drop | 3% per rail | 2.00% VDD, 1.98% VSS (estimate) | sign-off ir, da1ce96 |
-| power | not bounded | 113.2 mW, workload in wide at TT (SRAMs 72.8 mW, an estimate) | sign-off power, da1ce96 |
-| SLVT share | 32% at most | 10.2% of 119,325 placed cells | checks/layout, da1ce96 |
-| cells | 115,000 (specification's limit); about 50,000 in the requirements' estimate | 114,178 at synthesis, 119,325 placed (TAPS 4) | sign-off size, da1ce96 |
-| die area | 45,000 um2 at most | 259.20 x 173.34 um, 44,930 um2 | sign-off size, da1ce96 |
-| utilization | 54% at synthesis | 54.1% at synthesis, 58.5% routed | checks/layout, da1ce96 |
-| CI time | 20 minutes | 16.4 minutes on an idle machine; 20.5 minutes on 8dae0a1, also idle | `.ci/run` on clean clones of b56e983 and 8dae0a1 with an empty HOME |
+| throughput, wide and narrow | 1 sample/cycle | 1.0 and 1.0 | sign-off bench, closing run |
+| backoff latency | 7 cycles at most | 5 cycles | sign-off bench, closing run |
+| LMS loop latency | 9 cycles at most | 8 cycles | tests/units/lms_loop, closing run |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants, closing run |
+| coverage | 90% of lines and branches | 99.6% and 98.4% | sign-off coverage, closing run |
+| setup, SS | met | wide +0.07 ps, narrow +71.4 ps, shift +620.0 ps; TNS 0 | sign-off slack, closing run |
+| setup, TT and FF | met | wide +184.5 and +247.5 ps, narrow +232.5 and +313.2 ps, shift +673.6 and +703.7 ps | sign-off slack, closing run |
+| hold, every mode | met | +24.2 ps (SS), +12.3 ps (TT), +0.39 ps (FF, into an SRAM pin, an estimate) | sign-off slack, closing run |
+| insertion delay, SS | 350 ps at most in wide and narrow | 325.2 ps wide, 327.8 ps narrow, at SRAM 0 of the coefficient store (an estimate); shift 437.4 ps reported | checks/clock_tree, closing run |
+| skew | 80 ps at most | 54.1 ps in wide and narrow (SS), 73.5 ps in shift over both trees (FF); sign-off's figure 69.7 ps | checks/clock_tree and sign-off clocks, closing run |
+| clock slew | 60 ps at TT | 48.6 ps worst of 16,358 clock pins | sign-off clocks, closing run |
+| data slew | 320 ps | 313.6 ps worst (SS) | sign-off electrical, closing run |
+| clock switch | 8 slow cycles, no clipped pulse | 6.22 (SS) and 6.33 (FF) `adc_n` cycles on the netlist, 6.42 in RTL, no short pulse | checks/switch_sdf, tests/switch, closing run |
+| scan shift | every chain shifts | 8 chains, 16,264 flops, core chains 2,216 or 2,217, chain 7 751 on `bb_clk` | checks/scan, closing run |
+| four-state reset | no unknown control output | RTL and netlist pass, 7,198 output samples | checks/xprop, closing run |
+| routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | sign-off, closing run |
+| static IR drop | 3% per rail | 2.02% VDD, 1.98% VSS (estimate) | sign-off ir, closing run |
+| power | not bounded | 115.0 mW, workload in wide at TT (SRAMs 72.8 mW, an estimate; clock 8.9 mW) | sign-off power, closing run |
+| SLVT share | 32% at most | 9.0% of 122,256 placed cells | checks/layout, closing run |
+| cells | 115,000 (specification's limit); about 50,000 in the requirements' estimate | 114,252 at synthesis, 122,256 placed (TAPS 4) | sign-off size, closing run |
+| die area | 45,000 um2 at most | 259.20 x 173.34 um, 44,930 um2 | sign-off size, closing run |
+| utilization | 54% at synthesis | 54.1% at synthesis, 59.2% routed | checks/layout, closing run |
+| CI time | 20 minutes | 16.3 minutes on 6564bd4 (the closing run's RTL and flow), beside that run's clock-tree stage | `.ci/run` on a clean clone with an empty HOME |
 
 The requirements estimated about 50,000 cells; the measured count at the lowest accepted tap count
-is 114,178 in the closing run, broken down by unit in `doc/plan.rst` (from an earlier synthesis of
+is 114,252 in the closing run, broken down by unit in `doc/plan.rst` (from an earlier synthesis of
 114,683 cells).
 
 ## Building and testing
@@ -158,19 +152,11 @@ rumur (Debian package `rumur`) runs the protocol models.
 | `make unit-place UNIT=name`, `make unit-timing UNIT=name` | one unit placed alone and timed, for quick timing work |
 
 `.ci/run` on a clean clone with an empty HOME and an environment cleared to PATH, FLOW_HOME and
-PYTHON_EXE passed on b56e983 in **16.4 minutes** with nothing else running (global placement 254 s).
-It passed on 1375e94 in **14.4 minutes** (864 s) the same way, with nothing else running; only the
-README and records changed after that. It passed on a5ab68a of the branch `rtl-matching` in 16.8
-minutes, beside a sign-off rtl check. It had passed on three earlier commits after the closing run
-started; its time varied with the machine more than with the commit:
-
-- **8dae0a1:** 20.5 minutes, with nothing else running. That is over the 20-minute aim by 27 s.
-- **57be46b:** 19.4 minutes, beside short two-thread probe sessions.
-- **7875443:** 13.3 minutes, beside the closing run's clock tree and global-route stages.
-
-The flow's stages took about half as long again in the last two runs as in the first, the global
-placement 336 s and 323 s against 218 s. The earlier measurement was 15.1 minutes on cd2e1ab.
-Between 7875443 and 8dae0a1 only records, documents, views, pending rows and the ECO's port guard
-changed; CI's flow, checks and sign-off subsets read none of the views or the ECO.
+PYTHON_EXE passed on 6564bd4 in **16.3 minutes** (976 s, global placement 264 s), beside the closing
+run's clock-tree stage. 6564bd4 holds the closing run's RTL, constraints and flow; after it only the
+ECO's hold guard, the views and records changed, and CI's flow, checks and sign-off subsets read
+none of them. Earlier times, on the RTL before the rtl fix: 14.4 minutes on 1375e94 and 16.4 minutes
+on b56e983, each with nothing else running; 20.5 minutes on 8dae0a1, also idle, which is over the
+20-minute aim by 27 s. The time varies with the machine more than with the commit.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
