@@ -821,3 +821,14 @@ synthesized standard-cell and SRAM area.
      - 0 router violations; drc PASS
      - cell area 17,487
      - signoff.rst (closing run): SIGNOFF PASS, 28 passed; checks/run_all.sh 6 of 6
+   * - CI on a clean clone with an empty HOME and an environment cleared to PATH, FLOW_HOME and
+       PYTHON_EXE, machine otherwise idle
+     - 125d203
+     - .ci/run (make ci)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - README (14.8 minutes, pass)
