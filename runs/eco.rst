@@ -392,6 +392,12 @@ fails slower. The ECO was then run again on the same routed database (runs/signo
 Swaps in all: 206 faster for setup with the old guard, 213 with the new, 2 slower for hold and one
 driver for slew in both. Sign-off on the result passed slack in every mode and corner.
 
+Seen and left: the one guard serves three places in flow/eco_swap.tcl, the cells of a setup path,
+a faster capture register (against the hold room at its data inputs as well) and slew drivers. The
+5.5 ps was measured for a launch register's clock-to-output change only; a capture register's
+longer hold time under SLVT was not measured against the 10 ps. Each round times hold again in every
+mode at FF, and sign-off's hold passed, but the guard is not derived per cell from the library.
+
 Earlier forms
 -------------
 
