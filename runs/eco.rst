@@ -351,7 +351,8 @@ Trial, on a copy of that database with the same SPEF and the ECO's own timing se
 register swapped to SLVT by hand gave setup through it -2.06 to +13.7 ps at SS (15.8 ps) and hold
 through it 12.4 to 6.9 ps at FF (5.5 ps). Setup in ``wide`` at SS moved to -0.18 ps, on the next path
 from ``square_rows_q1[35]``, an LVT launch register with 19.8 ps of hold room, which the ECO would
-take in its next round. The worst hold at FF stayed +0.39 ps.
+take in its next round. With that register swapped as well, the same sessions read +0.07 ps in
+``wide`` at SS and no failing path at FF. The worst hold at FF stayed +0.39 ps.
 
 Fix (flow/eco_swap.tcl, 53de7c9): the hold guard is 10 ps, which covers a register's 5.5 ps and
 leaves 4.5 ps; hold is timed again in every mode at FF in the next round, which makes any cell it

@@ -813,13 +813,13 @@ synthesized standard-cell and SRAM area.
        then that and the next launch register, timed with the ECO's sessions and SPEF
      - 0c16531's ECO database (branch ``tree-buffers``)
      - ECO timing, wide at SS and every mode at FF
-     - -2.06 to -0.18 (wide, SS) after the first swap
+     - -2.06 to -0.18 (wide, SS) after the first swap, +0.07 after both
      - not read
      - +0.39 ps at FF, unchanged; 12.4 to 6.9 ps through the register
      - not run
      - not run
      - not recorded
-     - eco.rst (the hold guard): led to 53de7c9; the second swap's timing was not read
+     - eco.rst (the hold guard): led to 53de7c9
    * - the ECO again with a hold guard of 10 ps on that routed database, views, sign-off with
        --record and the own checks
      - 53de7c9, views 3fdaf40, runs/signoff.csv e60d9f5 (branch ``tree-buffers``, merged into the main
