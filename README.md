@@ -153,7 +153,7 @@ rumur (Debian package `rumur`) runs the protocol models.
 
 `.ci/run` on a clean clone with an empty HOME and an environment cleared to PATH, FLOW_HOME and
 PYTHON_EXE passed on 125d203 in **14.8 minutes** (888 s, global placement 265 s) with nothing else
-running; only the README changed after it. It passed on 6564bd4 in 16.3 minutes (976 s), beside the
+running; only the README and records under runs/ changed after it. It passed on 6564bd4 in 16.3 minutes (976 s), beside the
 closing run's clock-tree stage; 6564bd4 holds the closing run's RTL, constraints and flow. Earlier times, on the RTL before the rtl fix: 14.4 minutes on 1375e94 and 16.4 minutes
 on b56e983, each with nothing else running; 20.5 minutes on 8dae0a1, also idle, which is over the
 20-minute aim by 27 s. The time varies with the machine more than with the commit.
