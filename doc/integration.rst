@@ -13,11 +13,11 @@ Source run
 
 Every figure from a layout run stands in the tables under Figures, each naming the run that made it,
 so that a new run replaces them in one place. The source run is the closing run (runs/signoff.rst):
-``make signoff`` from a clean checkout of commit 0c16531 with an empty build folder through routing,
-the ECO run again on that routed database with 53de7c9's hold guard, and ``signoff run`` on its
-final database; the views under views/ are that database's (3fdaf40). Sign-off gives SIGNOFF PASS.
-One clean ``make signoff`` of the closing commit from end to end has not been run. Release 1.0
-(768b8de, doc/release.rst) came before it.
+``make signoff`` from a clean checkout of commit f447304 with an empty build folder, end to end, on
+which sign-off gives SIGNOFF PASS. It repeated the earlier run of the same RTL and flow (0c16531
+routed, its ECO again with 53de7c9's hold guard) figure for figure. The views under views/ are from
+that earlier run's final database (3fdaf40), and sign-off's ``rebuilt`` check passes on them against
+the closing run's. Release 1.0 (768b8de, doc/release.rst) came before it.
 
 Outline and layers
 ------------------
@@ -496,10 +496,9 @@ is low and samples ``scan_out`` just before the rising edge. shift.sdc times eve
 No sign-off mode times ``scan_en`` itself either. The flow does: its SDC budgets ``scan_en`` 2000 ps
 of the 5000 ps ``scan_clk`` period against the core registers' mean arrival, and repairs it. On the
 closing run's final database, with its SPEF at SS (``make scan-en-timing``), ``scan_en`` reaches the
-scan enables through up to 36 buffer stages, the latest at 4,947.7 ps from the ``scan_clk`` edge at
-the port (the reference register's clock latency and the 2000 ps budget included), and meets that
-budget by 251.0 ps (``make scan-en-timing`` on da1ce96's final database; it was not run on the
-closing run's; runs/clock_tree.rst has the earlier runs).
+16,264 scan enables through up to 36 buffer stages, the latest at 5,014.2 ps from the ``scan_clk``
+edge at the port (the reference register's clock latency and the 2000 ps budget included), and
+meets that budget by 174.1 ps (251.0 ps on da1ce96's, runs/clock_tree.rst).
 A tester that changes ``scan_en`` should still leave at least two ``scan_clk`` periods (10 ns) before
 the next ``scan_clk`` rising edge, since no sign-off check holds the block to the flow's budget.
 
@@ -566,9 +565,9 @@ Figures
 -------
 
 All figures from layout runs stand here, from the closing run (Source run above, runs/signoff.rst):
-``signoff run`` on its final database with its views committed, and the own checks on it. Figures that rest on the
-typical-only fakeram Liberty model (with 10% derates) are marked as estimates: the SRAM clock pins and
-SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at that power.
+``signoff run`` on its final database, and the own checks on it. Figures that rest on the
+typical-only fakeram Liberty model (with 10% derates) are marked as estimates: the SRAM clock pins
+and SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at that power.
 
 .. list-table:: Sign-off state
    :header-rows: 1
@@ -576,7 +575,7 @@ SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at t
    * - item
      - figure
    * - verdict
-     - SIGNOFF PASS: 28 checks pass (lock, read on the main line's checkout, passes as well)
+     - SIGNOFF PASS: 29 checks pass, the specification's lock among them
    * - setup, SS / TT / FF
      - ``wide`` +0.07 / +184.5 / +247.5 ps, ``narrow`` +71.4 / +232.5 / +313.2 ps, ``shift`` +620.0
        / +673.6 / +703.7 ps

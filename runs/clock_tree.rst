@@ -798,7 +798,7 @@ The last form went into the flow (0c16531): the insertion estimate to the latest
 in ``narrow`` (382.2 to 351.6 ps at the SRAM, 346.6 ps at the latest register), and the spread from
 the earliest register to the latest sink grew from 61.7 to 69.4 ps. On 70e8fbc and on 3f17405 the
 placement estimate read the latest sink 17 to 29 ps above sign-off's extraction. Routed figures come
-only from the run of 0c16531 (runs/signoff.rst). Left as they are: ``clknet_5_10_0_core_regs``, still
+only from the run of 0c16531 and the closing run of f447304, which repeated it (runs/signoff.rst). Left as they are: ``clknet_5_10_0_core_regs``, still
 the latest path (its driver east of the SRAM, its sinks west), and the two delay buffers at the head
 of the register tree.
 

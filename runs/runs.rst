@@ -831,7 +831,8 @@ synthesized standard-cell and SRAM area.
      - 0
      - 0 router violations; drc PASS
      - cell area 17,487
-     - signoff.rst (closing run): SIGNOFF PASS, 28 passed; checks/run_all.sh 6 of 6
+     - signoff.rst (run of 0c16531 through routing, its ECO again with 53de7c9): SIGNOFF PASS, 28
+       passed; checks/run_all.sh 6 of 6
    * - CI on a clean clone with an empty HOME and an environment cleared to PATH, FLOW_HOME and
        PYTHON_EXE, machine otherwise idle
      - 125d203
@@ -843,3 +844,23 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - README (14.8 minutes, pass)
+   * - clean run of the main line's head, empty build folder, end to end
+     - f447304
+     - make signoff
+     - +0.07 (wide, SS, sign-off after five ECO rounds); -19.3 routed before the ECO
+     - 0
+     - +0.39 ps at FF (estimate, SRAM pin)
+     - 0
+     - 0 router violations; drc PASS
+     - cell area 17,487
+     - signoff.rst (closing run): SIGNOFF PASS, 29 passed; checks/run_all.sh 6 of 6; LMS loop 8 cycles
+   * - ``scan_en`` against the flow's budget, on the closing run's final database with its SPEF at SS
+     - f447304
+     - make scan-en-timing
+     - +174.1 (``scan_en`` budget)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not recorded
+     - integration.rst (scan): 36 buffer stages, latest 5,014.2 ps

@@ -14,4 +14,4 @@ aci,power_mw,115.03
 aci,setup_slack_ns,7.1e-05
 aci,synth_cells,114252
 aci,timed_endpoints,100890
-aci,wire_length_um,631845
+aci,wire_length_um,631836

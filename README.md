@@ -10,9 +10,9 @@ clips. The block is flat, in ASAP7, with ten SRAM macros, built with OpenROAD-fl
 
 ![layout](runs/layout.png)
 
-The picture is drawn from the final database of the closing run (0c16531 with the ECO of 53de7c9): placed cells in grey, the ten SRAMs
-in blue, the keep-out for the RF synthesizer in the south-east corner in pink, the M8 and M9 supply
-straps in orange and green, and the signal pins in black on the north and south edges.
+The picture is drawn from the final database of the closing run (f447304): placed cells in grey,
+the ten SRAMs in blue, the keep-out for the RF synthesizer in the south-east corner in pink, the M8
+and M9 supply straps in orange and green, and the signal pins in black on the north and south edges.
 
 The specification is in `doc/plan.rst` (structure, arithmetic, clocking, resets, floorplan) and
 `doc/interface.rst` (ports, packets, registers, collisions). `doc/release.rst` records release 1.0. `doc/integration.rst` gives chip
@@ -21,22 +21,15 @@ keeps the review findings and the tests that cover them.
 
 ## Status
 
-Sign-off gives **SIGNOFF PASS: 28 passed** on the closing run's database, in `wide`, `narrow` and
-`shift` at SS, TT and FF, with no pending row but the project's own desired-tone miss below. The own
+Sign-off gives **SIGNOFF PASS: 29 passed** in `wide`, `narrow` and `shift` at SS, TT and FF, on one
+`make signoff` from a clean clone of f447304 with an empty build folder, end to end (03:50 to 06:49,
+runs/signoff.rst). No pending row is left but the project's own desired-tone miss below. The own
 checks (checks/run_all.sh, six of six), the LMS loop measurement (8 cycles) and the clock switch in
-RTL and on the netlist pass on it (runs/signoff.rst).
+RTL and on the netlist pass in the same run.
 
-How the closing run was made, and what it is not:
-
-- `make signoff` ran from a clean checkout of 0c16531 with an empty build folder through routing
-  and its ECO. The ECO stopped at -2.06 ps of setup in `wide` at SS, because its 15 ps hold guard
-  kept an LVT launch register from a faster flavor (12.4 ps of hold room at FF).
-- The guard became 10 ps (53de7c9, runs/eco.rst). `make eco` ran again on the same routed database
-  and closed setup (+0.07 ps). The views were made and committed (3fdaf40), and then sign-off with
-  `--record` and the own checks ran on that database.
-- **Not done:** one `make signoff` from a clean checkout of the closing commit, end to end. The
-  main line holds 0c16531's RTL, constraints and flow with 53de7c9's ECO; the stages before the ECO
-  repeated 70e8fbc's placement and the trial's tree by their logs.
+That run repeated the earlier run of the same RTL and flow (0c16531 routed, its ECO again with
+53de7c9's hold guard) figure for figure, apart from a few micrometres of wire. The committed views
+(3fdaf40) are that earlier run's, and sign-off's `rebuilt` check passes on them against this run's.
 
 The project's own desired-tone test still fails (-22.6 dB at +140 MHz, `make desired-tone` run again
 on this commit) and stays listed. Release 1.0 is commit 768b8de (doc/release.rst).
@@ -91,9 +84,9 @@ Weaknesses seen and left, with figures from the closing run:
 
 ## Targets and results
 
-Figures from the closing run (runs/signoff.rst): sign-off figures from `signoff run` on the ECO's
-final database of 0c16531's routed layout with 53de7c9's ECO and the views of 3fdaf40, own figures
-from the checks on that database. SRAM paths and power rest on the fakeram typical-only Liberty
+Figures from the closing run (runs/signoff.rst): `make signoff` from a clean clone of f447304,
+sign-off figures from its `signoff run` on the ECO's final database, own figures from its checks on
+that database. SRAM paths and power rest on the fakeram typical-only Liberty
 model with 10% derates, so their slow and fast figures are estimates.
 
 | target | specification | result | run |
