@@ -864,3 +864,14 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - integration.rst (scan): 36 buffer stages, latest 5,014.2 ps
+   * - CI on a clean clone with an empty HOME and an environment cleared to PATH, FLOW_HOME and
+       PYTHON_EXE, beside an 8-thread timing session for its first three minutes
+     - f447304
+     - .ci/run (make ci)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - README (15.0 minutes, pass)

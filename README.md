@@ -113,7 +113,7 @@ model with 10% derates, so their slow and fast figures are estimates.
 | cells | 115,000 (specification's limit); about 50,000 in the requirements' estimate | 114,252 at synthesis, 122,256 placed (TAPS 4) | sign-off size, closing run |
 | die area | 45,000 um2 at most | 259.20 x 173.34 um, 44,930 um2 | sign-off size, closing run |
 | utilization | 54% at synthesis | 54.1% at synthesis, 59.2% routed | checks/layout, closing run |
-| CI time | 20 minutes | 14.8 minutes on 125d203, nothing else running; 16.3 minutes on 6564bd4 beside the closing run's clock-tree stage | `.ci/run` on clean clones with an empty HOME |
+| CI time | 20 minutes | 15.0 minutes on f447304, the closing run's commit; 14.8 minutes on 125d203, nothing else running | `.ci/run` on clean clones with an empty HOME |
 
 The requirements estimated about 50,000 cells; the measured count at the lowest accepted tap count
 is 114,252 in the closing run, broken down by unit in `doc/plan.rst` (from an earlier synthesis of
@@ -145,10 +145,11 @@ rumur (Debian package `rumur`) runs the protocol models.
 | `make unit-place UNIT=name`, `make unit-timing UNIT=name` | one unit placed alone and timed, for quick timing work |
 
 `.ci/run` on a clean clone with an empty HOME and an environment cleared to PATH, FLOW_HOME and
-PYTHON_EXE passed on 125d203 in **14.8 minutes** (888 s, global placement 265 s) with nothing else
-running; only the README and records under runs/ changed after it. It passed on 6564bd4 in 16.3 minutes (976 s), beside the
-closing run's clock-tree stage; 6564bd4 holds the closing run's RTL, constraints and flow. Earlier times, on the RTL before the rtl fix: 14.4 minutes on 1375e94 and 16.4 minutes
-on b56e983, each with nothing else running; 20.5 minutes on 8dae0a1, also idle, which is over the
-20-minute aim by 27 s. The time varies with the machine more than with the commit.
+PYTHON_EXE passed on f447304, the closing run's commit, in **15.0 minutes** (902 s), with an
+8-thread timing session beside its first three minutes. Only records changed after it. It passed on
+125d203 in 14.8 minutes (888 s, global placement 265 s) with nothing else running, and on 6564bd4
+in 16.3 minutes (976 s) beside a clock-tree stage. Earlier times, on the RTL before the rtl fix:
+14.4 minutes on 1375e94 and 16.4 minutes on b56e983, each with nothing else running; 20.5 minutes
+on 8dae0a1, also idle, which is over the 20-minute aim by 27 s. The time varies with the machine more than with the commit.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
