@@ -150,6 +150,7 @@ PYTHON_EXE passed on f447304, the closing run's commit, in **15.0 minutes** (902
 125d203 in 14.8 minutes (888 s, global placement 265 s) with nothing else running, and on 6564bd4
 in 16.3 minutes (976 s) beside a clock-tree stage. Earlier times, on the RTL before the rtl fix:
 14.4 minutes on 1375e94 and 16.4 minutes on b56e983, each with nothing else running; 20.5 minutes
-on 8dae0a1, also idle, which is over the 20-minute aim by 27 s. The time varies with the machine more than with the commit.
+on 8dae0a1, also idle, which is over the 20-minute aim by 27 s. The time varies with the machine
+more than with the commit.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
