@@ -350,6 +350,27 @@ def case_config(trained):
     return scenario
 
 
+# the strong packet leaves the upper envelope resting at 2^DECAY_SHIFT - 1, and ENVELOPE_MIN is set
+# to that value, so the weak packet, whose peaks stay below it, is detected on the resting value alone
+ENVELOPE_REST = 63
+WEAK_LEVEL = 30.0
+
+
+def case_envelope(trained):
+    samples = 4800
+    scenario = Scenario("envelope", 0, samples, 71)
+    scenario.desired_signal(0, samples)
+    scenario.packet(1, 100, 500)
+    scenario.stretch(500, 1200)
+    scenario.packet(1, 1200, samples, WEAK_LEVEL)
+    untrained = [trained[0], [(0, 0)] * model.STORE_SLOTS]
+    scenario.config(0, *set_write(0, untrained), load_command(), register_write("mu_shift", 4),
+                    register_write("train_cycles", 2048), register_write("decay_shift", 6),
+                    register_write("envelope_min", ENVELOPE_REST), register_write("control", 0x1))
+    scenario.config(900, register_write("control", 0x3))
+    return scenario
+
+
 # expectations
 
 def completed(result):
@@ -435,6 +456,25 @@ def check_config(result):
     return problems
 
 
+def check_envelope(result):
+    done = completed(result)
+    if [training.reference for training in done] != [1] or aborted(result):
+        return ["expected one completed training of the upper reference"]
+    problems = []
+    m = done[0].m_det
+    o_i, o_q = result.trace["oU"]
+    peak = int(np.max(np.maximum(np.abs(o_i[m:]), np.abs(o_q[m:]))))
+    if result.trace["EU"][m] != ENVELOPE_REST or peak >= ENVELOPE_REST:
+        problems.append("the detection at m = %d does not rest on the envelope floor (envelope %d, peak %d)"
+                        % (m, result.trace["EU"][m], peak))
+    compared = sum(result.compare[done[0].mask_end // 2 + 1:])
+    if compared < 64:
+        problems.append("only %d words compared after the training" % compared)
+    if result.strobes:
+        problems.append("unexpected strobes")
+    return problems
+
+
 CASE_CHECKS = {
     "reset_start": check_plain,
     "wide_workload": check_plain,
@@ -444,6 +484,7 @@ CASE_CHECKS = {
     "gain_abort": check_gain_abort,
     "backoff": check_backoff,
     "config": check_config,
+    "envelope": check_envelope,
 }
 
 
@@ -458,6 +499,7 @@ def build_cases(taps):
         case_gain_abort(trained),
         case_backoff(trained),
         case_reset_start(trained),
+        case_envelope(trained),
     ]
 
 
@@ -521,7 +563,7 @@ def generate(folder, taps, quiet=False):
         stimulus = scenario.stimulus()
         if stimulus[0][0] != 1:
             problems.append("%s: sample 0 is not valid" % scenario.name)
-        result = model.simulate(*stimulus, scenario.words, taps=taps)
+        result = model.simulate(*stimulus, scenario.words, taps=taps, keep_trace=True)
         found = CASE_CHECKS[scenario.name](result)
         found += result.warnings
         found += check_stretches(scenario, *stimulus)
