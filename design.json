@@ -94,6 +94,7 @@
       "+test=narrow_training",
       "+test=config",
       "+test=gain_abort",
+      "+test=envelope",
       "+test=backoff",
       "+test=switch",
       "+test=backpressure",

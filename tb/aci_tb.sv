@@ -1580,6 +1580,7 @@ module aci_tb;
       end
       "config": test_config();
       "gain_abort": test_case("gain_abort");
+      "envelope": test_case("envelope");
       "backoff": test_backoff();
       "switch": test_switch();
       "backpressure": test_backpressure();
