@@ -188,15 +188,14 @@ own review and are listed here as F10 to F15.
        sign-off does, so the flow repairs the paths between the trees.
      - checks/clock_tree in ``shift``; sign-off hold in ``shift`` at SS and FF.
 
-On the closing run (runs/signoff.rst: a clean ``make signoff`` of f447304, which repeated the run
-of 0c16531 with 53de7c9's ECO) F10 to F15 hold: insertion is 325.2 ps in ``wide`` and 327.8 ps in
-``narrow`` at SS, register skew 54.1 ps in ``wide`` and ``narrow`` and 73.5 ps in ``shift`` over
-both trees, and setup and hold pass in
-every mode at every corner (setup in ``wide`` at SS by 0.07 ps, hold at FF by 0.39 ps). On the run
-of da1ce96 insertion was 347.0 ps and skew 74.6 ps, both resting on one level-5 net that also fed
-an SRAM's clock buffer; larger tree buffers took the insertion down (runs/clock_tree.rst). On the
-earlier closing run (02972ad) setup in ``wide`` at SS missed by
-0.2 ps, and one port path, ``scan_in[2]`` into chain 2's first flop, missed hold in ``shift`` by
-7.1 ps at FF, because the placement estimate overstated its wire; the flow now budgets that port
-40 ps earlier (runs/clock_tree.rst). On the release run (768b8de) F15 missed hold by 11.9 ps at SS
-and 12.9 ps at TT on up to 133 endpoints.
+On the run of release 1.1 (runs/signoff.rst: a clean ``make signoff`` of e7ec661, which repeated the
+closing run of f447304 and the run of 0c16531 with 53de7c9's ECO) F10 to F15 hold: insertion is
+325.2 ps in ``wide`` and 327.8 ps in ``narrow`` at SS, register skew 54.1 ps in ``wide`` and
+``narrow`` and 73.5 ps in ``shift`` over both trees, and setup and hold pass in every mode at every
+corner (setup in ``wide`` at SS by 0.07 ps, hold at FF by 0.39 ps). On the run of da1ce96 insertion
+was 347.0 ps and skew 74.6 ps, both resting on one level-5 net that also fed an SRAM's clock buffer;
+larger tree buffers took the insertion down (runs/clock_tree.rst). On the earlier closing run
+(02972ad) setup in ``wide`` at SS missed by 0.2 ps, and one port path, ``scan_in[2]`` into chain 2's
+first flop, missed hold in ``shift`` by 7.1 ps at FF, because the placement estimate overstated its
+wire; the flow now budgets that port 40 ps earlier (runs/clock_tree.rst). On the run of release 1.0
+(768b8de) F15 missed hold by 11.9 ps at SS and 12.9 ps at TT on up to 133 endpoints.

@@ -12,12 +12,12 @@ Source run
 ----------
 
 Every figure from a layout run stands in the tables under Figures, each naming the run that made it,
-so that a new run replaces them in one place. The source run is the closing run (runs/signoff.rst):
-``make signoff`` from a clean checkout of commit f447304 with an empty build folder, end to end, on
-which sign-off gives SIGNOFF PASS. It repeated the earlier run of the same RTL and flow (0c16531
-routed, its ECO again with 53de7c9's hold guard) figure for figure. The views under views/ are from
-that earlier run's final database (3fdaf40), and sign-off's ``rebuilt`` check passes on them against
-the closing run's. Release 1.0 (768b8de, doc/release.rst) came before it.
+so that a new run replaces them in one place. The source run is the run of release 1.1
+(doc/release.rst, runs/signoff.rst): ``make signoff`` from a clean checkout of commit e7ec661 with an
+empty build folder, end to end, on which sign-off gives SIGNOFF PASS. The views under views/ are
+from that run's final database, and sign-off's ``rebuilt`` check passes on them. e7ec661 holds the
+RTL, constraints and flow of the closing run (f447304), and that run gave the same figures. Release
+1.0 (768b8de) is superseded and must not be integrated.
 
 Outline and layers
 ------------------
@@ -477,9 +477,9 @@ The core flops are ordered by clock branch, that is by the cell that drives thei
 stitching (a unit clock gate, or the mux's OR for ungated flops), with the branches in the order of
 that cell's name. Within a branch they follow a serpentine over 10 um bands from the south-west
 corner, eastwards on even bands and westwards on odd ones. Chain 0 takes the first seventh of that
-order, chain 1 the next, and so on. Chain 7 takes the baseband flops in the same serpentine. The
-source run stitched the core flops in one serpentine over the whole core, without the grouping by
-branch. The scan chain DEF lists every chain flop by flop.
+order, chain 1 the next, and so on. Chain 7 takes the baseband flops in the same serpentine. In
+the source run the stitching found 28 core clock branches (``scan: 28 core clock branches`` in the
+global placement log). The scan chain DEF lists every chain flop by flop.
 
 SDFH has only a QN output, so every stage inverts. A bit leaves ``scan_out`` inverted when its
 chain's length is odd. The flops of the two-flop synchronizers stay plain flops, and flops with
@@ -495,7 +495,7 @@ is low and samples ``scan_out`` just before the rising edge. shift.sdc times eve
 
 No sign-off mode times ``scan_en`` itself either. The flow does: its SDC budgets ``scan_en`` 2000 ps
 of the 5000 ps ``scan_clk`` period against the core registers' mean arrival, and repairs it. On the
-closing run's final database, with its SPEF at SS (``make scan-en-timing``), ``scan_en`` reaches the
+release run's final database, with its SPEF at SS (``make scan-en-timing``), ``scan_en`` reaches the
 16,264 scan enables through up to 36 buffer stages, the latest at 5,014.2 ps from the ``scan_clk``
 edge at the port (the reference register's clock latency and the 2000 ps budget included), and
 meets that budget by 174.1 ps (251.0 ps on da1ce96's, runs/clock_tree.rst).
@@ -564,7 +564,7 @@ the layout leaves it empty below M5.
 Figures
 -------
 
-All figures from layout runs stand here, from the closing run (Source run above, runs/signoff.rst):
+All figures from layout runs stand here, from the release 1.1 run (Source run above, runs/signoff.rst):
 ``signoff run`` on its final database, and the own checks on it. Figures that rest on the
 typical-only fakeram Liberty model (with 10% derates) are marked as estimates: the SRAM clock pins
 and SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at that power.

@@ -875,3 +875,49 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - README (15.0 minutes, pass)
+   * - testbench case ``envelope`` for the estimator's surviving mutant: lock, design, bench,
+       coverage and mutants checks
+     - e7ec661
+     - signoff --only lock,design,bench,coverage,mutants
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - mutants.rst: bench 12 runs pass, mutants 28 of 30 and 19 of 20, mutant 8 caught by
+       ``test=envelope``
+   * - CI on a clean clone with an empty HOME and an environment cleared to PATH, FLOW_HOME and
+       PYTHON_EXE, beside the release run's synthesis and placement
+     - e7ec661
+     - .ci/run (make ci)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - README (16.8 minutes, pass)
+   * - release 1.1: clean run of the release commit beside the specification's lock, empty build
+       folder, end to end
+     - e7ec661
+     - make signoff
+     - +0.07 (wide, SS, sign-off after five ECO rounds); -19.3 routed before the ECO
+     - 0
+     - +0.39 ps at FF (estimate, SRAM pin)
+     - 0
+     - 0 router violations; drc PASS
+     - cell area 17,487
+     - signoff.rst (release 1.1 run), release.rst: SIGNOFF PASS, 29 passed; checks/run_all.sh 6
+       of 6; LMS loop 8 cycles
+   * - ``scan_en`` against the flow's budget, on the release run's final database with its SPEF at
+       SS
+     - e7ec661
+     - make scan-en-timing
+     - +174.1 (``scan_en`` budget)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not recorded
+     - integration.rst (scan), release.rst: 36 buffer stages, latest 5,014.2 ps

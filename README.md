@@ -10,29 +10,33 @@ clips. The block is flat, in ASAP7, with ten SRAM macros, built with OpenROAD-fl
 
 ![layout](runs/layout.png)
 
-The picture is drawn from the final database of the closing run (f447304): placed cells in grey,
+The picture is drawn from the final database of the release 1.1 run (e7ec661): placed cells in grey,
 the ten SRAMs in blue, the keep-out for the RF synthesizer in the south-east corner in pink, the M8
 and M9 supply straps in orange and green, and the signal pins in black on the north and south edges.
 
 The specification is in `doc/plan.rst` (structure, arithmetic, clocking, resets, floorplan) and
-`doc/interface.rst` (ports, packets, registers, collisions). `doc/release.rst` records release 1.0. `doc/integration.rst` gives chip
-integration the clocks, budgets, pins, power, scan protocol and views. `doc/design_review.rst`
-keeps the review findings and the tests that cover them.
+`doc/interface.rst` (ports, packets, registers, collisions). `doc/release.rst` records release 1.1,
+the signed-off release that chip integration takes, and the superseded release 1.0.
+`doc/integration.rst` gives chip integration the clocks, budgets, pins, power, scan protocol and
+views. `doc/design_review.rst` keeps the review findings and the tests that cover them.
 
 ## Status
 
-Sign-off gives **SIGNOFF PASS: 29 passed** in `wide`, `narrow` and `shift` at SS, TT and FF, on one
-`make signoff` from a clean clone of f447304 with an empty build folder, end to end (03:50 to 06:49,
-runs/signoff.rst). No pending row is left but the project's own desired-tone miss below. The own
-checks (checks/run_all.sh, six of six), the LMS loop measurement (8 cycles) and the clock switch in
-RTL and on the netlist pass in the same run.
+**Release 1.1 is commit e7ec661, and it is signed off** (doc/release.rst). Sign-off gives **SIGNOFF
+PASS: 29 passed** in `wide`, `narrow` and `shift` at SS, TT and FF on the release run, one `make
+signoff` from a clean clone of e7ec661 with an empty build folder beside the specification's lock,
+end to end (11:31 to 14:35 on 26 December, runs/signoff.rst). The own checks (checks/run_all.sh, six
+of six), the LMS loop measurement (8 cycles) and the clock switch in RTL and on the netlist pass in
+the same run. The views under `views/` are the release run's, and sign-off's `rebuilt` check passes
+on them. Release 1.0 (768b8de) is superseded and was never signed off.
 
-That run repeated the earlier run of the same RTL and flow (0c16531 routed, its ECO again with
-53de7c9's hold guard) figure for figure, apart from a few micrometres of wire. The committed views
-(3fdaf40) are that earlier run's, and sign-off's `rebuilt` check passes on them against this run's.
+e7ec661 holds the RTL, constraints and flow of f447304, whose clean run (the closing run) signed off
+with the same figures, and adds one testbench run, `envelope`, which catches a mutant of the
+estimator that had survived (runs/mutants.rst). The commits after it change records and the
+committed views only.
 
 The project's own desired-tone test still fails (-22.6 dB at +140 MHz, `make desired-tone` run again
-on this commit) and stays listed. Release 1.0 is commit 768b8de (doc/release.rst).
+on e7ec661) and stays listed. No other pending row is left.
 
 What changed on the main line since 3f17405 (the last design that had signed off OPEN on rtl), each
 at a cause read on a run:
@@ -55,6 +59,10 @@ at a cause read on a run:
   takes every leaf. A leaf whose every sink lies beyond an SRAM moves its driver among them.
   Insertion is now 327.8 ps and clock slew 48.6 ps.
 - **ECO** (runs/eco.rst): the hold guard for a faster flavor is 10 ps, from 15.
+- **Testbench** (runs/mutants.rst): the mutant check left the estimator's decayed envelope with bit 0
+  stuck at 0 uncaught, although it moves the envelope's resting value and so a detection. The
+  twelfth bench run, `envelope`, detects a weak packet on the resting envelope alone and catches it
+  (e7ec661). The main draw is now caught 28 of 30.
 
 Open: the desired tone, from tests/units/band_splitter/desired_tone.py.
 
@@ -62,7 +70,7 @@ Open: the desired tone, from tests/units/band_splitter/desired_tone.py.
 |---|---|---|---|
 | desired tone | -22.6 dB at +140 MHz | the channel filter's transition band overlaps the desired channel's outer 40 MHz | yes (the project's own row; no sign-off check reads it) |
 
-Weaknesses seen and left, with figures from the closing run:
+Weaknesses seen and left, with figures from the release run:
 
 - **Setup margin.** Setup in `wide` at SS closes by 0.07 ps. The ECO stops as soon as no path fails.
 - **Hold margin.** Hold is +0.39 ps at FF, into SRAM bank 1's write-data pin (an estimate).
@@ -78,45 +86,49 @@ Weaknesses seen and left, with figures from the closing run:
   register tree also stay.
 - **rtl proof.** 17 of 50,447 compare points of sign-off's rtl check rest on 20,000 random cycles
   rather than a proof: squares' rows of the canceller's basis.
+- **`scan_en`** reaches the 16,264 scan enables through up to 36 buffer stages. On the release run's
+  final database at SS (`make scan-en-timing`) the latest arrives at 5,014.2 ps from the `scan_clk`
+  edge and meets the flow's 2000 ps budget by 174.1 ps. No sign-off mode times that net, so
+  doc/integration.rst asks the tester for two `scan_clk` periods after a change.
 - **Capture mode** is not timed.
 - **Yosys run to run.** Synthesis of the same RTL names a few output buffers differently between
   runs. The placement logs came out the same.
 
 ## Targets and results
 
-Figures from the closing run (runs/signoff.rst): `make signoff` from a clean clone of f447304,
+Figures from the release run (runs/signoff.rst): `make signoff` from a clean clone of e7ec661,
 sign-off figures from its `signoff run` on the ECO's final database, own figures from its checks on
 that database. SRAM paths and power rest on the fakeram typical-only Liberty
 model with 10% derates, so their slow and fast figures are estimates.
 
 | target | specification | result | run |
 |---|---|---|---|
-| throughput, wide and narrow | 1 sample/cycle | 1.0 and 1.0 | sign-off bench, closing run |
-| backoff latency | 7 cycles at most | 5 cycles | sign-off bench, closing run |
-| LMS loop latency | 9 cycles at most | 8 cycles | tests/units/lms_loop, closing run |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants, closing run |
-| coverage | 90% of lines and branches | 99.6% and 98.4% | sign-off coverage, closing run |
-| setup, SS | met | wide +0.07 ps, narrow +71.4 ps, shift +620.0 ps; TNS 0 | sign-off slack, closing run |
-| setup, TT and FF | met | wide +184.5 and +247.5 ps, narrow +232.5 and +313.2 ps, shift +673.6 and +703.7 ps | sign-off slack, closing run |
-| hold, every mode | met | +24.2 ps (SS), +12.3 ps (TT), +0.39 ps (FF, into an SRAM pin, an estimate) | sign-off slack, closing run |
-| insertion delay, SS | 350 ps at most in wide and narrow | 325.2 ps wide, 327.8 ps narrow, at SRAM 0 of the coefficient store (an estimate); shift 437.4 ps reported | checks/clock_tree, closing run |
-| skew | 80 ps at most | 54.1 ps in wide and narrow (SS), 73.5 ps in shift over both trees (FF); sign-off's figure 69.7 ps | checks/clock_tree and sign-off clocks, closing run |
-| clock slew | 60 ps at TT | 48.6 ps worst of 16,358 clock pins | sign-off clocks, closing run |
-| data slew | 320 ps | 313.6 ps worst (SS) | sign-off electrical, closing run |
-| clock switch | 8 slow cycles, no clipped pulse | 6.22 (SS) and 6.33 (FF) `adc_n` cycles on the netlist, 6.42 in RTL, no short pulse | checks/switch_sdf, tests/switch, closing run |
-| scan shift | every chain shifts | 8 chains, 16,264 flops, core chains 2,216 or 2,217, chain 7 751 on `bb_clk` | checks/scan, closing run |
-| four-state reset | no unknown control output | RTL and netlist pass, 7,198 output samples | checks/xprop, closing run |
-| routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | sign-off, closing run |
-| static IR drop | 3% per rail | 2.02% VDD, 1.98% VSS (estimate) | sign-off ir, closing run |
-| power | not bounded | 115.0 mW, workload in wide at TT (SRAMs 72.8 mW, an estimate; clock 8.9 mW) | sign-off power, closing run |
-| SLVT share | 32% at most | 9.0% of 122,256 placed cells | checks/layout, closing run |
-| cells | 115,000 (specification's limit); about 50,000 in the requirements' estimate | 114,252 at synthesis, 122,256 placed (TAPS 4) | sign-off size, closing run |
-| die area | 45,000 um2 at most | 259.20 x 173.34 um, 44,930 um2 | sign-off size, closing run |
-| utilization | 54% at synthesis | 54.1% at synthesis, 59.2% routed | checks/layout, closing run |
-| CI time | 20 minutes | 15.0 minutes on f447304, the closing run's commit; 14.8 minutes on 125d203, nothing else running | `.ci/run` on clean clones with an empty HOME |
+| throughput, wide and narrow | 1 sample/cycle | 1.0 and 1.0 | sign-off bench, release run |
+| backoff latency | 7 cycles at most | 5 cycles | sign-off bench, release run |
+| LMS loop latency | 9 cycles at most | 8 cycles | tests/units/lms_loop, release run |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, release run |
+| coverage | 90% of lines and branches | 99.6% and 98.4% | sign-off coverage, release run |
+| setup, SS | met | wide +0.07 ps, narrow +71.4 ps, shift +620.0 ps; TNS 0 | sign-off slack, release run |
+| setup, TT and FF | met | wide +184.5 and +247.5 ps, narrow +232.5 and +313.2 ps, shift +673.6 and +703.7 ps | sign-off slack, release run |
+| hold, every mode | met | +24.2 ps (SS), +12.3 ps (TT), +0.39 ps (FF, into an SRAM pin, an estimate) | sign-off slack, release run |
+| insertion delay, SS | 350 ps at most in wide and narrow | 325.2 ps wide, 327.8 ps narrow, at SRAM 0 of the coefficient store (an estimate); shift 437.4 ps reported | checks/clock_tree, release run |
+| skew | 80 ps at most | 54.1 ps in wide and narrow (SS), 73.5 ps in shift over both trees (FF); sign-off's figure 69.7 ps | checks/clock_tree and sign-off clocks, release run |
+| clock slew | 60 ps at TT | 48.6 ps worst of 16,358 clock pins | sign-off clocks, release run |
+| data slew | 320 ps | 313.6 ps worst (SS) | sign-off electrical, release run |
+| clock switch | 8 slow cycles, no clipped pulse | 6.22 (SS) and 6.33 (FF) `adc_n` cycles on the netlist, 6.42 in RTL, no short pulse | checks/switch_sdf, tests/switch, release run |
+| scan shift | every chain shifts | 8 chains, 16,264 flops, core chains 2,216 or 2,217, chain 7 751 on `bb_clk` | checks/scan, release run |
+| four-state reset | no unknown control output | RTL and netlist pass, 7,198 output samples | checks/xprop, release run |
+| routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | sign-off, release run |
+| static IR drop | 3% per rail | 2.02% VDD, 1.98% VSS (estimate) | sign-off ir, release run |
+| power | not bounded | 115.0 mW, workload in wide at TT (SRAMs 72.8 mW, an estimate; clock 8.9 mW) | sign-off power, release run |
+| SLVT share | 32% at most | 9.0% of 122,256 placed cells | checks/layout, release run |
+| cells | 115,000 (specification's limit); about 50,000 in the requirements' estimate | 114,252 at synthesis, 122,256 placed (TAPS 4) | sign-off size, release run |
+| die area | 45,000 um2 at most | 259.20 x 173.34 um, 44,930 um2 | sign-off size, release run |
+| utilization | 54% at synthesis | 54.1% at synthesis, 59.2% routed | checks/layout, release run |
+| CI time | 20 minutes | 16.8 minutes on e7ec661, the release commit, beside the release run; 14.8 minutes on 125d203, nothing else running | `.ci/run` on clean clones with an empty HOME |
 
 The requirements estimated about 50,000 cells; the measured count at the lowest accepted tap count
-is 114,252 in the closing run, broken down by unit in `doc/plan.rst` (from an earlier synthesis of
+is 114,252 in the release run, broken down by unit in `doc/plan.rst` (from an earlier synthesis of
 114,683 cells).
 
 ## Building and testing
@@ -145,8 +157,9 @@ rumur (Debian package `rumur`) runs the protocol models.
 | `make unit-place UNIT=name`, `make unit-timing UNIT=name` | one unit placed alone and timed, for quick timing work |
 
 `.ci/run` on a clean clone with an empty HOME and an environment cleared to PATH, FLOW_HOME and
-PYTHON_EXE passed on f447304, the closing run's commit, in **15.0 minutes** (902 s), with an
-8-thread timing session beside its first three minutes. Only records changed after it. It passed on
+PYTHON_EXE passed on e7ec661, the release commit, in **16.8 minutes** (1,008 s), beside the
+release run's synthesis and placement on 8 threads. Only records and the committed views changed
+after it. It passed on f447304 in 15.0 minutes (902 s) beside an 8-thread timing session, and on
 125d203 in 14.8 minutes (888 s, global placement 265 s) with nothing else running, and on 6564bd4
 in 16.3 minutes (976 s) beside a clock-tree stage. Earlier times, on the RTL before the rtl fix:
 14.4 minutes on 1375e94 and 16.4 minutes on b56e983, each with nothing else running; 20.5 minutes
