@@ -159,7 +159,7 @@ Verdict, with the check lines of sign-off and a few of its notes:
        ``adc_n`` cycles; RTL 736 of 736 cases from the narrow start and from the wide start, worst 6.42 cycles (limit 8)
    * - CI
      - ``.ci/run`` on a clean clone of e7ec661 with an empty HOME: pass, 16.8 minutes beside the
-       release run's synthesis and placement
+       release run's synthesis and placement; on a31787d, with the views and records, 16.1 minutes
 
 What is delivered
 ~~~~~~~~~~~~~~~~~

@@ -921,3 +921,14 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - integration.rst (scan), release.rst: 36 buffer stages, latest 5,014.2 ps
+   * - CI on a clean clone with an empty HOME and an environment cleared to PATH, FLOW_HOME and
+       PYTHON_EXE, nothing else running
+     - a31787d
+     - .ci/run (make ci)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - README (16.1 minutes, pass)

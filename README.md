@@ -125,7 +125,7 @@ model with 10% derates, so their slow and fast figures are estimates.
 | cells | 115,000 (specification's limit); about 50,000 in the requirements' estimate | 114,252 at synthesis, 122,256 placed (TAPS 4) | sign-off size, release run |
 | die area | 45,000 um2 at most | 259.20 x 173.34 um, 44,930 um2 | sign-off size, release run |
 | utilization | 54% at synthesis | 54.1% at synthesis, 59.2% routed | checks/layout, release run |
-| CI time | 20 minutes | 16.8 minutes on e7ec661, the release commit, beside the release run; 14.8 minutes on 125d203, nothing else running | `.ci/run` on clean clones with an empty HOME |
+| CI time | 20 minutes | 16.8 minutes on e7ec661, the release commit, beside the release run; 16.1 minutes on a31787d, nothing else running | `.ci/run` on clean clones with an empty HOME |
 
 The requirements estimated about 50,000 cells; the measured count at the lowest accepted tap count
 is 114,252 in the release run, broken down by unit in `doc/plan.rst` (from an earlier synthesis of
@@ -157,13 +157,13 @@ rumur (Debian package `rumur`) runs the protocol models.
 | `make unit-place UNIT=name`, `make unit-timing UNIT=name` | one unit placed alone and timed, for quick timing work |
 
 `.ci/run` on a clean clone with an empty HOME and an environment cleared to PATH, FLOW_HOME and
-PYTHON_EXE passed on e7ec661, the release commit, in **16.8 minutes** (1,008 s), beside the
-release run's synthesis and placement on 8 threads. Only records and the committed views changed
-after it. It passed on f447304 in 15.0 minutes (902 s) beside an 8-thread timing session, and on
-125d203 in 14.8 minutes (888 s, global placement 265 s) with nothing else running, and on 6564bd4
-in 16.3 minutes (976 s) beside a clock-tree stage. Earlier times, on the RTL before the rtl fix:
-14.4 minutes on 1375e94 and 16.4 minutes on b56e983, each with nothing else running; 20.5 minutes
-on 8dae0a1, also idle, which is over the 20-minute aim by 27 s. The time varies with the machine
-more than with the commit.
+PYTHON_EXE passed on e7ec661, the release commit, in **16.8 minutes** (1,008 s), beside the release
+run's synthesis and placement on 8 threads, and on a31787d, which adds the release run's views and
+records, in 16.1 minutes (968 s) with nothing else running. It passed on f447304 in 15.0 minutes
+(902 s) beside an 8-thread timing session, and on 125d203 in 14.8 minutes (888 s, global placement
+265 s) with nothing else running, and on 6564bd4 in 16.3 minutes (976 s) beside a clock-tree stage.
+Earlier times, on the RTL before the rtl fix: 14.4 minutes on 1375e94 and 16.4 minutes on b56e983,
+each with nothing else running; 20.5 minutes on 8dae0a1, also idle, which is over the 20-minute aim
+by 27 s. The time varies with the machine more than with the commit.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
