@@ -42,11 +42,12 @@ Survivors
        cycle. ``first_sample`` is therefore always read exactly two cycles after it is written, and
        the value read is the value written.
    * - main draw, mixer_output.v line 31: the down-mix saturation test stuck at 1
-     - No output can change after the first cycle. For 12-bit data and every entry of the
+     - No output can change once reset is released. For 12-bit data and every entry of the
        ``FREQUENCY`` 4 table, ``|i c - q s|`` is at most 2048 x 2891 (the largest ``|cos| + |sin|``,
        at 1370 and -1521), which is 5,782 after the 10-bit shift and rounding, and saturation starts
-       at 8,192. Only the power-up contents of the product registers can reach it, and they are
-       replaced on the first clock edge, long before reset is released.
+       at 8,192. Only the power-up contents of the table, product and sum registers can reach it.
+       They load on every edge, so real products fill them within three edges, long before reset
+       is released.
    * - control draw, coefficient_store.v line 120: the load's last step inverted
      - The output can move only inside a load's window, which the specification leaves free. With
        ``TAPS`` 4 all four taps of a set sit in its first word, so a load that stops after one step
