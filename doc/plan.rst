@@ -310,20 +310,23 @@ The estimator works on each reference's operands ``o[m]``::
     a[m] = max(|oi[m]|, |oq[m]|)
     pw[m] = oi[m]^2 + oq[m]^2
     S[m] = S[m-1] + ((pw[m] - S[m-1]) >>> 3)                      short-window power
-    P[m] = P[m-1] + ((pw[m] - P[m-1]) >>> POWER_SHIFT)            power floor, held while packet[m-1]
+    P[m] = P[m-1] + ((pw[m] - P[m-1]) >>> POWER_SHIFT)            power floor, held while low[m-1] < 256
     E[m] = max(a[m], E[m-1] - (E[m-1] >>> DECAY_SHIFT))           envelope
     packet[m] = S[m] > (P[m] << DETECT_SHIFT) and E[m] >= ENVELOPE_MIN
+    low[m] = 0 if packet[m] else min(low[m-1] + 1, 256)           256 from reset
 
-A detection on reference ``t`` is a rising edge of ``packet``. When no training is active and
-``train_enable`` is set, it starts a training of reference ``t`` at ``m_det``. If both references
-detect at the same ``m``, the lower one trains. A detection during a training is ignored, and a
-reference whose packet is still present needs ``packet`` to fall and rise again before it can start
-another training.
+A reference is quiet at ``m`` when ``low[m]`` is 256, that is when ``packet`` has been low for the
+last 256 samples. A detection on reference ``t`` at ``m`` is ``packet[m]`` on a reference that was
+quiet at ``m - 1``: the start of a new packet. Within a packet ``packet`` falls only for a dip of
+``E`` or ``S`` of a few samples, so a packet that is still present is detected once. The floor is
+held from the detection until the reference is quiet again, so it keeps its level from before the
+packet, and after the packet ``S`` falls back to that level and ``E`` decays, so ``packet`` stays
+low. 256 samples are 0.43 us in wide and 0.85 us in narrow, far less than the gap between two
+packets on one channel.
 
-Note that the floor shifts make both integrators settle in steps. In silence ``P`` falls by one a
-sample once it is below ``2^POWER_SHIFT``, and ``E`` stops at ``2^DECAY_SHIFT - 1``. After a packet
-that began over a floor of a few tens, ``P`` can reach 0 before ``S`` does, so ``packet`` can fall
-and rise again in silence. This is the specified behaviour, and the RTL must not filter it.
+When no training is active and ``train_enable`` is set, a detection on reference ``t`` starts a
+training of reference ``t`` at ``m_det``. If both references detect at the same ``m``, the lower one
+trains. A detection during a training is ignored.
 
 Capture takes ``B = floor(TRAIN_CYCLES / 2048)`` blocks of 1,024 records. When ``B`` is 0, a
 detection starts no training. The training takes ``B``, ``two_passes``, ``MU_SHIFT`` and the

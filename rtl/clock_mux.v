@@ -12,7 +12,7 @@ module clock_mux (
 
     wire       mode_sync;
     reg        select_narrow_q;
-    reg  [2:0] hold_count;
+    reg  [1:0] hold_count;
     wire       mux_select;
     wire       wide_request;
     wire       narrow_request;
@@ -27,15 +27,17 @@ module clock_mux (
     // mode select in core
     sync_2ff u_mode_sync (.clk(core), .rst_n(1'b1), .d(mode_narrow), .q(mode_sync));
 
+    // a new select holds through the old branch's last two pulses, which its synchronizer still
+    // passes, so it can change again from the new branch's first pulse, once that switch is complete
     always @(posedge core) begin
         if (core_reset) begin
             select_narrow_q <= mode_sync;
-            hold_count <= 3'd0;
-        end else if (hold_count != 3'd0) begin
-            hold_count <= hold_count - 3'd1;
+            hold_count <= 2'd0;
+        end else if (hold_count != 2'd0) begin
+            hold_count <= hold_count - 2'd1;
         end else if (mode_sync != select_narrow_q) begin
             select_narrow_q <= mode_sync;
-            hold_count <= 3'd7;
+            hold_count <= 2'd2;
         end
     end
 

@@ -44,6 +44,8 @@ module coefficient_store (
     reg  [7:0]   sram_address;
     reg  [127:0] sram_write_data0;
     reg  [127:0] sram_write_data1;
+    reg          second_word;
+    wire [1:0]   sram_select;
     wire [127:0] sram_read_data0;
     wire [127:0] sram_read_data1;
 
@@ -158,8 +160,11 @@ module coefficient_store (
             sram_address <= 8'd0;
             sram_write_data0 <= 128'd0;
             sram_write_data1 <= 128'd0;
+            second_word <= 1'b0;
         end else begin
             sram_address <= {active_set, active_step[0]};
+            second_word <= active_step[0] &
+                (active_operation == OPERATION_WRITE || active_operation == OPERATION_WRITEBACK);
             case (active_operation)
                 OPERATION_WRITEBACK: begin
                     sram_enable <= {active_reference, ~active_reference};
@@ -185,9 +190,14 @@ module coefficient_store (
         end
     end
 
+    // a core reset stops the clock between the two words of a write, and the first edge after it
+    // still presents the registered word: a first word is dropped then and a second one written, so
+    // the set is written whole or not at all
+    assign sram_select = sram_enable & {2{~reset | second_word}};
+
     sram_256x128 u_sram_0 (
         .clk(clk),
-        .enable(sram_enable[0]),
+        .enable(sram_select[0]),
         .write(sram_write[0]),
         .address(sram_address),
         .write_data(sram_write_data0),
@@ -196,7 +206,7 @@ module coefficient_store (
 
     sram_256x128 u_sram_1 (
         .clk(clk),
-        .enable(sram_enable[1]),
+        .enable(sram_select[1]),
         .write(sram_write[1]),
         .address(sram_address),
         .write_data(sram_write_data1),

@@ -39,7 +39,7 @@ module estimator (
     reg  [47:0] short_power;
     reg  [47:0] floor_power;
     reg  [23:0] envelope;
-    reg  [1:0]  packet;
+    reg  [17:0] low_count;
 
     wire        current;
     wire [23:0] short_old;
@@ -48,12 +48,14 @@ module estimator (
     wire [11:0] envelope_next;
     wire [30:0] threshold;
     wire        packet_now;
+    wire [8:0]  low_old;
+    wire [8:0]  low_next;
 
     reg  [24:0] short_change;
     reg  [24:0] floor_change;
     reg  [11:0] envelope_decayed;
     reg  [11:0] amplitude_4;
-    reg         hold_floor;
+    reg  [8:0]  low_4;
     reg         tag_4;
     reg         valid_4;
 
@@ -125,12 +127,16 @@ module estimator (
     assign threshold = {7'd0, floor_old} << detect_shift;
     assign packet_now = ({7'd0, short_old} > threshold) & (envelope_old >= envelope_min);
 
+    // samples since packet was last high, saturating at 256, when the reference is quiet
+    assign low_old = current ? low_count[17:9] : low_count[8:0];
+    assign low_next = packet_now ? 9'd0 : (low_old[8] ? 9'd256 : low_old + 9'd1);
+
     always @(posedge clk) begin
         short_change <= {1'b0, power} - {1'b0, short_old};
         floor_change <= {1'b0, power} - {1'b0, floor_old};
         envelope_decayed <= envelope_old - (envelope_old >> decay_shift);
         amplitude_4 <= amplitude;
-        hold_floor <= packet_now;
+        low_4 <= low_next;
         tag_4 <= current;
     end
 
@@ -146,13 +152,13 @@ module estimator (
             if (tag_3[1]) begin
                 sample_index <= sample_index + 6'd1;
             end
-            detect <= tag_3[0] & packet_now & ~packet[current];
+            detect <= tag_3[0] & packet_now & low_old[8];
             detect_upper <= current;
             detect_index <= sample_index - 6'd1;
         end
     end
 
-    // second half: S, P, E and packet of this reference
+    // second half: S, P, E and the low count of this reference
     assign envelope_next = (amplitude_4 > envelope_decayed) ? amplitude_4 : envelope_decayed;
     assign short_step = $signed(short_change) >>> 3;
     assign floor_step = $signed(floor_change) >>> power_shift;
@@ -162,22 +168,22 @@ module estimator (
             short_power <= 48'd0;
             floor_power <= 48'd0;
             envelope <= 24'd0;
-            packet <= 2'd0;
+            low_count <= {2{9'd256}};
         end else if (valid_4) begin
             if (tag_4) begin
                 short_power[47:24] <= short_power[47:24] + short_step[23:0];
-                if (!hold_floor) begin
+                if (low_4[8]) begin
                     floor_power[47:24] <= floor_power[47:24] + floor_step[23:0];
                 end
                 envelope[23:12] <= envelope_next;
-                packet[1] <= hold_floor;
+                low_count[17:9] <= low_4;
             end else begin
                 short_power[23:0] <= short_power[23:0] + short_step[23:0];
-                if (!hold_floor) begin
+                if (low_4[8]) begin
                     floor_power[23:0] <= floor_power[23:0] + floor_step[23:0];
                 end
                 envelope[11:0] <= envelope_next;
-                packet[0] <= hold_floor;
+                low_count[8:0] <= low_4;
             end
         end
     end

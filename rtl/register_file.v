@@ -56,7 +56,7 @@ module register_file (
                     two_passes <= data[2];
                 end
                 16'h0001: begin
-                    if (data <= 32'd11) begin
+                    if (data[3:0] <= 4'd11) begin
                         plan <= data[3:0];
                     end
                 end

@@ -94,7 +94,7 @@ scheme = "synchroniser"
 from = ["u_clock_mux.select_narrow_q"]
 to = ["u_clock_mux.narrow_sync_0", "u_clock_mux.wide_sync_0"]
 gated_by = ["u_clock_mux.narrow_sync_1", "u_clock_mux.wide_sync_1", "mode_narrow"]
-reason = "the registered select, from the live branch's clock into the idle branch's enable synchronizer; it changes at most once in 8 core cycles"
+reason = "the registered select, from the live branch's clock into the idle branch's enable synchronizer; it holds through the old branch's last two pulses and changes again only from the new branch's first pulse"
 
 # hand-off views, committed from make views on the signed-off database by make views-update
 [[rebuilt]]
