@@ -143,13 +143,16 @@ The output sample ``m`` is the residual ``e[m]``. Word ``j`` holds samples ``2j`
    * - 63:48
      - Q of sample 2j + 1
 
-Word 0 carries samples 0 and 1 of the stream that started with the first valid ADC sample after
-the core reset (plan, Arithmetic). One word is made every 4 ``core`` cycles, so the link carries
+Word 0 carries samples 0 and 1 of the stream that starts with the first sample with ``adc_valid``
+high that the port register captures at or after the edge that launches the reset strobe (plan,
+Arithmetic). One word is made every 4 ``core`` cycles, so the link carries
 300 Mword/s in ``wide`` and 150 Mword/s in ``narrow``. The ``core`` to ``bb_clk`` path holds 20 words (a 16-word FIFO, a one-word holding register on the
 ``core`` side and a 3-word output queue). A word that finds it full is discarded, and the stream
 continues, in order, with the next word that fits. Because freed entries reach the ``core`` side
 through the pointer synchronizer, ``smp_ready`` can be low for up to 14 word periods without loss
-in ``wide``, which the testbench checks.
+in either mode, which the testbench checks. With ``smp_ready`` high and the path empty, word ``j`` is
+offered 24 ``core`` cycles and 4 to 5 ``bb_clk`` cycles after the port register captures ADC sample
+``4j + 2``, the newest sample it depends on.
 
 Configuration packets
 ---------------------
@@ -207,7 +210,10 @@ either side:
   drops a partly received packet, so the first word after the reset is taken as a header.
 
 A set write takes effect only when all 8 payload words have arrived, so a cut set write never
-changes a set.
+changes a set. The configuration FIFO holds 8 words. With no earlier word in the FIFO and no set
+write waiting for the SRAMs, the decoder takes a word at the fourth or fifth ``core`` edge after the
+``bb_clk`` edge that transfers it, and a register write holds its new value from the next ``core``
+edge.
 
 Set write payload
 ~~~~~~~~~~~~~~~~~
@@ -305,7 +311,8 @@ Backoff
 
 The magnitude of ADC sample ``n`` is ``a = max(|adc_i|, |adc_q|)``, or 0 when ``adc_valid`` is low,
 with ``|-2048| = 2048``. The backoff unit works on every ``core`` cycle from the end of the core
-reset, whether or not the sample stream has started. In each cycle, in this order:
+reset, starting with the sample that the port register captures at the edge that launches the reset
+strobe, whether or not the sample stream has started. In each cycle, in this order:
 
 1. If ``a >= ATTACK_LEVEL`` and the holdoff count is 0: the code becomes
    ``min(63, code + ATTACK_STEP)``, the holdoff count is set to ``ATTACK_HOLDOFF``, the release
@@ -313,8 +320,8 @@ reset, whether or not the sample stream has started. In each cycle, in this orde
 2. Otherwise the holdoff count, if not 0, falls by 1. If ``a < RELEASE_LEVEL`` and the code is
    above 0, the release count rises by 1, else it becomes 0. When the code is above 0 and the
    release count is then ``HOLD_CYCLES`` or more, the count becomes 0, the code falls by 1 and a
-   strobe is sent. A ``HOLD_CYCLES`` of 0 therefore acts as 1, and a lowered ``HOLD_CYCLES`` acts in
-   the next cycle.
+   strobe is sent. With a ``HOLD_CYCLES`` of 0 the code therefore falls in every cycle without an
+   attack while it is above 0, whatever ``a``. A lowered ``HOLD_CYCLES`` acts in the next cycle.
 
 A strobe is sent with the new code exactly 5 cycles after the edge that captured the sample at the
 port register. An attack that does not change the code (at 63) still sends a strobe.
@@ -339,7 +346,10 @@ loaded into them:
 
 A load takes effect within 16 ``core`` cycles of its cause. The canceller uses new taps from the
 sample at which they are written, so output samples around a load or during a training are not
-given exactly. Every sample computed after the last tap change is.
+given exactly. Every sample computed after the last tap change is. After a training, every output
+sample from ``m_det + 16 + 1024 B + R / 2 + 64`` on is given exactly. Here ``m_det`` is the
+decimated sample of the detection that started it, ``B`` is ``floor(TRAIN_CYCLES / 2048)``, and
+``R`` is 1,024 with one pass and 2,032 with two.
 
 Where requests meet
 -------------------
@@ -378,7 +388,9 @@ Where requests meet
      - ``core`` stops, ``cfg_ready`` and ``smp_valid`` fall within 3 ``bb_clk`` cycles, both
        FIFOs are flushed, a cut packet is discarded; after the reset the registers hold their
        reset values, the current set (plan 0, gain 0) is loaded, one strobe with code 0 is sent,
-       and the sample stream restarts at word 0 with the first valid ADC sample
+       and the sample stream restarts at word 0 with the first valid ADC sample; a core reset
+       leaves the coefficient sets as they are, and a set write or write-back that the store has
+       begun is done whole or not at all
    * - baseband reset alone, in mid-traffic
      - ``cfg_ready`` and ``smp_valid`` are low while ``bb_rst_n`` is low and for 16 ``bb_clk``
        edges after it, both FIFOs are flushed, words in flight are lost, a partly received packet
