@@ -72,6 +72,7 @@ model:
 
 check-cases:
 	$(PYTHON) model/make_cases.py --check
+	$(PYTHON) tests/retrain/make_case.py --check
 
 unit-tests:
 	tests/switch/run.sh

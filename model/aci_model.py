@@ -23,6 +23,7 @@ LMS_DELAY = 6
 SET_COUNT = 96
 STORE_SLOTS = 8
 LOAD_LIMIT = 16
+QUIET_SAMPLES = 256
 
 # not-compared windows in decimated samples. The lead covers the RTL pipeline from the port
 # to the canceller, which the arithmetic leaves open.
@@ -147,16 +148,16 @@ def operands(r):
 def estimator(o, registers):
     o_i, o_q = o
     count = len(o_i)
-    trace = {name: np.zeros(count, dtype=np.int64) for name in ("S", "P", "E", "packet")}
+    trace = {name: np.zeros(count, dtype=np.int64) for name in ("S", "P", "E", "packet", "detect")}
     short = floor = envelope = 0
-    packet = False
+    low = QUIET_SAMPLES
     for m in range(count):
         n = 2 * m
         magnitude = max(abs(int(o_i[m])), abs(int(o_q[m])))
         power = int(o_i[m]) ** 2 + int(o_q[m]) ** 2
 
         short += (power - short) >> 3
-        if not packet:
+        if low == QUIET_SAMPLES:
             floor += (power - floor) >> int(registers["power_shift"][n])
         envelope = max(magnitude, envelope - (envelope >> int(registers["decay_shift"][n])))
         packet = (short > (floor << int(registers["detect_shift"][n]))
@@ -166,6 +167,8 @@ def estimator(o, registers):
         trace["P"][m] = floor
         trace["E"][m] = envelope
         trace["packet"][m] = packet
+        trace["detect"][m] = packet and low == QUIET_SAMPLES
+        low = 0 if packet else min(low + 1, QUIET_SAMPLES)
     return trace
 
 
@@ -556,10 +559,8 @@ def simulate(valid, adc_i, adc_q, words, taps=4, config_delay=2, load_delay=LOAD
 
         # detection
         enabled = bool(control >> 1 & 1)
-        rising = [bool(detector[t]["packet"][m]) and not (m > 0 and detector[t]["packet"][m - 1])
-                  for t in range(2)]
         for t in range(2):
-            if not rising[t]:
+            if not detector[t]["detect"][m]:
                 continue
             finished = [item[0] for item in trainings if item[1] is not None]
             for other in finished + ([training] if training else []):
@@ -649,7 +650,7 @@ TRACE_FORMATS = {
     "y0": (24, "decimated"), "y1": (24, "decimated"), "e": (16, "decimated"),
 }
 UNSIGNED_FORMATS = {"pL": 13, "pU": 13, "SL": 24, "SU": 24, "PL": 24, "PU": 24, "EL": 12, "EU": 12,
-                    "packetL": 1, "packetU": 1}
+                    "packetL": 1, "packetU": 1, "detectL": 1, "detectU": 1}
 
 
 def write_hex(path, values, digits, generator):

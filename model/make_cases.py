@@ -161,6 +161,9 @@ def calibration(taps):
 STRETCH = 400
 STRETCH_INDEX = 136
 
+# longer than the 256 decimated samples after which a reference is quiet again
+QUIET_STRETCH = 700
+
 
 class Timeline(Scenario):
     def __init__(self, name, mode, samples, seed):
@@ -300,11 +303,11 @@ def case_config(trained):
     scenario.pause(*set_write(5, sets["other"]))
     scenario.run(2400)
 
-    # the floor can drain before the short power after a packet, so a detection may follow in the
-    # stretch; the load comes late enough to find any such training running
-    scenario.pause(load_command(), length=700, index=400)
+    # aborts; each long stretch leaves both references quiet, so the packets after it start a
+    # training, which the next load or set write then finds running
+    scenario.pause(load_command(), length=QUIET_STRETCH)
     scenario.run(300)
-    scenario.pause(load_command())
+    scenario.pause(load_command(), length=QUIET_STRETCH)
     scenario.run(300)
     scenario.pause(*set_write(0, sets["last"]))
     scenario.run(300, lower=False, upper=False)

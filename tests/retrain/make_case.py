@@ -17,9 +17,9 @@ CASES = os.path.join(HERE, "..", "cases")
 SUFFIXES = (".len.hex", ".stim.hex", ".cfg.hex", ".exp.hex", ".bko.hex")
 
 
-# one training of the upper reference from zero taps, whose packet then goes on for two more
-# training lengths; a slow floor and a low ratio keep the packet flag up, so that only a fresh
-# rising edge could start another training
+# one training of the upper reference from zero taps on a packet that goes on for two more training
+# lengths and is detected once; the written-back taps are then compared to the end, with the
+# detector on a slow floor, a low ratio and a low ENVELOPE_MIN
 def case_retrain():
     samples = 8000
     scenario = cases.Scenario("retrain", 0, samples, 61)

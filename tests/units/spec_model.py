@@ -100,8 +100,9 @@ def cancel(d, refs, taps, cancel_enable=True):
 
 
 def detect(refs, detect_shift=3, envelope_min=256, power_shift=10, decay_shift=6):
-    """Returns the list of (m, t) rising edges of packet, in the order m then t."""
-    state = [dict(S=0, P=0, E=0, packet=0) for _ in range(2)]
+    """Returns the list of (m, t) detections, packet[m] on a reference quiet at m - 1, in the
+    order m then t."""
+    state = [dict(S=0, P=0, E=0, low=256) for _ in range(2)]
     events = []
     count = len(refs[0])
     for m in range(count):
@@ -110,13 +111,15 @@ def detect(refs, detect_shift=3, envelope_min=256, power_shift=10, decay_shift=6
             a = max(abs(o[0]), abs(o[1]))
             pw = o[0] * o[0] + o[1] * o[1]
             s = state[t]
+            quiet = s['low'] == 256
             S = s['S'] + ((pw - s['S']) >> 3)
-            P = s['P'] if s['packet'] else s['P'] + ((pw - s['P']) >> power_shift)
+            P = s['P'] + ((pw - s['P']) >> power_shift) if quiet else s['P']
             E = max(a, s['E'] - (s['E'] >> decay_shift))
-            packet = 1 if (S > (P << detect_shift) and E >= envelope_min) else 0
-            if packet and not s['packet']:
+            packet = S > (P << detect_shift) and E >= envelope_min
+            if packet and quiet:
                 events.append((m, t))
-            s.update(S=S, P=P, E=E, packet=packet)
+            low = 0 if packet else min(s['low'] + 1, 256)
+            s.update(S=S, P=P, E=E, low=low)
     return events
 
 

@@ -110,7 +110,7 @@ def run_datapath(name, trace, taps, cancel, build, registers, detection_limit, c
     d = [pair(v) for v in read_hex(os.path.join(trace, 'd.hex'))]
     r = [[pair(v) for v in read_hex(os.path.join(trace, f))] for f in ('rL.hex', 'rU.hex')]
     e = [pair(v) for v in read_hex(os.path.join(trace, 'e.hex'))]
-    packets = [read_hex(os.path.join(trace, f)) for f in ('packetL.hex', 'packetU.hex')]
+    detects = [read_hex(os.path.join(trace, f)) for f in ('detectL.hex', 'detectU.hex')]
     errors = []
     count = min(len(refs) // 2, len(d))
     for m in range(count):
@@ -126,7 +126,7 @@ def run_datapath(name, trace, taps, cancel, build, registers, detection_limit, c
     expect = []
     for m in range(min(count, detection_limit)):
         for t in range(2):
-            if packets[t][m] and (m == 0 or not packets[t][m - 1]):
+            if detects[t][m]:
                 expect.append((t, m % 64))
     detections = detections[:len(expect)]
     if detections != expect:
