@@ -374,6 +374,29 @@ def case_envelope(trained):
     return scenario
 
 
+PLAN_STRETCH = 800
+PLAN_SET = 24
+
+
+def case_plan_bits(trained):
+    samples = 2400
+    scenario = Scenario("plan_bits", 0, samples, 81)
+    scenario.desired_signal(0, samples)
+    scenario.packet(0, 0, samples)
+    scenario.packet(1, 0, samples)
+    scenario.stretch(PLAN_STRETCH, PLAN_STRETCH + STRETCH)
+    words = set_write(0, trained)
+    for gain in range(8):
+        words += set_write(PLAN_SET + gain, scaled(trained, 0.5 - gain / 16.0))
+    words += [load_command(), register_write("control", 0x5), register_write("attack_level", 4095)]
+    scenario.config(0, *words)
+
+    # PLAN 3 with data bit 4 set, which the register ignores
+    scenario.config(PLAN_STRETCH + STRETCH_INDEX,
+                    raw_header(model.OPCODE_REGISTER, 0, model.REGISTER_ADDRESS["plan"], 0x13))
+    return scenario
+
+
 # expectations
 
 def completed(result):
@@ -478,6 +501,22 @@ def check_envelope(result):
     return problems
 
 
+def check_plan_bits(result):
+    problems = []
+    texts = event_texts(result)
+    if "plan 3" not in texts or "load set %d" % PLAN_SET not in texts[texts.index("plan 3"):]:
+        problems.append("expected PLAN 3 and a load of set %d, got %s" % (PLAN_SET, texts))
+    if result.store[PLAN_SET] == result.store[0]:
+        problems.append("set %d cannot be told from set 0 in the output" % PLAN_SET)
+    load = next((n for n, text in result.events if text == "load set %d" % PLAN_SET), 0)
+    compared = sum(result.compare[load // 4 + 1:])
+    if compared < 200:
+        problems.append("only %d words compared after the load" % compared)
+    if result.trainings or result.strobes:
+        problems.append("unexpected training or strobes")
+    return problems
+
+
 CASE_CHECKS = {
     "reset_start": check_plain,
     "wide_workload": check_plain,
@@ -488,6 +527,7 @@ CASE_CHECKS = {
     "backoff": check_backoff,
     "config": check_config,
     "envelope": check_envelope,
+    "plan_bits": check_plan_bits,
 }
 
 
@@ -503,6 +543,7 @@ def build_cases(taps):
         case_backoff(trained),
         case_reset_start(trained),
         case_envelope(trained),
+        case_plan_bits(trained),
     ]
 
 

@@ -1105,7 +1105,7 @@ module aci_tb;
   endtask
 
   task automatic test_case(string name);
-    deadline_ns = 5.0e4;
+    deadline_ns = $realtime + 5.0e4;
     start_case(name, 0, 1'b0);
     finish_case(0);
   endtask
@@ -1578,7 +1578,10 @@ module aci_tb;
         test_case("narrow_training");
         set_write_pace(32);
       end
-      "config": test_config();
+      "config": begin
+        test_config();
+        test_case("plan_bits");
+      end
       "gain_abort": test_case("gain_abort");
       "envelope": test_case("envelope");
       "backoff": test_backoff();
