@@ -397,6 +397,47 @@ def case_plan_bits(trained):
     return scenario
 
 
+# the plan's depth scenario with the set in use at zero taps and no attack; at 330 LSB RMS on each
+# rail the packet flag stays high through a packet but for dips of a few samples below ENVELOPE_MIN
+RAIL_LEVEL = ADJACENT_LEVEL * np.sqrt(2.0)
+DEPTH_ENVELOPE_MIN = 192
+DEPTH_UPPER_START = 400
+PRESENT_LOWER_START = 11400
+AFTER_UPPER_STOP = 15300
+AFTER_STRETCH = 25600
+DECIMATED_PER_US = 600
+
+
+def depth_scenario(name, samples, seed):
+    scenario = Scenario(name, 0, samples, seed)
+    scenario.desired_signal(0, samples)
+    zero = [[(0, 0)] * model.STORE_SLOTS] * 2
+    scenario.config(0, *set_write(0, zero), load_command(), register_write("envelope_min", DEPTH_ENVELOPE_MIN),
+                    register_write("attack_level", 4095))
+    return scenario
+
+
+def case_packet_present():
+    samples = 22400
+    scenario = depth_scenario("packet_present", samples, 73)
+    scenario.packet(1, DEPTH_UPPER_START, samples, RAIL_LEVEL)
+    scenario.packet(0, PRESENT_LOWER_START, samples, RAIL_LEVEL)
+    return scenario
+
+
+def case_packet_after():
+    samples = 26600
+    scenario = depth_scenario("packet_after", samples, 62)
+    scenario.packet(1, DEPTH_UPPER_START, AFTER_UPPER_STOP, RAIL_LEVEL)
+
+    # readout: the silence outlasts a training that could start at the packet's end, then a later
+    # upper packet with training off runs on the taps in use
+    scenario.stretch(AFTER_STRETCH, AFTER_STRETCH + STRETCH)
+    scenario.config(AFTER_STRETCH + STRETCH_INDEX, register_write("control", 0x5))
+    scenario.packet(1, AFTER_STRETCH + STRETCH, samples, RAIL_LEVEL)
+    return scenario
+
+
 # expectations
 
 def completed(result):
@@ -517,6 +558,48 @@ def check_plan_bits(result):
     return problems
 
 
+def check_packet_present(result):
+    done = completed(result)
+    if [training.reference for training in done] != [1, 0] or aborted(result):
+        return ["expected one training of the upper reference and then one of the lower"]
+    upper, lower = done
+    problems = []
+    start = PRESENT_LOWER_START // 2
+    gap = start - upper.end
+    if not 0.5 * DECIMATED_PER_US <= gap <= 6 * DECIMATED_PER_US:
+        problems.append("the lower packet starts %d samples after the upper training's end" % gap)
+    if lower.m_det - start > 32 or lower.capture_end - start > 8 * DECIMATED_PER_US:
+        problems.append("the lower training (m = %d to %d) lies outside the first 8 us of its packet at m = %d"
+                        % (lower.m_det, lower.capture_end, start))
+    compared = sum(result.compare[lower.mask_end // 2 + 1:])
+    if compared < 64:
+        problems.append("only %d words compared after the lower training" % compared)
+    if result.strobes:
+        problems.append("unexpected strobes")
+    return problems
+
+
+def check_packet_after(result):
+    done = [item for item in result.trainings if item[1] is not None]
+    if [item[0].reference for item in done] != [1] or aborted(result):
+        return ["expected exactly one training, of the upper reference"]
+    training, _, log = done[0]
+    problems = []
+    final = [tuple(tap) for tap in log[-1][2]]
+    written = result.store[0][1][:len(final)]
+    if training.capture_end > AFTER_UPPER_STOP // 2 or written != final or not any(any(tap) for tap in final):
+        problems.append("set 0 does not hold the taps trained on the packet")
+    readout = [n for n, text in result.events if text == "detection on reference 1, training disabled"]
+    if not readout or readout[0] < AFTER_STRETCH:
+        problems.append("the readout packet was not detected with training off")
+    compared = sum(result.compare[(AFTER_STRETCH + STRETCH) // 4:])
+    if compared < 100:
+        problems.append("only %d words of the readout compared" % compared)
+    if result.strobes:
+        problems.append("unexpected strobes")
+    return problems
+
+
 CASE_CHECKS = {
     "reset_start": check_plain,
     "wide_workload": check_plain,
@@ -528,6 +611,8 @@ CASE_CHECKS = {
     "config": check_config,
     "envelope": check_envelope,
     "plan_bits": check_plan_bits,
+    "packet_present": check_packet_present,
+    "packet_after": check_packet_after,
 }
 
 
@@ -544,6 +629,8 @@ def build_cases(taps):
         case_reset_start(trained),
         case_envelope(trained),
         case_plan_bits(trained),
+        case_packet_present(),
+        case_packet_after(),
     ]
 
 

@@ -1573,6 +1573,8 @@ module aci_tb;
       "training": begin
         test_case("wide_training");
         test_case("retrain");
+        test_case("packet_present");
+        test_case("packet_after");
       end
       "narrow_training": begin
         test_case("narrow_training");
@@ -1589,7 +1591,8 @@ module aci_tb;
       "backpressure": test_backpressure();
       "resets": test_resets();
       "startup": test_startup();
-      default: fatal({"unknown test ", test_name});
+      // any other case by its file name
+      default: test_case(test_name);
     endcase
     close_run();
   end
