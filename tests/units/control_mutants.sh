@@ -32,7 +32,8 @@ mutant() {
 
 mutant no_guard_cfg config_parser config_parser.v 's/assign cfg_ready = fifo_ready & link_open;/assign cfg_ready = fifo_ready;/;s/assign fifo_write = cfg_valid & link_open;/assign fifo_write = cfg_valid;/'
 mutant no_length config_parser packet_tracker.v 's/remaining <= length;/remaining <= 8'"'"'d0;/'
-mutant plan_above_11 config_parser register_file.v 's/if (data <= 32'"'"'d11) begin/if (data <= 32'"'"'d15) begin/'
+mutant plan_above_11 config_parser register_file.v 's/if (data\[3:0\] <= 4'"'"'d11) begin/if (data[3:0] <= 4'"'"'d15) begin/'
+mutant plan_all_bits config_parser register_file.v 's/if (data\[3:0\] <= 4'"'"'d11) begin/if (data <= 32'"'"'d11) begin/'
 mutant no_stall config_parser packet_decoder.v 's/assign word_ready = ~set_write_valid;/assign word_ready = 1'"'"'b1;/'
 mutant no_guard_smp output_packer output_packer.v 's/assign fifo_ready = link_open & (queue_count != 2'"'"'d3);/assign fifo_ready = queue_count != 2'"'"'d3;/;s/if (bb_flush || !link_open) begin/if (bb_flush) begin/'
 mutant odd_first output_packer output_packer.v 's/packed_word <= {residual, first_sample};/packed_word <= {first_sample, residual};/'

@@ -366,7 +366,7 @@ module tb_config_parser;
 
         // ignored writes, field truncation
         push_register(16'h0001, 32'd12);
-        push_register(16'h0001, 32'h10);
+        push_register(16'h0001, 32'h1c);
         push_register(16'h000D, 32'hffff);
         push_register(16'h0100, 32'hffff);
         push(header(8'h01, 8'd2, 16'h0000, 32'h7));
@@ -376,6 +376,10 @@ module tb_config_parser;
         drain;
         expected[4] = 32'd1;
         check_registers("ignored register writes");
+        push_register(16'h0001, 32'h13);
+        drain;
+        expected[1] = 32'd3;
+        check_registers("plan from data[3:0]");
         push_register(16'h0001, 32'd11);
         drain;
         expected[1] = 32'd11;
