@@ -42,5 +42,6 @@ mutant abort_keeps_flags capture_buffer capture_buffer.v '/replay flags: bus_/,/
 mutant load_before_write coefficient_store coefficient_store.v 's/end else if (write_pending) begin/end else if (write_pending \&\& !load_pending) begin/'
 mutant load_before_writeback coefficient_store coefficient_store.v 's/if (writeback_pending) begin/if (writeback_pending \&\& !load_pending) begin/'
 mutant late_training_abort coefficient_store coefficient_store.v 's/load_request <= load_event | in_use_write;/load_request <= load_event;/'
+mutant torn_write coefficient_store coefficient_store.v 's/assign sram_select = sram_enable & {2{~reset | second_word}};/assign sram_select = sram_enable;/'
 
 exit $result

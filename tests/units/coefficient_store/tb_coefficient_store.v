@@ -27,9 +27,16 @@ module tb_coefficient_store;
     wire [127:0] load_data0;
     wire [127:0] load_data1;
 
+    // the core clock stops while clock_run is low, as under rst_n
+    reg          clock_run;
+
     initial begin
         clk = 1'b0;
-        forever #416 clk = ~clk;
+        clock_run = 1'b1;
+        forever begin
+            #416;
+            clk = clock_run & ~clk;
+        end
     end
 
     coefficient_store dut (
@@ -201,6 +208,63 @@ module tb_coefficient_store;
         end
     endtask
 
+    // rst_n between the two words: the reset asserts after edge `cut` of the operation and stops
+    // the clock, which then runs 16 edges in reset
+    task cut_by_reset;
+        input integer cut;
+        begin
+            repeat (cut + 1) @(posedge clk);
+            #100;
+            reset = 1'b1;
+            clock_run = 1'b0;
+            set_write_valid = 1'b0;
+            writeback_request = 1'b0;
+            #5000;
+            clock_run = 1'b1;
+            repeat (16) @(posedge clk);
+            @(negedge clk);
+            reset = 1'b0;
+            settle;
+        end
+    endtask
+
+    // load the set and name what each reference holds: old, new or torn
+    reg [8*4-1:0] held_lower;
+    reg [8*4-1:0] held_upper;
+
+    function [8*4-1:0] held;
+        input [255:0] taps;
+        input [255:0] old_taps;
+        input [255:0] new_taps;
+        begin
+            if (taps === old_taps) begin
+                held = "old";
+            end else if (taps === new_taps) begin
+                held = "new";
+            end else begin
+                held = "torn";
+            end
+        end
+    endfunction
+
+    task read_back;
+        input integer set;
+        input integer old_version;
+        input integer new_version;
+        begin
+            @(negedge clk);
+            plan = set / 8;
+            gain = set % 8;
+            settle;
+            held_lower = held(taps_0, set_taps(set, 0, old_version), set_taps(set, 0, new_version));
+            held_upper = held(taps_1, set_taps(set, 1, old_version), set_taps(set, 1, new_version));
+            @(negedge clk);
+            plan = 4'd0;
+            gain = 3'd0;
+            settle;
+        end
+    endtask
+
     // load latency from a cause
     integer cause_cycle;
     integer latency;
@@ -216,6 +280,7 @@ module tb_coefficient_store;
     integer s;
     integer from;
     integer requests_before;
+    integer cut;
 
     initial begin
         failures = 0;
@@ -399,6 +464,36 @@ module tb_coefficient_store;
         $display("gain change queued behind a load, a write-back and a set write: %0d cycles", latency);
         check("queued load within 16 cycles", latency <= 16);
         check_taps_hold("queued gain change", 43);
+
+        // core reset between the two words of a set write to a set not in use, at every edge
+        for (cut = 0; cut < 4; cut = cut + 1) begin
+            @(negedge clk);
+            stage_set_write(77, 20 + 2 * cut);
+            while (set_write_valid) @(posedge clk);
+            settle;
+            @(negedge clk);
+            stage_set_write(77, 21 + 2 * cut);
+            cut_by_reset(cut);
+            read_back(77, 20 + 2 * cut, 21 + 2 * cut);
+            $display("set write cut by a core reset after edge %0d: set 77 holds %0s/%0s", cut, held_lower, held_upper);
+            check("set write cut by a core reset leaves the set whole",
+                  held_lower != "torn" && held_lower == held_upper);
+        end
+
+        // the same for a write-back of the upper reference
+        for (cut = 0; cut < 4; cut = cut + 1) begin
+            @(negedge clk);
+            stage_set_write(77, 40 + 2 * cut);
+            while (set_write_valid) @(posedge clk);
+            settle;
+            @(negedge clk);
+            request_writeback(77, 1, 41 + 2 * cut);
+            cut_by_reset(cut);
+            read_back(77, 40 + 2 * cut, 41 + 2 * cut);
+            $display("write-back cut by a core reset after edge %0d: set 77 holds %0s/%0s", cut, held_lower, held_upper);
+            check("write-back cut by a core reset leaves the set whole",
+                  held_lower == "old" && held_upper != "torn");
+        end
 
         if (failures == 0) begin
             $display("COEFFICIENT_STORE PASS");
