@@ -1105,7 +1105,7 @@ module aci_tb;
   endtask
 
   task automatic test_case(string name);
-    deadline_ns = 5.0e4;
+    deadline_ns = $realtime + 5.0e4;
     start_case(name, 0, 1'b0);
     finish_case(0);
   endtask
@@ -1573,12 +1573,17 @@ module aci_tb;
       "training": begin
         test_case("wide_training");
         test_case("retrain");
+        test_case("packet_present");
+        test_case("packet_after");
       end
       "narrow_training": begin
         test_case("narrow_training");
         set_write_pace(32);
       end
-      "config": test_config();
+      "config": begin
+        test_config();
+        test_case("plan_bits");
+      end
       "gain_abort": test_case("gain_abort");
       "envelope": test_case("envelope");
       "backoff": test_backoff();
@@ -1586,7 +1591,8 @@ module aci_tb;
       "backpressure": test_backpressure();
       "resets": test_resets();
       "startup": test_startup();
-      default: fatal({"unknown test ", test_name});
+      // any other case by its file name
+      default: test_case(test_name);
     endcase
     close_run();
   end
