@@ -4,12 +4,25 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$root/build/switch
 cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
+clock_mux=$root/rtl/clock_mux.v
+
+# --clock-mux FILE runs the bench on another clock_mux, into a build folder of its own
+if [ "${1:-}" = "--clock-mux" ]; then
+    clock_mux=$(cd "$(dirname "${2:?no file after --clock-mux}")" && pwd)/$(basename "$2")
+    build=$root/build/switch_$(basename "$2" .v)
+    shift 2
+fi
+if [ ! -s "$clock_mux" ]; then
+    echo "no file $clock_mux"
+    echo "SWITCH FAIL"
+    exit 1
+fi
 mkdir -p "$build"
 
 iverilog -g2005 -o "$build/tb_switch.vvp" -s tb_switch \
     "$root/tests/switch/slvt_cells.v" \
     "$root/tests/switch/tb_switch.v" \
-    "$root/rtl/clock_mux.v" \
+    "$clock_mux" \
     "$root/rtl/clock_select.v" \
     "$root/rtl/reset_sync.v" \
     "$root/rtl/sync_2ff.v" \

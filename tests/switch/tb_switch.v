@@ -16,12 +16,17 @@ module tb_switch;
     localparam real MIN_PHASE = WIDE_HALF - 0.03 * WIDE_PERIOD;
 
     localparam real COMPLETION_LIMIT = 8.0;
-    localparam real RETURN_LIMIT = 16.0;
     localparam real STARTUP_LIMIT = 4.0;
     localparam real REQUEST_DELAY = 200.0;
     localparam real WIDE_OUTPUT_DELAY = 100.0;
     localparam real NARROW_OUTPUT_DELAY = 300.0;
     localparam PHASES = 16;
+
+    // second requests are swept in steps of an eighth of the wide period, from the first request to
+    // 3 adc_n cycles past the first switch's completion
+    localparam real SWEEP_STEP = WIDE_PERIOD / 8.0;
+    localparam real SWEEP_PAST = 3.0;
+    localparam real SWEEP_END = 20.0;
 
     localparam SOURCE_NONE = 0;
     localparam SOURCE_WIDE = 1;
@@ -186,24 +191,16 @@ module tb_switch;
     real wide_rise;
     real narrow_rise;
     real scan_rise;
-    integer adc_edges;
 
     initial begin
         wide_rise = -1.0e9;
         narrow_rise = -1.0e9;
         scan_rise = -1.0e9;
-        adc_edges = 0;
     end
 
-    always @(posedge adc_w) begin
-        wide_rise = $realtime;
-        adc_edges = adc_edges + 1;
-    end
+    always @(posedge adc_w) wide_rise = $realtime;
 
-    always @(posedge adc_n) begin
-        narrow_rise = $realtime;
-        adc_edges = adc_edges + 1;
-    end
+    always @(posedge adc_n) narrow_rise = $realtime;
 
     always @(posedge scan_clk) scan_rise = $realtime;
 
@@ -370,8 +367,6 @@ module tb_switch;
     integer case_target;
     integer case_flaps;
     integer case_errors;
-    integer case_position;
-    integer case_edges;
     real case_time;
     real case_reversal;
     real case_phase;
@@ -379,23 +374,25 @@ module tb_switch;
     real case_new_rise;
     real cycles;
     real return_cycles;
+    real return_start;
+    real request_offset;
     real longest_gap;
-    integer edges_at_rise;
 
     real worst_completion [1:2];
     integer switches [1:2];
     real worst_reversal_first;
     real worst_return;
+    real worst_after_switch;
     real worst_startup;
     integer reversal_cases;
     integer reversal_switched;
+    integer return_cases;
+    integer after_switch_cases;
     integer start_cases;
     integer failed_cases;
     integer i;
     integer direction;
     integer phase;
-    integer position;
-    integer positions;
 
     initial begin
         case_open = 1'b0;
@@ -406,17 +403,15 @@ module tb_switch;
         switches[SOURCE_NARROW] = 0;
         worst_reversal_first = 0.0;
         worst_return = 0.0;
+        worst_after_switch = 0.0;
         worst_startup = 0.0;
         reversal_cases = 0;
         reversal_switched = 0;
+        return_cases = 0;
+        after_switch_cases = 0;
         start_cases = 0;
         failed_cases = 0;
         longest_gap = 0.0;
-    end
-
-    always @(posedge core) begin
-        #0.001;
-        edges_at_rise = adc_edges;
     end
 
     // completion at the mux output: the first whole pulse of the selected clock, and none of any
@@ -430,7 +425,6 @@ module tb_switch;
             if (!case_new_seen && u_core_pulses.whole && u_core_pulses.source == case_first_target) begin
                 case_new_seen = 1'b1;
                 case_new_rise = u_core_pulses.rise_time;
-                case_edges = edges_at_rise;
             end
             if (u_core_pulses.whole && u_core_pulses.source == case_target) begin
                 if (!case_settled) begin
@@ -471,7 +465,6 @@ module tb_switch;
             case_reversal = $realtime;
             case_target = mode_source(mode_narrow);
             case_first_target = case_target;
-            adc_edges = 0;
         end
     endtask
 
@@ -497,22 +490,35 @@ module tb_switch;
                 reversal_cases = reversal_cases + 1;
                 return_cycles = 0.0;
                 cycles = 0.0;
+                request_offset = 0.0;
                 if (case_new_seen) begin
                     reversal_switched = reversal_switched + 1;
                     cycles = (case_new_rise - case_time) / NARROW_PERIOD;
-                    return_cycles = (case_settle_rise - (case_new_rise > case_reversal ? case_new_rise : case_reversal))
-                        / NARROW_PERIOD;
+                    return_start = case_new_rise > case_reversal ? case_new_rise : case_reversal;
+                    return_cycles = (case_settle_rise - return_start) / NARROW_PERIOD;
+                    request_offset = (case_reversal - case_new_rise) / NARROW_PERIOD;
                     if (cycles > worst_reversal_first) begin
                         worst_reversal_first = cycles;
                     end
-                    if (return_cycles > worst_return) begin
-                        worst_return = return_cycles;
-                    end
                     if (cycles > COMPLETION_LIMIT) begin
-                        fail("switch before the reversal too slow (adc_n cycles)", cycles);
+                        fail("first switch too slow (adc_n cycles)", cycles);
                     end
-                    if (return_cycles > RETURN_LIMIT) begin
-                        fail("return after the reversal too slow (adc_n cycles)", return_cycles);
+                    if (case_reversal < case_new_rise) begin
+                        return_cases = return_cases + 1;
+                        if (return_cycles > worst_return) begin
+                            worst_return = return_cycles;
+                        end
+                        if (return_cycles > COMPLETION_LIMIT) begin
+                            fail("return too slow (adc_n cycles)", return_cycles);
+                        end
+                    end else begin
+                        after_switch_cases = after_switch_cases + 1;
+                        if (return_cycles > worst_after_switch) begin
+                            worst_after_switch = return_cycles;
+                        end
+                        if (return_cycles > COMPLETION_LIMIT) begin
+                            fail("switch after a switch too slow (adc_n cycles)", return_cycles);
+                        end
                     end
                 end
                 if (case_flaps > (case_new_seen ? 1 : 0)) begin
@@ -539,12 +545,13 @@ module tb_switch;
                 $display("case %0d switch %0s, phase %0.1f ps: %0s, completion %0.2f adc_n cycles", case_number,
                          direction_name(case_target), case_phase, verdict, cycles);
             end else if (case_kind == KIND_REVERSAL) begin
-                $display("case %0d reversal %0s, phase %0.1f ps, after edge %0d (%0.1f ps): %0s, %0s", case_number,
-                         direction_name(case_first_target), case_phase, case_position, case_reversal - case_time,
+                $display("case %0d reversal %0s, phase %0.1f ps, second request %0.1f ps after the first: %0s, %0s", case_number,
+                         direction_name(case_first_target), case_phase, case_reversal - case_time,
                          verdict, case_new_seen ? "switched and returned" : "no switch");
                 if (case_new_seen) begin
-                    $display("    completion %0.2f adc_n cycles, return %0.2f adc_n cycles after the later of reversal and completion",
-                             cycles, return_cycles);
+                    $display("    completion %0.2f adc_n cycles, second request %0.2f cycles %0s it, return %0.2f cycles after the later of the two",
+                             cycles, request_offset < 0.0 ? -request_offset : request_offset,
+                             request_offset < 0.0 ? "before" : "after", return_cycles);
                 end
             end else begin
                 $display("case %0d start in %0s: %0s, %0.2f cycles of the started clock", case_number,
@@ -609,24 +616,8 @@ module tb_switch;
         end
     endtask
 
-    // a switch at a fixed phase, whose count of adc edges up to completion bounds the reversal sweep
-    task reference_switch(input real target);
-        begin
-            set_phase(target);
-            @(posedge adc_n);
-            #(REQUEST_DELAY);
-            mode_narrow = ~mode_narrow;
-            open_case(KIND_SWITCH);
-            #30000.0;
-            close_case;
-            positions = case_edges + 1;
-        end
-    endtask
-
-    // the reversal after the given count of adc edges since the request, halfway to the next edge
-    task reversal_at(input real target, input integer edge_count);
-        real last;
-        real next;
+    // a second request the given time after the first, which returns to the first mode
+    task reversal_at(input real target, input real offset);
         begin
             set_phase(target);
             @(posedge adc_n);
@@ -635,17 +626,7 @@ module tb_switch;
             open_case(KIND_REVERSAL);
             case_first_target = mode_source(mode_narrow);
             case_target = mode_source(~mode_narrow);
-            case_position = edge_count;
-            last = $realtime;
-            if (edge_count > 0) begin
-                wait (adc_edges >= edge_count);
-                last = $realtime;
-            end
-            next = wide_rise + WIDE_PERIOD;
-            if (narrow_rise + NARROW_PERIOD < next) begin
-                next = narrow_rise + NARROW_PERIOD;
-            end
-            #((next - last) / 2.0);
+            #(offset);
             mode_narrow = ~mode_narrow;
             case_reversal = $realtime;
             #45000.0;
@@ -654,16 +635,23 @@ module tb_switch;
     endtask
 
     task sweep(input narrow_first, input real target);
+        real offset;
+        reg done;
         begin
             if (mode_narrow != narrow_first) begin
                 mode_narrow = narrow_first;
                 #30000.0;
             end
-            reference_switch(target);
-            mode_narrow = narrow_first;
-            #30000.0;
-            for (position = 0; position <= positions; position = position + 1) begin
-                reversal_at(target, position);
+            offset = uniform(SWEEP_STEP);
+            done = 1'b0;
+            while (!done) begin
+                reversal_at(target, offset);
+                done = case_new_seen && case_reversal - case_new_rise >= SWEEP_PAST * NARROW_PERIOD;
+                offset = offset + SWEEP_STEP;
+                if (!done && offset > SWEEP_END * NARROW_PERIOD) begin
+                    fail("sweep never passed the first switch", offset);
+                    done = 1'b1;
+                end
             end
         end
     endtask
@@ -758,7 +746,7 @@ module tb_switch;
                 switch_once;
             end
 
-            // reversals in each direction at every position through the switch, at PHASES phases
+            // second requests in each direction, through the first switch and past it, at PHASES phases
             for (phase = 0; phase < PHASES; phase = phase + 1) begin
                 for (direction = 0; direction < 2; direction = direction + 1) begin
                     sweep(direction, (phase + 0.5) * WIDE_PERIOD / PHASES + uniform(2.0 * JITTER) - JITTER);
@@ -776,12 +764,13 @@ module tb_switch;
                  u_core_pulses.min_high, u_core_pulses.min_low, u_leaf_pulses.min_high, u_leaf_pulses.min_low, MIN_PHASE);
         $display("worst start %0.2f cycles of the started clock (limit %0.0f)", worst_startup, STARTUP_LIMIT);
         if (!test_mode) begin
-            $display("cases: %0d starts, %0d switches wide to narrow, %0d narrow to wide, %0d reversals (%0d switched and returned)",
-                     start_cases, switches[SOURCE_NARROW], switches[SOURCE_WIDE], reversal_cases, reversal_switched);
+            $display("cases: %0d starts, %0d switches wide to narrow, %0d narrow to wide, %0d reversals (%0d switched: second request before completion %0d, after %0d)",
+                     start_cases, switches[SOURCE_NARROW], switches[SOURCE_WIDE], reversal_cases, reversal_switched,
+                     return_cases, after_switch_cases);
             $display("worst completion %0.2f adc_n cycles wide to narrow, %0.2f narrow to wide (limit %0.0f), longest gap at core %0.1f ps",
                      worst_completion[SOURCE_NARROW], worst_completion[SOURCE_WIDE], COMPLETION_LIMIT, longest_gap);
-            $display("reversals: worst completion before the return %0.2f adc_n cycles (limit %0.0f), worst return %0.2f (limit %0.0f)",
-                     worst_reversal_first, COMPLETION_LIMIT, worst_return, RETURN_LIMIT);
+            $display("reversals: worst first switch %0.2f adc_n cycles, worst return %0.2f, worst switch after a switch %0.2f (limit %0.0f)",
+                     worst_reversal_first, worst_return, worst_after_switch, COMPLETION_LIMIT);
             $display("traffic: %0d captures at the port register", captures);
         end
         $display("cases failed %0d of %0d, errors %0d", failed_cases, case_number, errors);
