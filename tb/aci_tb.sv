@@ -1308,13 +1308,14 @@ module aci_tb;
     $display("%t  backoff: %0d strobes seen, code %0d", $realtime, strobes_seen, last_code);
   endtask
 
-  // a switch takes up to 8 adc_n cycles and the word being built needs up to 4 more core cycles
+  // a switch takes up to 8 adc_n cycles, and one asked for during or after another up to 8 from the
+  // later of its request and the other's end; the word being built needs up to 4 more core cycles
   function automatic real switch_gap_bound(real reversal);
-    real bound;
-    bound = 12.0 * NARROW_PERIOD + 3.0 * BB_PERIOD;
-    if (reversal >= 0.0)
-      bound = 28.0 * NARROW_PERIOD + reversal + 3.0 * BB_PERIOD;
-    return bound;
+    real first_end;
+    first_end = 8.0 * NARROW_PERIOD;
+    if (reversal < 0.0)
+      return first_end + 4.0 * NARROW_PERIOD + 3.0 * BB_PERIOD;
+    return (reversal > first_end ? reversal : first_end) + 12.0 * NARROW_PERIOD + 3.0 * BB_PERIOD;
   endfunction
 
   task automatic switch_once(real reversal, bit backoff_check);
@@ -1359,7 +1360,7 @@ module aci_tb;
   endtask
 
   task automatic test_switch();
-    real offsets [10] = '{0.3, 0.9, 1.7, 2.6, 3.5, 5.0, 6.5, 8.3, 10.0, 12.5};
+    real offsets [14] = '{0.3, 0.9, 1.7, 2.6, 3.5, 5.0, 6.5, 8.3, 10.0, 12.5, 11.0, 11.5, 14.0, 15.5};
     deadline_ns = 3.0e4;
     both_clocks = 1'b1;
     power_up(1'b0);
