@@ -14,7 +14,7 @@ plusargs=()
 started=$(date +%s)
 
 usage() {
-    echo "usage: $0 [NETLIST.v | DATABASE.odb] [--odb DATABASE] [--netlist NETLIST] [--sdf FILE] [--fast] [--parts N] [--jobs N] [+naive] [+no_feedback] [+switches=N] [+phases=N] [+tolerance=PS] [+seed=N]"
+    echo "usage: $0 [NETLIST.v | DATABASE.odb] [--odb DATABASE] [--netlist NETLIST] [--sdf FILE] [--fast] [--parts N] [--jobs N] [+naive] [+no_feedback] [+switches=N] [+phases=N] [+sweep_steps=N] [+tolerance=PS] [+seed=N]"
 }
 
 while [ $# -gt 0 ]; do
@@ -129,6 +129,7 @@ for ((part = 0; part < parts; part++)); do
     grep -e '^error at' -e '^switch run' -e ': FAIL' "$log" | head -n 12
     tail -n 3 "$log" | grep -q '^SWITCH BENCH PASS' || result=1
     grep -q '^figures ' "$log" || fail "part $part left no figures, see $log"
+    grep '^figures ' "$log" | awk '{ exit NF != 33 }' || fail "part $part figures not read, see $log"
 done
 
 # an sdf that does not fit leaves cells without delays
@@ -145,9 +146,10 @@ figure=$(grep -h '^figures ' "$build"/sim_*.log | awk '
       for (i = 14; i <= 16; i += 2) v[i] = low(v[i], $i)
       for (i = 18; i <= 24; i += 2) v[i] = high(v[i], $i)
       pulses += $25; leaves = $26; followed = $27; captures += $28
-      m1 = NR == 1 ? $29 : low(m1, $29); m2 = NR == 1 ? $30 : low(m2, $30) }
-    END { printf "%d of %d cases pass: %d switches wide to narrow, %d narrow to wide, %d reversals at every adc edge from request to completion (%d switched and returned), %d errors; ", n[7] - n[6], n[7], n[2], n[3], n[4], n[5], n[8]
-          printf "worst completion %.2f adc_n cycles wide to narrow, %.2f narrow to wide (limit 8), in reversals %.2f and return %.2f (limit 16); ", v[9], v[10], v[11], v[12]
+      m1 = NR == 1 ? $29 : low(m1, $29); m2 = NR == 1 ? $30 : low(m2, $30)
+      after = high(after, $31); before_cases += $32; after_cases += $33 }
+    END { printf "%d of %d cases pass: %d switches wide to narrow, %d narrow to wide, %d reversals, second request swept from the first request to 3 adc_n cycles past the first switch (%d switched: %d second requests before its completion, %d after), %d errors; ", n[7] - n[6], n[7], n[2], n[3], n[4], n[5], before_cases, after_cases, n[8]
+          printf "worst completion %.2f adc_n cycles wide to narrow, %.2f narrow to wide, first switch of a reversal %.2f, return %.2f, switch after a switch %.2f (limit 8); ", v[9], v[10], v[11], v[12], after
           printf "shortest phase at the mux output high %.1f low %.1f ps, at the leaves high %.1f low %.1f ps, ", v[13], v[14], v[15], v[16]
           printf "smallest margin to a pin minimum (steady wide phase less 25 ps) high %.1f low %.1f ps; ", m1, m2
           printf "high wide %.1f to %.1f ps (steady %.1f to %.1f), high narrow %.1f to %.1f ps (steady %.1f to %.1f); ", v[21], v[22], v[17], v[18], v[23], v[24], v[19], v[20]

@@ -11,8 +11,12 @@ module tb_switch_sdf;
     localparam real JITTER = 2.0;
 
     localparam real COMPLETION_LIMIT = 8.0;
-    localparam real RETURN_LIMIT = 16.0;
     localparam real REQUEST_DELAY = 200.0;
+
+    // second requests are swept from the first request to 3 adc_n cycles past the first switch's
+    // completion, in steps of a quarter of the wide period unless +sweep_steps says otherwise
+    localparam real SWEEP_PAST = 3.0;
+    localparam real SWEEP_END = 20.0;
 
     localparam WIDE = 1;
     localparam NARROW = 2;
@@ -21,9 +25,9 @@ module tb_switch_sdf;
     localparam KIND_REVERSAL = 1;
 
     integer seed, switches, phases, errors, i;
-    integer first_seed, part, parts, sweep_index, direction, phase, position, positions;
+    integer first_seed, part, parts, sweep_index, direction, phase;
     integer steady, followed, leaf_captures;
-    real tolerance, max_insertion;
+    real tolerance, max_insertion, sweep_step;
     real min_steady_wide, max_steady_wide, min_steady_narrow, max_steady_narrow, min_steady_low;
     real min_high_wide, max_high_wide, min_high_narrow, max_high_narrow, min_high_leaf, min_low_leaf;
     real high_margin, low_margin;
@@ -74,23 +78,15 @@ module tb_switch_sdf;
     always #2500 scan_clk = ~scan_clk;
 
     real wide_rise, narrow_rise;
-    integer adc_edges, edges_at_rise;
 
     initial begin
         wide_rise = -1.0e9;
         narrow_rise = -1.0e9;
-        adc_edges = 0;
     end
 
-    always @(posedge adc_w) begin
-        wide_rise = $realtime;
-        adc_edges = adc_edges + 1;
-    end
+    always @(posedge adc_w) wide_rise = $realtime;
 
-    always @(posedge adc_n) begin
-        narrow_rise = $realtime;
-        adc_edges = adc_edges + 1;
-    end
+    always @(posedge adc_n) narrow_rise = $realtime;
 
     // traffic: the leaf registers take a new sample on every core cycle, changed once the latest
     // leaf has seen its edge, so each leaf edge must take a value its previous edge did not
@@ -185,17 +181,13 @@ module tb_switch_sdf;
     end
 
     reg case_open, case_settled, case_new_seen;
-    integer case_kind, case_number, case_first_target, case_target, case_flaps, case_errors, case_position;
-    integer case_edges, failed_cases, reversal_cases, reversal_switched;
+    integer case_kind, case_number, case_first_target, case_target, case_flaps, case_errors;
+    integer failed_cases, reversal_cases, reversal_switched, return_cases, after_switch_cases;
     integer switch_count [1:2];
     real worst_completion [1:2];
     real case_time, case_reversal, case_phase, case_settle_rise, case_new_rise, cycles, return_cycles;
-    real worst_reversal_first, worst_return;
-
-    always @(posedge `ROOT_CLOCK) begin
-        #0.001;
-        edges_at_rise = adc_edges;
-    end
+    real return_start, request_offset;
+    real worst_reversal_first, worst_return, worst_after_switch;
 
     always @(negedge `ROOT_CLOCK) begin
         #0.001;
@@ -203,7 +195,6 @@ module tb_switch_sdf;
             if (!case_new_seen && u_root.kind == case_first_target) begin
                 case_new_seen = 1'b1;
                 case_new_rise = u_root.rise_time;
-                case_edges = edges_at_rise;
             end
             if (u_root.kind == case_target) begin
                 if (!case_settled) begin
@@ -243,7 +234,6 @@ module tb_switch_sdf;
             case_reversal = $realtime;
             case_target = mode_source(mode_narrow);
             case_first_target = case_target;
-            adc_edges = 0;
         end
     endtask
 
@@ -263,15 +253,24 @@ module tb_switch_sdf;
                 reversal_cases = reversal_cases + 1;
                 return_cycles = 0.0;
                 cycles = 0.0;
+                request_offset = 0.0;
                 if (case_new_seen) begin
                     reversal_switched = reversal_switched + 1;
                     cycles = (case_new_rise - case_time) / NARROW_PERIOD;
-                    return_cycles = (case_settle_rise - (case_new_rise > case_reversal ? case_new_rise : case_reversal))
-                        / NARROW_PERIOD;
+                    return_start = case_new_rise > case_reversal ? case_new_rise : case_reversal;
+                    return_cycles = (case_settle_rise - return_start) / NARROW_PERIOD;
+                    request_offset = (case_reversal - case_new_rise) / NARROW_PERIOD;
                     if (cycles > worst_reversal_first) worst_reversal_first = cycles;
-                    if (return_cycles > worst_return) worst_return = return_cycles;
-                    if (cycles > COMPLETION_LIMIT) fail("switch before the reversal too slow (adc_n cycles)", cycles);
-                    if (return_cycles > RETURN_LIMIT) fail("return after the reversal too slow (adc_n cycles)", return_cycles);
+                    if (cycles > COMPLETION_LIMIT) fail("first switch too slow (adc_n cycles)", cycles);
+                    if (case_reversal < case_new_rise) begin
+                        return_cases = return_cases + 1;
+                        if (return_cycles > worst_return) worst_return = return_cycles;
+                        if (return_cycles > COMPLETION_LIMIT) fail("return too slow (adc_n cycles)", return_cycles);
+                    end else begin
+                        after_switch_cases = after_switch_cases + 1;
+                        if (return_cycles > worst_after_switch) worst_after_switch = return_cycles;
+                        if (return_cycles > COMPLETION_LIMIT) fail("switch after a switch too slow (cycles)", return_cycles);
+                    end
                 end
                 if (case_flaps > (case_new_seen ? 1 : 0)) fail("clock changed again after the return", case_flaps);
             end
@@ -282,12 +281,13 @@ module tb_switch_sdf;
                 $display("case %0d switch %0s, phase %0.1f ps: %0s, completion %0.2f adc_n cycles", case_number,
                          direction_name(case_target), case_phase, verdict, cycles);
             else begin
-                $display("case %0d reversal %0s, phase %0.1f ps, after edge %0d (%0.1f ps): %0s, %0s", case_number,
-                         direction_name(case_first_target), case_phase, case_position, case_reversal - case_time,
+                $display("case %0d reversal %0s, phase %0.1f ps, second request %0.1f ps after the first: %0s, %0s", case_number,
+                         direction_name(case_first_target), case_phase, case_reversal - case_time,
                          verdict, case_new_seen ? "switched and returned" : "no switch");
                 if (case_new_seen)
-                    $display("    completion %0.2f adc_n cycles, return %0.2f adc_n cycles after the later of reversal and completion",
-                             cycles, return_cycles);
+                    $display("    completion %0.2f adc_n cycles, second request %0.2f cycles %0s it, return %0.2f cycles after the later of the two",
+                             cycles, request_offset < 0.0 ? -request_offset : request_offset,
+                             request_offset < 0.0 ? "before" : "after", return_cycles);
             end
         end
     endtask
@@ -338,23 +338,8 @@ module tb_switch_sdf;
         end
     endtask
 
-    // a switch at a fixed phase, whose count of adc edges up to completion bounds the reversal sweep
-    task reference_switch(input real target);
-        begin
-            set_phase(target);
-            @(posedge adc_n);
-            #(REQUEST_DELAY);
-            mode_narrow = ~mode_narrow;
-            open_case(KIND_SWITCH);
-            #30000;
-            close_case;
-            positions = case_edges + 1;
-        end
-    endtask
-
-    // the reversal after the given count of adc edges since the request, halfway to the next edge
-    task reversal_at(input real target, input integer edge_count);
-        real last, next;
+    // a second request the given time after the first, which returns to the first mode
+    task reversal_at(input real target, input real offset);
         begin
             set_phase(target);
             @(posedge adc_n);
@@ -363,16 +348,7 @@ module tb_switch_sdf;
             open_case(KIND_REVERSAL);
             case_first_target = mode_source(mode_narrow);
             case_target = mode_source(~mode_narrow);
-            case_position = edge_count;
-            last = $realtime;
-            if (edge_count > 0) begin
-                wait (adc_edges >= edge_count);
-                last = $realtime;
-            end
-            next = wide_rise + WIDE_PERIOD;
-            if (narrow_rise + NARROW_PERIOD < next)
-                next = narrow_rise + NARROW_PERIOD;
-            #((next - last) / 2.0);
+            #(offset);
             mode_narrow = ~mode_narrow;
             case_reversal = $realtime;
             #45000;
@@ -381,16 +357,24 @@ module tb_switch_sdf;
     endtask
 
     task sweep(input narrow_first, input real target);
+        real offset;
+        reg done;
         begin
             if (mode_narrow != narrow_first) begin
                 mode_narrow = narrow_first;
                 #30000;
             end
-            reference_switch(target);
-            mode_narrow = narrow_first;
-            #30000;
-            for (position = 0; position <= positions; position = position + 1)
-                reversal_at(target, position);
+            offset = uniform(sweep_step);
+            done = 1'b0;
+            while (!done) begin
+                reversal_at(target, offset);
+                done = case_new_seen && case_reversal - case_new_rise >= SWEEP_PAST * NARROW_PERIOD;
+                offset = offset + sweep_step;
+                if (!done && offset > SWEEP_END * NARROW_PERIOD) begin
+                    fail("sweep never passed the first switch", offset);
+                    done = 1'b1;
+                end
+            end
         end
     endtask
 
@@ -410,16 +394,26 @@ module tb_switch_sdf;
         if ($value$plusargs("phases=%d", i)) phases = i;
 
         errors = 0;
+        sweep_step = WIDE_PERIOD / 4.0;
+        if ($value$plusargs("sweep_steps=%d", i))
+            if (i > 0)
+                sweep_step = WIDE_PERIOD / i;
+            else
+                fail("sweep_steps below 1", i);
+
         case_number = 0;
         failed_cases = 0;
         reversal_cases = 0;
         reversal_switched = 0;
+        return_cases = 0;
+        after_switch_cases = 0;
         switch_count[WIDE] = 0;
         switch_count[NARROW] = 0;
         worst_completion[WIDE] = 0.0;
         worst_completion[NARROW] = 0.0;
         worst_reversal_first = 0.0;
         worst_return = 0.0;
+        worst_after_switch = 0.0;
         min_high_wide = 1.0e9;
         max_high_wide = 0.0;
         min_high_narrow = 1.0e9;
@@ -481,7 +475,7 @@ module tb_switch_sdf;
             if (i % parts == part)
                 switch_once;
 
-        // reversals in each direction at every position through the switch, at each phase
+        // second requests in each direction, through the first switch and past it, at each phase
         sweep_index = 0;
         for (phase = 0; phase < phases; phase = phase + 1)
             for (direction = 0; direction < 2; direction = direction + 1) begin
@@ -503,18 +497,19 @@ module tb_switch_sdf;
         $display("high wide %0.1f to %0.1f ps, high narrow %0.1f to %0.1f ps; shortest phase at the mux output high %0.1f low %0.1f ps, at the leaves high %0.1f low %0.1f ps; smallest margin to a pin's minimum high %0.1f low %0.1f ps",
                  min_high_wide, max_high_wide, min_high_narrow, max_high_narrow, u_root.min_high, u_root.min_low,
                  min_high_leaf, min_low_leaf, high_margin, low_margin);
-        $display("cases: %0d switches wide to narrow, %0d narrow to wide, %0d reversals (%0d switched and returned)",
-                 switch_count[NARROW], switch_count[WIDE], reversal_cases, reversal_switched);
-        $display("worst completion %0.2f adc_n cycles wide to narrow, %0.2f narrow to wide (limit %0.0f); reversals: first switch %0.2f (limit %0.0f), return %0.2f (limit %0.0f)",
-                 worst_completion[NARROW], worst_completion[WIDE], COMPLETION_LIMIT, worst_reversal_first, COMPLETION_LIMIT,
-                 worst_return, RETURN_LIMIT);
-        $display("figures %0d %0d %0d %0d %0d %0d %0d %0.2f %0.2f %0.2f %0.2f %0.1f %0.1f %0.1f %0.1f %0.1f %0.1f %0.1f %0.1f %0.1f %0.1f %0.1f %0.1f %0d %0d %0d %0d %0.1f %0.1f",
+        $display("cases: %0d switches wide to narrow, %0d narrow to wide, %0d reversals (%0d switched: second request before completion %0d, after %0d)",
+                 switch_count[NARROW], switch_count[WIDE], reversal_cases, reversal_switched, return_cases, after_switch_cases);
+        $display("worst completion %0.2f adc_n cycles wide to narrow, %0.2f narrow to wide; reversals: first switch %0.2f, return %0.2f, switch after a switch %0.2f (limit %0.0f)",
+                 worst_completion[NARROW], worst_completion[WIDE], worst_reversal_first, worst_return, worst_after_switch,
+                 COMPLETION_LIMIT);
+        $display("figures %0d %0d %0d %0d %0d %0d %0d %0.2f %0.2f %0.2f %0.2f %0.1f %0.1f %0.1f %0.1f %0.1f %0.1f %0.1f %0.1f %0.1f %0.1f %0.1f %0.1f %0d %0d %0d %0d %0.1f %0.1f %0.2f %0d %0d",
                  switch_count[NARROW], switch_count[WIDE], reversal_cases, reversal_switched, failed_cases, case_number, errors,
                  worst_completion[NARROW], worst_completion[WIDE], worst_reversal_first, worst_return,
                  u_root.min_high, u_root.min_low, min_high_leaf, min_low_leaf,
                  min_steady_wide, max_steady_wide, min_steady_narrow, max_steady_narrow,
                  min_high_wide, max_high_wide, min_high_narrow, max_high_narrow,
-                 u_root.pulses, LEAVES, followed, leaf_captures, high_margin, low_margin);
+                 u_root.pulses, LEAVES, followed, leaf_captures, high_margin, low_margin,
+                 worst_after_switch, return_cases, after_switch_cases);
         $display("cases failed %0d of %0d, errors %0d", failed_cases, case_number, errors);
         if (errors == 0 && failed_cases == 0 && case_number > 0 && followed > 0)
             $display("SWITCH BENCH PASS");
