@@ -135,18 +135,21 @@ Mode and clock switch
 ---------------------
 
 ``mode_narrow`` selects the mode, 0 for ``wide`` and 1 for ``narrow``. It is asynchronous. A
-two-flop synchronizer on ``core`` takes it into the select register, which changes at most once in 8
-``core`` cycles. The mux then turns the old branch off after its current pulse and turns the new
-branch on only after the new clock has seen the old branch off, so no pulse is clipped (plan, Clock
-mux and switching). While the core reset is active the pin drives the branch synchronizers directly,
-so the block starts in either mode with the other ADC clock stopped.
+two-flop synchronizer on ``core`` takes it into the select register, which holds through the old
+branch's last two pulses and can change again from the new branch's first pulse. The mux turns the
+old branch off after its current pulse and turns the new branch on only after the new clock has seen
+the old branch off, so no pulse is clipped (plan, Clock mux and switching). While the core reset is
+active the pin drives the branch synchronizers directly, so the block starts in either mode with the
+other ADC clock stopped.
 
 The chip must keep to these rules:
 
 - Both ADC clocks run from the change of ``mode_narrow`` until ``core`` runs on the new clock. The
-  specification bounds a switch at 8 cycles of the slower clock (13.3 ns). A reversal of
-  ``mode_narrow`` in mid-switch takes longer to settle. The measured durations are in the Clock
-  switch table under Figures.
+  specification bounds a switch at 8 cycles of the slower clock (13.3 ns), counted from the later
+  of its request and the completion of the switch before it. A reversal of ``mode_narrow`` in
+  mid-switch waits for the first switch, so both clocks must run until 16 cycles (26.7 ns) after
+  the first change or 8 cycles after the second, whichever is later. The measured durations are in
+  the Clock switch table under Figures.
 - ``mode_narrow`` does not change while ``rst_n`` is low or during the 16 ``core`` edges after it,
   because the pin drives the mux directly in that time and a reversal there could enable both
   branches.
@@ -688,17 +691,33 @@ and SRAM paths at the slow and fast corners, the SRAM power, and the drop taken 
    * - all
      - 16,264, shifted through every chain without error; chains 6 and 7 invert at their output
 
-.. list-table:: Clock switch (checks/switch_sdf on the final netlist with SDF, tests/switch in RTL)
+.. list-table:: Clock switch in RTL (``tests/switch/run.sh`` on c2cb75f, whose RTL is that of 4fa9276)
    :header-rows: 1
 
-   * - figure
-     - value
-   * - netlist, slow corner
-     - 187 of 187 cases pass, worst completion 5.12 ``adc_n`` cycles from ``wide`` to ``narrow`` and
-       6.22 from ``narrow`` to ``wide``, return after a reversal within 8.56 cycles, shortest phase
-       at the leaves 364.5 ps low
-   * - netlist, fast corner
-     - 198 of 198 cases pass, worst completion 5.27 and 6.33 cycles, return within 8.44
-   * - RTL
-     - 736 and 736 cases pass from ``narrow`` and ``wide``, worst completion 5.48 and 6.42 cycles,
-       return within 8.49
+   * - switch
+     - cases
+     - worst, ``adc_n`` cycles
+   * - ``wide`` to ``narrow``, alone
+     - 100
+     - 5.48
+   * - ``narrow`` to ``wide``, alone
+     - 102
+     - 6.42
+   * - first switch of a pair
+     - 8,197
+     - 6.37
+   * - return, requested before the first switch completed
+     - 5,060
+     - 5.49
+   * - switch requested after the first switch completed
+     - 3,137
+     - 6.47
+
+Each figure is counted from the later of the switch's request and the completion of the switch
+before it, against the specification's 8 cycles. The second request of a pair is swept from the
+first request to 3 ``adc_n`` cycles past the first switch's completion, in steps of an eighth of the
+``adc_w`` period, in both directions at 16 phases. Every case passes from the ``narrow`` and the
+``wide`` start (4,495 and 4,492 cases with the starts). In 582 of the 8,779 pairs the second request
+came before the select had changed, and ``core`` stayed on its clock. The shortest phase at ``core``
+and at the port register is 416.7 ps (limit 391.7 ps). The netlist simulation with SDF
+(checks/switch_sdf at the slow and fast corners) has not been run on a final database of this RTL.

@@ -69,10 +69,11 @@ branch gates ``scan_clk`` with the static ``test_mode``, which also forces both 
 off. The mux control flops have asynchronous reset from ``rst_n``, so a reset turns both functional
 branches off even when no clock runs.
 
-``select_narrow`` is a ``core`` register fed by ``mode_narrow`` through a two-flop synchronizer. It
-changes at most once in 8 ``core`` cycles, and it stops with ``core`` during the gap of a switch, so
-a switch is always complete before the select can change again. While the core reset is active the
-select follows ``mode_narrow`` directly, so the block starts in either mode with the other ADC clock
+``select_narrow`` is a ``core`` register fed by ``mode_narrow`` through a two-flop synchronizer.
+After a change it holds for two ``core`` edges, which are the old branch's last two pulses, and it
+stops with ``core`` during the gap of the switch. It can therefore change again only from the new
+branch's first pulse, when the switch is complete. While the core reset is active the select
+follows ``mode_narrow`` directly, so the block starts in either mode with the other ADC clock
 stopped.
 
 The switch sequence (wide to narrow, narrow to wide is symmetric):
@@ -99,12 +100,19 @@ The switch sequence (wide to narrow, narrow to wide is symmetric):
      - first full pulse of the new clock at ``core``
      - 1 cycle of the new clock
 
-The clock switch completes within 6.42 ``adc_n`` cycles from narrow to wide and 5.48 from wide to
-narrow in RTL (tests/switch), and within 6.22 and 5.12 cycles on the final netlist with SDF at the
-slow corner (checks/switch_sdf, runs/signoff.rst), inside the specification's 8 cycles of the slower
-clock. After a reversal of ``mode_narrow`` in mid-switch, the return to the final mode completes
-within 8.56 cycles of the later of the reversal and the first switch's completion. Samples that arrive during the gap are not taken. The sample index and the mixing phases
-continue with the ``core`` cycles, and a switch aborts a training in progress.
+A switch is complete at the first pulse of its new clock at ``core``. Every switch must complete
+within the specification's 8 cycles of the slower clock (8 ``adc_n`` cycles), counted from the later
+of its request and the completion of the switch before it. A request made during a switch, such as
+a reversal of ``mode_narrow``, waits for that switch because the select holds, and then has its own
+8 cycles.
+
+In RTL the slowest switch takes 6.47 ``adc_n`` cycles, a switch requested just after another
+(``tests/switch/run.sh`` on c2cb75f, whose RTL is that of 4fa9276). The figures for each kind of
+switch are in the integration notes, under Figures. The netlist simulation with SDF
+(checks/switch_sdf) has not been run on a final database of this RTL.
+
+Samples that arrive during the gap are not taken. The sample index and the mixing phases continue
+with the ``core`` cycles, and a switch aborts a training in progress.
 
 Static timing selects the live branch by case analysis on the idle branches' ICG outputs, never on
 the live ICG's enable, so the live ICG keeps its clock-gating check. The ``bb_clk`` tree root is a

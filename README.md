@@ -115,7 +115,7 @@ model with 10% derates, so their slow and fast figures are estimates.
 | skew | 80 ps at most | 54.1 ps in wide and narrow (SS), 73.5 ps in shift over both trees (FF); sign-off's figure 69.7 ps | checks/clock_tree and sign-off clocks, release run |
 | clock slew | 60 ps at TT | 48.6 ps worst of 16,358 clock pins | sign-off clocks, release run |
 | data slew | 320 ps | 313.6 ps worst (SS) | sign-off electrical, release run |
-| clock switch | 8 slow cycles, no clipped pulse | 6.22 (SS) and 6.33 (FF) `adc_n` cycles on the netlist, 6.42 in RTL, no short pulse | checks/switch_sdf, tests/switch, release run |
+| clock switch | 8 slow cycles for every switch, no clipped pulse | 6.47 `adc_n` cycles worst in RTL (a switch just after another; alone 6.42), no short pulse; the netlist with SDF not run on this RTL | `tests/switch/run.sh` on c2cb75f (RTL of 4fa9276) |
 | scan shift | every chain shifts | 8 chains, 16,264 flops, core chains 2,216 or 2,217, chain 7 751 on `bb_clk` | checks/scan, release run |
 | four-state reset | no unknown control output | RTL and netlist pass, 7,198 output samples | checks/xprop, release run |
 | routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | sign-off, release run |
