@@ -19,9 +19,9 @@ written, added findings 10 to 14, and a third at RTL freeze added F10 to F15.
        captures 1 too, because the narrow last stage is still 0, so both enables rise and ``core``
        shows a 16 ps low phase.
      - serious
-     - The select that reaches the mux is a ``core`` register that changes at most once in 8
-       ``core`` cycles and stops with ``core`` during the gap, so a switch completes before the
-       select can change.
+     - The select that reaches the mux is a ``core`` register that holds for two ``core`` edges
+       after a change, the old branch's last two pulses, and stops with ``core`` during the gap, so
+       a switch completes before the select can change.
      - Clock switch simulation in RTL (tests/switch) and on the netlist with SDF
        (checks/switch_sdf), reversal swept across the whole switch window, every pulse measured;
        bench run ``switch``.

@@ -220,9 +220,10 @@ arithmetic shift right (floor). A complex product of ``(ai, aq)`` and ``(bi, bq)
 ``(ai*bi - aq*bq, ai*bq + aq*bi)``, computed exactly. Sums are exact before their one rounding.
 
 **Stream start.** The input sample index ``n`` is 0 for the first sample with ``adc_valid`` high
-that the port register captures at or after the edge that launches the reset strobe. From then on the block takes a sample
-every ``core`` cycle, and a sample with ``adc_valid`` low enters as zero. Before the start every
-history, integrator and delay line is zero, and ``x[n]`` is zero for ``n < 0``.
+that the port register captures at or after the edge that launches the reset strobe. From then on
+the block takes a sample every ``core`` cycle, and a sample with ``adc_valid`` low enters as zero.
+Before the start every history, integrator and delay line is zero, and ``x[n]`` is zero for
+``n < 0``.
 
 **Desired channel.** ``x[n] = (adc_i, adc_q)``. With the 19-tap halfband ``hb``::
 
