@@ -145,14 +145,15 @@ The output sample ``m`` is the residual ``e[m]``. Word ``j`` holds samples ``2j`
 
 Word 0 carries samples 0 and 1 of the stream that starts with the first sample with ``adc_valid``
 high that the port register captures at or after the edge that launches the reset strobe (plan,
-Arithmetic). One word is made every 4 ``core`` cycles, so the link carries
-300 Mword/s in ``wide`` and 150 Mword/s in ``narrow``. The ``core`` to ``bb_clk`` path holds 20 words (a 16-word FIFO, a one-word holding register on the
-``core`` side and a 3-word output queue). A word that finds it full is discarded, and the stream
-continues, in order, with the next word that fits. Because freed entries reach the ``core`` side
-through the pointer synchronizer, ``smp_ready`` can be low for up to 14 word periods without loss
-in either mode, which the testbench checks. With ``smp_ready`` high and the path empty, word ``j`` is
-offered 24 ``core`` cycles and 4 to 5 ``bb_clk`` cycles after the port register captures ADC sample
-``4j + 2``, the newest sample it depends on.
+Arithmetic). One word is made every 4 ``core`` cycles, so the link carries 300 Mword/s in ``wide``
+and 150 Mword/s in ``narrow``. The ``core`` to ``bb_clk`` path holds 20 words (a 16-word FIFO, a
+one-word holding register on the ``core`` side and a 3-word output queue). A word that finds it full
+is discarded, and the stream continues, in order, with the next word that fits. Because freed
+entries reach the ``core`` side through the pointer synchronizer, ``smp_ready`` can be low for up to
+14 word periods without loss in either mode, which the testbench checks. With ``smp_ready`` high and
+the path empty, ``smp_valid`` rises with word ``j`` 26 ``core`` cycles and 3 to 4 ``bb_clk`` cycles
+after the port register captures ADC sample ``4j``, the newest sample it depends on, and the word is
+transferred at the next ``bb_clk`` edge.
 
 Configuration packets
 ---------------------
