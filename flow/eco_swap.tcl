@@ -12,6 +12,10 @@ set db [ord::get_db]
 # at SS (-2.06 ps), without a candidate (runs/eco.rst); 10 ps covers that loss and leaves 4.5 ps
 set setup_guard 40
 set hold_guard 10
+# a leaf clock buffer one flavor slower delays its registers' outputs at SS and their clock at FF by
+# about its own delay change: BUFx16f from SLVT to LVT at 46 fF, 5.3 ps at SS and 2.1 ps at FF (the
+# platform's Liberty tables), so its registers need 15 ps of setup room at their outputs
+set leaf_setup_guard 15
 
 set setup {}
 set hold {}
@@ -89,6 +93,45 @@ proc swap {inst master reason} {
   utl::report "eco: [$inst getName] $old to [$master getName] $reason"
 }
 
+# the buffer that drives a register's clock pin, where it drives registers only
+proc launch_leaf {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return NULL
+  }
+  set driver NULL
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] ne "CLK"} {
+      return NULL
+    }
+  }
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    return NULL
+  }
+  return $driver
+}
+
+proc leaf_room {leaf} {
+  global setup input_hold leaf_setup_guard hold_guard
+  set net [[$leaf findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set name [[$iterm getInst] getName]
+    if {[room $setup $name] <= $leaf_setup_guard || [room $input_hold $name] <= $hold_guard} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # worst paths first; each cell moves one flavor per round
 set swapped {}
 set counts {min 0 max 0 slew 0}
@@ -119,8 +162,9 @@ foreach path [lsort -real -index 1 [dict values $paths]] {
     dict set swapped $name 1
     dict incr counts $side
     incr moved
-    # about 3 ps a stage at the fast corner and 6 at the slow one
-    set need [expr {$need - ($side eq "min" ? 3.0 : 6.0)}]
+    # about 3 ps a stage at the fast corner and 2 at the slow one: on 4fa9276's routed database three
+    # setup swaps on the worst path to the lms basis product rows gained 1.1 ps in all (runs/eco.rst)
+    set need [expr {$need - ($side eq "min" ? 3.0 : 2.0)}]
     if {$need <= 0} {
       break
     }
@@ -142,6 +186,36 @@ foreach path [lsort -real -index 1 [dict values $paths]] {
       dict set swapped $name 1
       dict incr counts $side
       incr moved
+    }
+
+    # and, once its cells are spent, a slower leaf buffer on that register's clock, under the same
+    # rule as a launch clock buffer below
+    if {$moved == 0} {
+      set leaf [launch_leaf $name]
+      if {$leaf ne "NULL" && ![dict exists $swapped [$leaf getName]]} {
+        set master [flavor [$leaf getMaster] 1]
+        if {$master ne "NULL" && [leaf_room $leaf]} {
+          swap $leaf $master "as the capture clock buffer of the $side path to $endpoint ($slack ps)"
+          dict set swapped [$leaf getName] 1
+          dict incr counts $side
+          incr moved
+        }
+      }
+    }
+  }
+  # a hold path whose cells are all at the slowest flavor takes a slower leaf buffer on its launch
+  # register's clock, which delays every register of that leaf: each must keep setup room at its
+  # output and hold room at its data inputs
+  if {$side eq "min" && $moved == 0} {
+    set leaf [launch_leaf [lindex $path end]]
+    if {$leaf ne "NULL" && ![dict exists $swapped [$leaf getName]]} {
+      set master [flavor [$leaf getMaster] 1]
+      if {$master ne "NULL" && [leaf_room $leaf]} {
+        swap $leaf $master "as the launch clock buffer of the $side path to $endpoint ($slack ps)"
+        dict set swapped [$leaf getName] 1
+        dict incr counts $side
+        incr moved
+      }
     }
   }
   if {$moved == 0} {
