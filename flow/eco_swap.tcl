@@ -94,7 +94,7 @@ proc swap {inst master reason} {
 }
 
 # the buffer that drives a register's clock pin, where it drives registers only
-proc launch_leaf {name} {
+proc clock_leaf {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
     return NULL
@@ -129,6 +129,23 @@ proc leaf_room {leaf} {
       return 0
     }
   }
+  return 1
+}
+
+# the leaf buffer of a register's clock one flavor slower, where its registers leave room
+proc slower_leaf {register role side endpoint slack} {
+  global swapped counts
+  set leaf [clock_leaf $register]
+  if {$leaf eq "NULL" || [dict exists $swapped [$leaf getName]]} {
+    return 0
+  }
+  set master [flavor [$leaf getMaster] 1]
+  if {$master eq "NULL" || ![leaf_room $leaf]} {
+    return 0
+  }
+  swap $leaf $master "as the $role clock buffer of the $side path to $endpoint ($slack ps)"
+  dict set swapped [$leaf getName] 1
+  dict incr counts $side
   return 1
 }
 
@@ -188,35 +205,16 @@ foreach path [lsort -real -index 1 [dict values $paths]] {
       incr moved
     }
 
-    # and, once its cells are spent, a slower leaf buffer on that register's clock, under the same
-    # rule as a launch clock buffer below
-    if {$moved == 0} {
-      set leaf [launch_leaf $name]
-      if {$leaf ne "NULL" && ![dict exists $swapped [$leaf getName]]} {
-        set master [flavor [$leaf getMaster] 1]
-        if {$master ne "NULL" && [leaf_room $leaf]} {
-          swap $leaf $master "as the capture clock buffer of the $side path to $endpoint ($slack ps)"
-          dict set swapped [$leaf getName] 1
-          dict incr counts $side
-          incr moved
-        }
-      }
+    # and, once its cells are spent, a slower leaf buffer on that register's clock
+    if {$moved == 0 && [slower_leaf $name "capture" $side $endpoint $slack]} {
+      incr moved
     }
   }
   # a hold path whose cells are all at the slowest flavor takes a slower leaf buffer on its launch
   # register's clock, which delays every register of that leaf: each must keep setup room at its
   # output and hold room at its data inputs
-  if {$side eq "min" && $moved == 0} {
-    set leaf [launch_leaf [lindex $path end]]
-    if {$leaf ne "NULL" && ![dict exists $swapped [$leaf getName]]} {
-      set master [flavor [$leaf getMaster] 1]
-      if {$master ne "NULL" && [leaf_room $leaf]} {
-        swap $leaf $master "as the launch clock buffer of the $side path to $endpoint ($slack ps)"
-        dict set swapped [$leaf getName] 1
-        dict incr counts $side
-        incr moved
-      }
-    }
+  if {$side eq "min" && $moved == 0 && [slower_leaf [lindex $path end] "launch" $side $endpoint $slack]} {
+    incr moved
   }
   if {$moved == 0} {
     dict incr stuck $side
