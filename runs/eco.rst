@@ -29,10 +29,14 @@ How a round works
 3. ``flow/eco_swap.tcl`` takes each failing endpoint at its worst mode and corner, worst first. On a
    hold path it moves cells one flavor slower (SLVT to LVT, LVT to RVT) where the cell's setup slack
    over all sessions exceeds 40 ps; on a setup path it moves cells one flavor faster where the hold
-   slack exceeds 15 ps. It counts about 3 ps a hold swap and 6 ps a setup swap, and moves each cell at
-   most once a round. A slew driver moves one flavor faster. Every swap is logged.
-4. The rounds stop when nothing fails, when a round finds nothing to swap, or after four rounds of
-   swaps. What is left is judged by sign-off.
+   slack exceeds 10 ps, and then the capture register. It counts about 3 ps a hold swap and 2 ps a
+   setup swap, and moves each cell at most once a round. A path whose cells are all spent takes the
+   leaf buffer on its launch register's clock (hold) or its capture register's clock (setup) one
+   flavor slower, where that buffer drives registers only and each of them keeps 15 ps of setup at
+   its output and 10 ps of hold at its inputs. A slew driver moves one flavor faster. Every swap is
+   logged.
+4. The rounds stop when nothing fails, when a round finds nothing to swap, or after twelve rounds
+   (eleven of swaps). What is left is judged by sign-off.
 
 The launching flops are candidates too: the scan flops are LVT, so an RVT swap slows their
 clock-to-output.
@@ -398,6 +402,69 @@ a faster capture register (against the hold room at its data inputs as well) and
 5.5 ps was measured for a launch register's clock-to-output change only; a capture register's
 longer hold time under SLVT was not measured against the 10 ps. Each round times hold again in every
 mode at FF, and sign-off's hold passed, but the guard is not derived per cell from the library.
+
+Leaf clock buffers (4fa9276, 951aacd)
+-------------------------------------
+
+``make signoff`` on 4fa9276 ran the stage of that commit on its new routed database. After two
+rounds of swaps hold at FF stood at -0.74 ps on four paths into capture bank 2's write-data pins
+(``wd_in[0]``, ``[3]``, ``[4]`` and ``[7]``, an estimate on the typical-only SRAM model), and every
+cell on them was RVT already: seven ``BUFx2`` hold buffers, one ``INVx1`` and the ``SDFHx1`` write-data
+register. Setup in ``wide`` at SS stood at -9.5 ps after four rounds, on LMS basis product rows fed
+from ``square_rows_q1[62]`` through a trunk of about 20 cells, with a third of each round's paths
+left without a candidate. Three setup swaps on the worst path had gained 1.1 ps in round 2, against
+the 18 ps the stage had counted on. That run was stopped in its fourth round.
+
+The write-data registers of bank 2 hang on one leaf buffer (``BUFx16f``, SLVT) with nothing else on
+it, and the product rows on leaves of about 30 registers each. A leaf buffer one flavor slower delays
+its registers by about its own delay change, 5.3 ps at SS and 2.1 ps at FF for ``BUFx16f`` from SLVT
+to LVT at 46 fF in the kit's tables. Since 951aacd a path whose cells are spent takes that swap: a
+hold path on its launch register's leaf, a setup path on its capture register's leaf, where the
+buffer drives registers only and each keeps 15 ps of setup at its output and 10 ps of hold at its
+inputs. Setup swaps now count 2 ps a stage at SS, so a round moves more cells of a long path.
+
+The stage of 951aacd on the same routed database, worst slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup, ``wide`` SS
+     - hold, FF
+     - swaps after it
+   * - 1
+     - -27.1 (108)
+     - -7.27 (34)
+     - 34 slower, 370 faster
+   * - 2
+     - -11.6 (7)
+     - -0.74 (4)
+     - 1 slower, 15 faster, the bank 2 write-data leaf and one product-row leaf among them
+   * - 3
+     - -5.6 (3)
+     - +0.33
+     - 4 faster, the same product-row leaf to RVT among them
+   * - 4
+     - -4.7 (1)
+     - +0.33
+     - 1 faster
+   * - 5
+     - -2.7 (1)
+     - +0.33
+     - 1 faster
+   * - 6
+     - +0.06
+     - +0.33
+     - none, no failing path
+
+Three leaf buffers moved in all: ``clkbuf_3_2_0`` of bank 2's write gate to LVT for hold, and
+``clkbuf_leaf_87`` of the LMS datapath clock to LVT and then RVT for setup. The later commit 042758d
+moves the two leaf rules into one procedure; on the first two rounds' timing files it logs the same
+swaps as 951aacd, line for line.
+
+Seen and left: the 15 ps guard and the 2 ps count come from the kit's tables and from one path, not
+from a measurement over many leaves. The margins stay thin, +0.06 ps of setup and +0.33 ps of hold,
+because the stage stops as soon as nothing fails.
 
 Earlier forms
 -------------
