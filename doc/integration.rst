@@ -12,12 +12,13 @@ Source run
 ----------
 
 Every figure from a layout run stands in the tables under Figures, each naming the run that made it,
-so that a new run replaces them in one place. The source run is the run of release 1.1
-(doc/release.rst, runs/signoff.rst): ``make signoff`` from a clean checkout of commit e7ec661 with an
-empty build folder, end to end, on which sign-off gives SIGNOFF PASS. The views under views/ are
-from that run's final database, and sign-off's ``rebuilt`` check passes on them. e7ec661 holds the
-RTL, constraints and flow of the closing run (f447304), and that run gave the same figures. Release
-1.0 (768b8de) is superseded and must not be integrated.
+so that a new run replaces them in one place. The source run is the layout of 4fa9276
+(runs/signoff.rst): ``make signoff`` from a clean checkout of that commit with an empty build
+folder, whose ECO stage was run again with the script of 951aacd, then the views, sign-off and the
+own checks on its final database. Sign-off gives SIGNOFF PASS on it, and the views under views/ are
+from it, with sign-off's ``rebuilt`` check passing. The own clock-tree check fails on register skew
+(Figures), so this layout is not a release. Release 1.1 (e7ec661, doc/release.rst) has the four
+faults that 4fa9276 mends, and release 1.0 (768b8de) is superseded; neither should be integrated.
 
 Outline and layers
 ------------------
@@ -498,10 +499,10 @@ is low and samples ``scan_out`` just before the rising edge. shift.sdc times eve
 
 No sign-off mode times ``scan_en`` itself either. The flow does: its SDC budgets ``scan_en`` 2000 ps
 of the 5000 ps ``scan_clk`` period against the core registers' mean arrival, and repairs it. On the
-release run's final database, with its SPEF at SS (``make scan-en-timing``), ``scan_en`` reaches the
-16,264 scan enables through up to 36 buffer stages, the latest at 5,014.2 ps from the ``scan_clk``
+source run's final database, with its SPEF at SS (``make scan-en-timing``), ``scan_en`` reaches the
+16,272 scan enables through up to 40 buffer stages, the latest at 5,025.0 ps from the ``scan_clk``
 edge at the port (the reference register's clock latency and the 2000 ps budget included), and
-meets that budget by 174.1 ps (251.0 ps on da1ce96's, runs/clock_tree.rst).
+meets that budget by 146.8 ps.
 A tester that changes ``scan_en`` should still leave at least two ``scan_clk`` periods (10 ns) before
 the next ``scan_clk`` rising edge, since no sign-off check holds the block to the flow's budget.
 
@@ -567,7 +568,7 @@ the layout leaves it empty below M5.
 Figures
 -------
 
-All figures from layout runs stand here, from the release 1.1 run (Source run above, runs/signoff.rst):
+All figures from layout runs stand here, from the layout of 4fa9276 (Source run above, runs/signoff.rst):
 ``signoff run`` on its final database, and the own checks on it. Figures that rest on the
 typical-only fakeram Liberty model (with 10% derates) are marked as estimates: the SRAM clock pins
 and SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at that power.
@@ -580,15 +581,15 @@ and SRAM paths at the slow and fast corners, the SRAM power, and the drop taken 
    * - verdict
      - SIGNOFF PASS: 29 checks pass, the specification's lock among them
    * - setup, SS / TT / FF
-     - ``wide`` +0.07 / +184.5 / +247.5 ps, ``narrow`` +71.4 / +232.5 / +313.2 ps, ``shift`` +620.0
-       / +673.6 / +703.7 ps
+     - ``wide`` +0.06 / +191.8 / +250.7 ps, ``narrow`` +68.1 / +216.6 / +291.6 ps, ``shift`` +618.0
+       / +672.6 / +703.1 ps
    * - hold, SS / TT / FF
-     - +24.2 / +12.3 / +0.39 ps in every mode; the FF figure is into an SRAM write-data pin (an
+     - +23.8 / +13.2 / +0.34 ps in every mode; the FF figure is into an SRAM write-data pin (an
        estimate)
    * - data slew
-     - 313.6 ps worst at SS, against 320
+     - 281.9 ps worst at SS, against 320
    * - rtl
-     - every register matched; 17 of 50,447 compare points rest on 20,000 random cycles
+     - every register matched; 17 of 50,471 compare points rest on 20,000 random cycles
    * - routing, DRC, LVS
      - 0 router violations; drc and lvs pass
    * - keep-out (checks/layout)
@@ -602,29 +603,33 @@ and SRAM paths at the slow and fast corners, the SRAM power, and the drop taken 
      - TT
      - FF
    * - ``core`` in ``wide``, insertion from ``adc_w``
-     - 325.2 ps
-     - 261.3 ps
-     - 229.4 ps
+     - 347.3 ps
+     - 286.0 ps
+     - 256.2 ps
    * - ``core`` in ``narrow``, insertion from ``adc_n``
-     - 327.8 ps
-     - 263.1 ps
-     - 230.8 ps
-   * - ``core``, register skew in ``wide`` and ``narrow``
-     - 54.1 ps
-     - 54.1 ps
-     - 55.1 ps
+     - 348.1 ps
+     - 286.6 ps
+     - 256.8 ps
+   * - ``core``, register skew in ``wide`` and ``narrow`` (limit 80 ps, missed)
+     - 83.5 ps
+     - 82.0 ps
+     - 82.3 ps
    * - SRAM clock pins in ``wide``, latest
-     - 325.2 ps, SRAM 0 of the coefficient store (estimate)
+     - 345.3 ps, capture bank 3 (estimate)
      -
      -
    * - ``bb_clk``, insertion and register skew
-     - 162.4 ps, 33.6 ps
-     - 124.4 ps, 27.2 ps
-     - 105.3 ps, 24.4 ps
-   * - ``scan_clk`` in ``shift``, insertion and register skew over both trees
-     - 437.4 ps, 62.8 ps
-     - 349.7 ps, 66.7 ps
-     - 306.0 ps, 73.5 ps
+     - 163.1 ps, 41.0 ps
+     - 127.4 ps, 35.4 ps
+     - 109.9 ps, 33.3 ps
+   * - ``scan_clk`` in ``shift``, insertion and register skew over both trees (limit 80 ps, missed)
+     - 455.5 ps, 97.6 ps
+     - 371.5 ps, 98.7 ps
+     - 330.5 ps, 104.2 ps
+
+The latest registers hang on the level-5 net ``clknet_5_14_0_core_regs``, which runs 102 um to 8
+leaves with 52 to 60 ps of wire delay at SS (``make clock-breakdown``). 99% of the registers arrive
+by 322.4 ps at SS in ``wide``, the earliest at 263.8 ps.
 
 .. list-table:: Mean register clock arrival that the port budgets count from (sign-off)
    :header-rows: 1
@@ -634,21 +639,21 @@ and SRAM paths at the slow and fast corners, the SRAM power, and the drop taken 
      - TT
      - FF
    * - ``core``, ``wide``
-     - 274.1 ps
-     - 216.2 ps
-     - 187.2 ps
-   * - ``core``, ``narrow``
      - 277.0 ps
-     - 218.2 ps
+     - 218.3 ps
      - 188.9 ps
+   * - ``core``, ``narrow``
+     - 278.1 ps
+     - 219.2 ps
+     - 189.8 ps
    * - ``bb_clk``
-     - 145.8 ps
+     - 144.7 ps
      - 110.3 ps
-     - 92.3 ps
+     - 93.1 ps
    * - ``scan_clk``, ``shift``
-     - 385.6 ps
-     - 303.4 ps
-     - 262.1 ps
+     - 384.5 ps
+     - 302.6 ps
+     - 261.6 ps
 
 .. list-table:: Clock figures of sign-off's clocks check
    :header-rows: 1
@@ -656,10 +661,12 @@ and SRAM paths at the slow and fast corners, the SRAM power, and the drop taken 
    * - figure
      - value
    * - clock slew at TT
-     - 48.6 ps worst, none of 16,358 clock pins over the specification's 60 ps
+     - 45.1 ps worst, none of 16,366 clock pins over the specification's 60 ps
    * - port skew, registers on port paths against their clock's mean arrival, SS
-     - ``core`` 25.0 ps (limit 41.7 ps in ``wide``), ``bb_clk`` 20.1 ps, ``scan_clk`` 26.6 ps (limit
-       250 ps)
+     - ``core`` 32.8 ps (limit 41.7 ps in ``wide``; 38.6 ps at FF), ``bb_clk`` 25.6 ps, ``scan_clk``
+       33.2 ps (limit 250 ps)
+   * - clock skew, sign-off's figure
+     - 99.6 ps (reported; sign-off sets no bar on it)
 
 .. list-table:: Power and static IR drop (sign-off power and ir)
    :header-rows: 1
@@ -667,17 +674,17 @@ and SRAM paths at the slow and fast corners, the SRAM power, and the drop taken 
    * - figure
      - value
    * - power, workload, ``wide``, TT
-     - 115.0 mW (estimate)
+     - 114.9 mW (estimate)
    * - SRAMs
      - 72.8 mW (estimate)
    * - sequential, combinational, clock tree, leakage
-     - 17.3, 16.1, 8.9 and 1.5 mW
+     - 17.3, 15.9, 8.9 and 1.6 mW
    * - static drop on ``VDD``
-     - 2.02% of the supply (14.1 mV), 67% of the 3% budget (estimate)
+     - 2.01% of the supply (14.1 mV), 67% of the 3% budget (estimate)
    * - static drop on ``VSS``
      - 1.98% of the supply (13.9 mV), 66% of the 3% budget (estimate)
    * - left to the chip's grid under a 3% budget
-     - ``VDD`` 0.98% (6.9 mV), ``VSS`` 1.02% (7.1 mV)
+     - ``VDD`` 0.99% (6.9 mV), ``VSS`` 1.02% (7.1 mV)
 
 .. list-table:: Scan chains (checks/scan and flow/views_scan.tcl on the final netlist and DEF)
    :header-rows: 1
@@ -685,11 +692,12 @@ and SRAM paths at the slow and fast corners, the SRAM power, and the drop taken 
    * - chains
      - flops
    * - 0 to 6, ``core``
-     - 2,216 or 2,217 each
+     - 2,217 or 2,218 each
    * - 7, ``bb_clk``
      - 751
    * - all
-     - 16,264, shifted through every chain without error; chains 6 and 7 invert at their output
+     - 16,272, shifted through every chain without error; chains 0, 1, 2, 4, 5 and 7 invert at their
+       output
 
 .. list-table:: Clock switch in RTL (``tests/switch/run.sh`` on c2cb75f, whose RTL is that of 4fa9276)
    :header-rows: 1
@@ -719,5 +727,32 @@ first request to 3 ``adc_n`` cycles past the first switch's completion, in steps
 ``adc_w`` period, in both directions at 16 phases. Every case passes from the ``narrow`` and the
 ``wide`` start (4,495 and 4,492 cases with the starts). In 582 of the 8,779 pairs the second request
 came before the select had changed, and ``core`` stayed on its clock. The shortest phase at ``core``
-and at the port register is 416.7 ps (limit 391.7 ps). The netlist simulation with SDF
-(checks/switch_sdf at the slow and fast corners) has not been run on a final database of this RTL.
+and at the port register is 416.7 ps (limit 391.7 ps).
+
+.. list-table:: Clock switch on the netlist with SDF (checks/switch_sdf on the final database of the layout of 4fa9276)
+   :header-rows: 1
+
+   * - switch
+     - slow corner
+     - fast corner
+   * - ``wide`` to ``narrow``, alone
+     - 5.12
+     - 5.27
+   * - ``narrow`` to ``wide``, alone
+     - 6.22
+     - 6.22
+   * - first switch of a pair
+     - 5.47
+     - 6.34
+   * - return, requested before the first switch completed
+     - 5.56
+     - 5.44
+   * - switch requested after the first switch completed
+     - 6.42
+     - 6.32
+   * - cases, all passing
+     - 562
+     - 594
+
+The netlist sweep steps by a quarter of the ``adc_w`` period. The shortest phase at the mux output is
+391.1 ps at the slow corner and 403.6 ps at the fast, at the leaves 360.3 and 382.8 ps.

@@ -2,16 +2,16 @@ name,figure,value
 aci,bench_backoff_latency_cycles,5
 aci,bench_narrow_samples_per_cycle,1
 aci,bench_wide_samples_per_cycle,1
-aci,cell_area_um2,17487
+aci,cell_area_um2,17423.5
 aci,core_area_um2,44000.1
 aci,die_area_um2,44929.7
-aci,excepted_endpoints,3498
+aci,excepted_endpoints,3434
 aci,exceptions,40
-aci,hold_slack_ns,0.000387
+aci,hold_slack_ns,0.000335
 aci,max_delays_ns,1.8
 aci,period_ns,0.833333
-aci,power_mw,115.03
-aci,setup_slack_ns,7.1e-05
-aci,synth_cells,114252
-aci,timed_endpoints,100890
-aci,wire_length_um,631836
+aci,power_mw,114.894
+aci,setup_slack_ns,5.7e-05
+aci,synth_cells,114541
+aci,timed_endpoints,100938
+aci,wire_length_um,628597

@@ -10,7 +10,7 @@ clips. The block is flat, in ASAP7, with ten SRAM macros, built with OpenROAD-fl
 
 ![layout](runs/layout.png)
 
-The picture is drawn from the final database of the release 1.1 run (e7ec661): placed cells in grey,
+The picture is drawn from the final database of the run of 4fa9276 (runs/signoff.rst): placed cells in grey,
 the ten SRAMs in blue, the keep-out for the RF synthesizer in the south-east corner in pink, the M8
 and M9 supply straps in orange and green, and the signal pins in black on the north and south edges.
 
@@ -22,113 +22,106 @@ views. `doc/design_review.rst` keeps the review findings and the tests that cove
 
 ## Status
 
-**Release 1.1 is commit e7ec661, and it is signed off** (doc/release.rst). Sign-off gives **SIGNOFF
-PASS: 29 passed** in `wide`, `narrow` and `shift` at SS, TT and FF on the release run, one `make
-signoff` from a clean clone of e7ec661 with an empty build folder beside the specification's lock,
-end to end (11:31 to 14:35 on 26 December, runs/signoff.rst). The own checks (checks/run_all.sh, six
-of six), the LMS loop measurement (8 cycles) and the clock switch in RTL and on the netlist pass in
-the same run. The views under `views/` are the release run's, and sign-off's `rebuilt` check passes
-on them. Release 1.0 (768b8de) is superseded and was never signed off.
+The design on the main line is the RTL of 4fa9276, laid out from it by one `make signoff` run with
+the ECO of 951aacd (runs/signoff.rst, runs/mends.rst). **Sign-off gives SIGNOFF PASS: 29 passed** in
+`wide`, `narrow` and `shift` at SS, TT and FF on that run's final database. The own checks pass
+five of six: **checks/clock_tree fails on register skew**, 83.5 ps at SS in `wide` and `narrow` and
+104.2 ps at FF in `shift` over both trees, against the requirements' 80 ps. The design is therefore
+not a release. Release 1.1 (e7ec661, doc/release.rst) is the last release, and it has the four faults
+below, so it should not be integrated either.
 
-e7ec661 holds the RTL, constraints and flow of f447304, whose clean run (the closing run) signed off
-with the same figures, and adds one testbench run, `envelope`, which catches a mutant of the
-estimator that had survived (runs/mutants.rst). The commits after it change records and the
-committed views only.
+4fa9276 mends four faults of release 1.1, each with a test that fails on release 1.1's RTL and passes
+now (runs/mends.rst, runs/clock_switch.rst):
 
-The project's own desired-tone test still fails (-22.6 dB at +140 MHz, `make desired-tone` run again
-on e7ec661) and stays listed. No other pending row is left.
+- **PLAN limit.** A `PLAN` write with any data bit above bit 3 set was ignored, because the limit
+  compared all 32 bits. It now compares `data[3:0]`.
+- **Packet detection.** A packet that stayed present started one training after another, as its flag
+  fell and rose with the envelope's dips, and the silence after a packet could start one too. A
+  detection is now the rise of `packet` on a quiet reference, one whose flag has been low for 256
+  samples, and the floor holds until the reference is quiet again (plan, Training).
+- **Switch after a switch.** The clock select held for 8 `core` edges after a change, most of them on
+  the new clock, so a switch asked for just after another took up to 8.47 `adc_n` cycles in RTL. It
+  now holds for the old branch's last two pulses. Both switch benches hold every switch to 8 cycles,
+  counted from the later of its request and the previous switch's completion, and sweep the second
+  request to 3 cycles past that completion.
+- **Torn set write.** A core reset between the two SRAM words of a set write or write-back left the
+  set half old and half new (visible from `TAPS` 5). The first word is now dropped under the reset
+  and the second written, so the set is whole.
 
-What changed on the main line since 3f17405 (the last design that had signed off OPEN on rtl), each
-at a cause read on a run:
+The layout run was not a repeat of release 1.1's. Its ECO of 4fa9276 left hold at FF at -0.74 ps into
+capture bank 2's write-data pins and setup in `wide` at SS at -9.5 ps with the paths' cells spent.
+The ECO of 951aacd also slows a leaf clock buffer where a path has no other candidate, and closed
+both in five rounds (runs/eco.rst).
 
-- **rtl** (runs/rtl_matching.rst): two sum bits of the down-mix sine product pair are constant and
-  synthesis removed them, so two registers had no RTL partner. The fixed bits of every mixer
-  product pair are now wired, and the estimator's two-entry state is kept in vectors (a5ab68a).
-  Sign-off's rtl check passes 7 of 7.
-- **Global placement** (runs/placement.rst): its timing-driven mode read a worst slack of -2 ns from
-  the shift budgets before the tree, and placed the LMS basis's I product rows 130 um from the square
-  rows that feed them. `scan_clk` is now left out of the placer's session (flow/gpl_timing.tcl).
-  The ECO has twelve rounds.
-- **Clock tree** (runs/clock_tree.rst): on 70e8fbc the tree missed its insertion limit (360.5 ps
-  against 350) and clock slew (66.4 ps at TT against 60). Causes:
-  - level-5 buffers (BUFx8) drove up to 116 um of wire and 13 leaves;
-  - the clock gates beside the mux drove up to 143 um from ICGx3;
-  - the leaf split at the SRAMs missed the gated branches' leaves, by their names.
-
-  The builder now uses BUFx16f and BUFx12, the gates are ICGx5 once beside the mux, and the split
-  takes every leaf. A leaf whose every sink lies beyond an SRAM moves its driver among them.
-  Insertion is now 327.8 ps and clock slew 48.6 ps.
-- **ECO** (runs/eco.rst): the hold guard for a faster flavor is 10 ps, from 15.
-- **Testbench** (runs/mutants.rst): the mutant check left the estimator's decayed envelope with bit 0
-  stuck at 0 uncaught, although it moves the envelope's resting value and so a detection. The
-  twelfth bench run, `envelope`, detects a weak packet on the resting envelope alone and catches it
-  (e7ec661). The main draw is now caught 28 of 30.
-
-Open: the desired tone, from tests/units/band_splitter/desired_tone.py.
+Open:
 
 | item | figure | cause | in `signoff/pending` |
 |---|---|---|---|
+| register skew | 83.5 ps at SS in `wide` and `narrow`, 104.2 ps at FF in `shift` over both trees (limit 80) | the level-5 clock net `clknet_5_14_0_core_regs` runs 102 um to 8 leaves with 52 to 60 ps of wire delay, and the registers behind it arrive last (p99 of the register arrivals 322.4 ps, latest 347.3 ps at SS in `wide`) | yes (the project's own row; sign-off's clocks check passes) |
 | desired tone | -22.6 dB at +140 MHz | the channel filter's transition band overlaps the desired channel's outer 40 MHz | yes (the project's own row; no sign-off check reads it) |
 
-Weaknesses seen and left, with figures from the release run:
+The skew miss needs a new clock tree or an ECO that buffers that net, and neither was run. Release
+1.1's tree, on release 1.1's placement, met the limit (54.1 ps and 73.5 ps). No ECO script or patch of
+release 1.1 is left unused: the ECO stage of 042758d runs in every `make signoff`.
 
-- **Setup margin.** Setup in `wide` at SS closes by 0.07 ps. The ECO stops as soon as no path fails.
-- **Hold margin.** Hold is +0.39 ps at FF, into SRAM bank 1's write-data pin (an estimate).
-  `signoff help closing` (asap7, at 20,000 cells and more) reports hold inside a block reading 4 to
-  6 ps worse in flat timing at a top than alone. This block keeps less than that, so chip integration
-  should time it flat at FF (doc/integration.rst).
-- **Data slew margin.** The worst data slew is 313.6 ps at SS against 320 (281.8 ps on 3f17405).
-- **Clock power.** The larger tree buffers put clock power at 8.9 mW, against 7.3 mW on 70e8fbc
-  (total 115.0 mW).
-- **Insertion path left as it is.** On the tree's placement estimate the latest register still
-  hangs on `clknet_5_10_0_core_regs`, whose driver stands east of the coefficient store's SRAM 1
-  and its leaves to the west (runs/clock_tree.rst). The two delay buffers at the head of the
-  register tree also stay.
-- **rtl proof.** 17 of 50,447 compare points of sign-off's rtl check rest on 20,000 random cycles
+Weaknesses seen and left, with figures from the run above:
+
+- **Setup margin.** Setup in `wide` at SS closes by +0.06 ps. The ECO stops as soon as no path
+  fails.
+- **Hold margin.** Hold is +0.34 ps at FF, into capture bank 0's write-data pin `wd_in[32]` (an estimate). `signoff help closing`
+  (asap7, at 20,000 cells and more) reports hold inside a block reading 4 to 6 ps worse in flat timing
+  at a top than alone. This block keeps less than that, so chip integration should time it flat at FF
+  (doc/integration.rst).
+- **Insertion margin.** The latest register's clock arrives at 348.1 ps at SS in `narrow`, against 350.
+- **Port skew margin.** `core`'s port registers lie 38.6 ps from the mean arrival at FF in `wide`,
+  against 41.7 ps.
+- **rtl proof.** 17 of 50,471 compare points of sign-off's rtl check rest on 20,000 random cycles
   rather than a proof: squares' rows of the canceller's basis.
-- **`scan_en`** reaches the 16,264 scan enables through up to 36 buffer stages. On the release run's
-  final database at SS (`make scan-en-timing`) the latest arrives at 5,014.2 ps from the `scan_clk`
-  edge and meets the flow's 2000 ps budget by 174.1 ps. No sign-off mode times that net, so
-  doc/integration.rst asks the tester for two `scan_clk` periods after a change.
+- **`scan_en`** reaches the scan enables through a tree of buffers that no sign-off mode times. On
+  the final database at SS (`make scan-en-timing`) it has up to 40 stages, and the latest of its
+  16,272 pins arrives at 5,025.0 ps from the `scan_clk` edge, meeting the flow's 2000 ps budget by
+  146.8 ps. doc/integration.rst asks the tester for two `scan_clk` periods after a change.
 - **Capture mode** is not timed.
-- **Yosys run to run.** Synthesis of the same RTL names a few output buffers differently between
-  runs. The placement logs came out the same.
+- **Detection test level.** At the depth scenario's 330 LSB RMS on the complex sample the earlier
+  detection rule did not fail, so the two detection cases use 330 LSB RMS on each rail (runs/mends.rst).
 
 ## Targets and results
 
-Figures from the release run (runs/signoff.rst): `make signoff` from a clean clone of e7ec661,
-sign-off figures from its `signoff run` on the ECO's final database, own figures from its checks on
-that database. SRAM paths and power rest on the fakeram typical-only Liberty
-model with 10% derates, so their slow and fast figures are estimates.
+Figures from the run of the design above (runs/signoff.rst): `make signoff` on 4fa9276 from a clean
+clone with an empty build folder beside the specification's lock, whose ECO was stopped and run again
+with the script of 951aacd, then `make views`, `signoff run` with `--record` and the own checks on
+the ECO's final database, in the same checkout at 951aacd and c57b51a. SRAM paths and power rest on
+the fakeram typical-only Liberty model with 10% derates, so their slow and fast figures are
+estimates.
 
 | target | specification | result | run |
 |---|---|---|---|
-| throughput, wide and narrow | 1 sample/cycle | 1.0 and 1.0 | sign-off bench, release run |
-| backoff latency | 7 cycles at most | 5 cycles | sign-off bench, release run |
-| LMS loop latency | 9 cycles at most | 8 cycles | tests/units/lms_loop, release run |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, release run |
-| coverage | 90% of lines and branches | 99.6% and 98.4% | sign-off coverage, release run |
-| setup, SS | met | wide +0.07 ps, narrow +71.4 ps, shift +620.0 ps; TNS 0 | sign-off slack, release run |
-| setup, TT and FF | met | wide +184.5 and +247.5 ps, narrow +232.5 and +313.2 ps, shift +673.6 and +703.7 ps | sign-off slack, release run |
-| hold, every mode | met | +24.2 ps (SS), +12.3 ps (TT), +0.39 ps (FF, into an SRAM pin, an estimate) | sign-off slack, release run |
-| insertion delay, SS | 350 ps at most in wide and narrow | 325.2 ps wide, 327.8 ps narrow, at SRAM 0 of the coefficient store (an estimate); shift 437.4 ps reported | checks/clock_tree, release run |
-| skew | 80 ps at most | 54.1 ps in wide and narrow (SS), 73.5 ps in shift over both trees (FF); sign-off's figure 69.7 ps | checks/clock_tree and sign-off clocks, release run |
-| clock slew | 60 ps at TT | 48.6 ps worst of 16,358 clock pins | sign-off clocks, release run |
-| data slew | 320 ps | 313.6 ps worst (SS) | sign-off electrical, release run |
-| clock switch | 8 slow cycles for every switch, no clipped pulse | 6.47 `adc_n` cycles worst in RTL (a switch just after another; alone 6.42), no short pulse; the netlist with SDF not run on this RTL | `tests/switch/run.sh` on c2cb75f (RTL of 4fa9276) |
-| scan shift | every chain shifts | 8 chains, 16,264 flops, core chains 2,216 or 2,217, chain 7 751 on `bb_clk` | checks/scan, release run |
-| four-state reset | no unknown control output | RTL and netlist pass, 7,198 output samples | checks/xprop, release run |
-| routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | sign-off, release run |
-| static IR drop | 3% per rail | 2.02% VDD, 1.98% VSS (estimate) | sign-off ir, release run |
-| power | not bounded | 115.0 mW, workload in wide at TT (SRAMs 72.8 mW, an estimate; clock 8.9 mW) | sign-off power, release run |
-| SLVT share | 32% at most | 9.0% of 122,256 placed cells | checks/layout, release run |
-| cells | 115,000 (specification's limit); about 50,000 in the requirements' estimate | 114,252 at synthesis, 122,256 placed (TAPS 4) | sign-off size, release run |
-| die area | 45,000 um2 at most | 259.20 x 173.34 um, 44,930 um2 | sign-off size, release run |
-| utilization | 54% at synthesis | 54.1% at synthesis, 59.2% routed | checks/layout, release run |
-| CI time | 20 minutes | 16.8 minutes on e7ec661, the release commit, beside the release run; 16.1 minutes on a31787d, nothing else running | `.ci/run` on clean clones with an empty HOME |
+| throughput, wide and narrow | 1 sample/cycle | 1.0 and 1.0 | sign-off bench |
+| backoff latency | 7 cycles at most | 5 cycles | sign-off bench |
+| LMS loop latency | 9 cycles at most | 8 cycles | tests/units/lms_loop |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants |
+| coverage | 90% of lines and branches | 99.6% and 98.4% | sign-off coverage |
+| setup, SS | met | wide +0.06 ps, narrow +68.1 ps, shift +618.0 ps; TNS 0 | sign-off slack |
+| setup, TT and FF | met | wide +191.8 and +250.7 ps, narrow +216.6 and +291.6 ps, shift +672.6 and +703.1 ps | sign-off slack |
+| hold, every mode | met | +23.8 ps (SS), +13.2 ps (TT), +0.34 ps (FF, into an SRAM pin, an estimate) | sign-off slack |
+| insertion delay, SS | 350 ps at most in wide and narrow | 347.3 ps wide, 348.1 ps narrow, at a register; latest SRAM clock pin 345.3 ps (an estimate); shift 455.5 ps reported | checks/clock_tree |
+| skew | 80 ps at most | **missed**: 83.5 ps in wide and narrow (SS), 104.2 ps in shift over both trees (FF); sign-off's clock_skew figure 99.6 ps | checks/clock_tree (fails) and sign-off clocks |
+| clock slew | 60 ps at TT | 45.1 ps worst of 16,366 clock pins | sign-off clocks |
+| data slew | 320 ps | 281.9 ps worst (SS) | sign-off electrical |
+| clock switch | 8 slow cycles for every switch, no clipped pulse | RTL 6.47 `adc_n` cycles worst (a switch just after another; alone 6.42); netlist with SDF 6.42 at SS and 6.34 at FF (562 and 594 cases); no short pulse | `tests/switch/run.sh` and checks/switch_sdf |
+| scan shift | every chain shifts | 8 chains, 16,272 flops, core chains 2,217 or 2,218, chain 7 751 on `bb_clk` | checks/scan |
+| four-state reset | no unknown control output | RTL and netlist pass, 7,198 output samples | checks/xprop |
+| routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | sign-off |
+| static IR drop | 3% per rail | 2.01% (estimate) | sign-off ir |
+| power | not bounded | 114.9 mW, workload in wide at TT (SRAMs 72.8 mW, an estimate; clock 8.9 mW) | sign-off power |
+| SLVT share | 32% at most | 9.5% of 121,507 placed cells | checks/layout |
+| cells | 115,000 (specification's limit); about 50,000 in the requirements' estimate | 114,541 at synthesis, 121,507 placed (TAPS 4) | sign-off size |
+| die area | 45,000 um2 at most | 259.20 x 173.34 um, 44,930 um2 | sign-off size |
+| utilization | 54% at synthesis | 54.2% at synthesis, 59.1% routed | checks/layout |
+| CI time | 20 minutes | @CI@ | `.ci/run` on clean clones with an empty HOME |
 
 The requirements estimated about 50,000 cells; the measured count at the lowest accepted tap count
-is 114,252 in the release run, broken down by unit in `doc/plan.rst` (from an earlier synthesis of
+is 114,541 in the run above, broken down by unit in `doc/plan.rst` (from an earlier synthesis of
 114,683 cells).
 
 ## Building and testing
