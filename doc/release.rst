@@ -1,6 +1,13 @@
 Releases
 ========
 
+Release 1.1 has four faults that the main line has mended since in 4fa9276: a ``PLAN`` write with a
+data bit above bit 3 was ignored, a packet that stayed present started one training after another,
+a clock switch asked for just after another took up to 8.47 ``adc_n`` cycles, and a core reset
+between the two SRAM words of a set write left the set torn (runs/mends.rst, runs/clock_switch.rst).
+The layout of 4fa9276 signs off but misses the requirements' register skew (runs/signoff.rst), so no
+later release has been made, and release 1.1 should not be integrated.
+
 Release 1.1
 -----------
 

@@ -120,5 +120,16 @@ With ``+naive`` the check failed (2 of 62 cases passed). On the placed database 
 between ``u_clock_mux.u_or/Y`` and its sinks, and the bench stopped at its start with no pulse at
 the mux output. The bench as it was before these changes stopped there too.
 
-Not checked: the netlist check on a final database with its SPEF, which ``make signoff`` runs at
-both corners, and the new limit on a netlist of the earlier RTL, of which none was at hand.
+Final database
+--------------
+
+checks/run_all.sh on the ECO's final database of the layout of 4fa9276, with its SPEF, in the run of
+runs/signoff.rst:
+
+.. code-block:: text
+
+   SWITCH SDF PASS 562 of 562 cases pass: ... worst completion 5.12 adc_n cycles wide to narrow, 6.22 narrow to wide, first switch of a reversal 5.47, return 5.56, switch after a switch 6.42 (limit 8); ... 507 s
+   SWITCH SDF PASS 594 of 594 cases pass: ... worst completion 5.27 adc_n cycles wide to narrow, 6.22 narrow to wide, first switch of a reversal 6.34, return 5.44, switch after a switch 6.32 (limit 8); ...
+
+The first line is the slow corner and the second the fast. Not checked: the new limit on a netlist of
+the earlier RTL, of which none was at hand.

@@ -81,7 +81,12 @@ exactly.
 Switch after a switch
 ---------------------
 
-See the section of the same name below, filled from the switch benches' runs.
+The clock select held for 8 ``core`` edges after a change, most of them counted on the new clock, so
+a switch asked for just after another waited for the rest of the count. It now holds for two edges,
+the old branch's last two pulses, and can change again from the new branch's first pulse. The switch
+benches and their runs are in runs/clock_switch.rst: on the RTL of d5ee0fd 1,249 and 1,248 cases
+fail (worst 8.49 ``adc_n`` cycles), and on 4fa9276 none does (worst 6.47 in RTL, 6.42 and 6.34 on the
+netlist with SDF at the slow and fast corners).
 
 Torn set write
 --------------

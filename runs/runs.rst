@@ -932,3 +932,35 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - README (16.1 minutes, pass)
+   * - CI beside the detailed route of the layout below, clean clone, empty HOME
+     - 02196fc
+     - .ci/run (make ci)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - README (20.4 minutes, pass)
+   * - layout of the RTL mends: clean run of 4fa9276 beside the specification's lock, empty build
+       folder; its ECO stopped in round 4 and run again with the script of 951aacd
+     - 4fa9276, ECO 951aacd, sign-off c57b51a
+     - make signoff, make eco, make views, signoff run
+     - +0.06 (wide, SS, sign-off after five ECO rounds); -27.1 routed before the ECO
+     - 0
+     - +0.34 ps at FF (estimate, SRAM pin)
+     - 0
+     - 0 router violations; drc PASS
+     - cell area 17,423
+     - signoff.rst (layout of 4fa9276): SIGNOFF PASS, 29 passed; checks/run_all.sh 5 of 6, clock_tree
+       fails on register skew (83.5 ps, 104.2 ps in shift); LMS loop 8 cycles
+   * - ``scan_en`` against the flow's budget, on that run's final database with its SPEF at SS
+     - 4fa9276, ECO 951aacd
+     - make scan-en-timing
+     - +146.8 (``scan_en`` budget)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not recorded
+     - integration.rst (scan): 40 buffer stages, latest 5,025.0 ps
