@@ -68,9 +68,9 @@ Weaknesses seen and left, with figures from the run above:
 
 - **Setup margin.** Setup in `wide` at SS closes by +0.06 ps. The ECO stops as soon as no path
   fails.
-- **Hold margin.** Hold is +0.34 ps at FF, into capture bank 0's write-data pin `wd_in[32]` (an estimate). `signoff help closing`
-  (asap7, at 20,000 cells and more) reports hold inside a block reading 4 to 6 ps worse in flat timing
-  at a top than alone. This block keeps less than that, so chip integration should time it flat at FF
+- **Hold margin.** Hold is +0.34 ps at FF, into capture bank 0's write-data pin `wd_in[32]` (an
+  estimate). `signoff help closing` (asap7, at 20,000 cells and more) reports hold inside a block
+  reading 4 to 6 ps worse in flat timing at a top than alone. This block keeps less than that, so chip integration should time it flat at FF
   (doc/integration.rst).
 - **Insertion margin.** The latest register's clock arrives at 348.1 ps at SS in `narrow`, against 350.
 - **Port skew margin.** `core`'s port registers lie 38.6 ps from the mean arrival at FF in `wide`,
