@@ -271,6 +271,18 @@ module tb_switch;
         end
     endtask
 
+    // a figure against its limit, kept if it is the worst so far
+    task judge(input [8*48:1] what, input real value, input real limit, inout real worst);
+        begin
+            if (value > worst) begin
+                worst = value;
+            end
+            if (value > limit) begin
+                fail(what, value);
+            end
+        end
+    endtask
+
     // every pulse at the mux output and at the port register's clock pin
     switch_pulses u_core_pulses (.clock(core));
     switch_pulses u_leaf_pulses (.clock(u_adc_input.clk));
@@ -477,12 +489,7 @@ module tb_switch;
                 fail("core did not settle on the selected clock", case_time);
             end else if (case_kind == KIND_SWITCH) begin
                 switches[case_target] = switches[case_target] + 1;
-                if (cycles > worst_completion[case_target]) begin
-                    worst_completion[case_target] = cycles;
-                end
-                if (cycles > COMPLETION_LIMIT) begin
-                    fail("switch too slow (adc_n cycles)", cycles);
-                end
+                judge("switch too slow (adc_n cycles)", cycles, COMPLETION_LIMIT, worst_completion[case_target]);
                 if (case_flaps != 0) begin
                     fail("old clock returned after the switch", case_flaps);
                 end
@@ -497,28 +504,13 @@ module tb_switch;
                     return_start = case_new_rise > case_reversal ? case_new_rise : case_reversal;
                     return_cycles = (case_settle_rise - return_start) / NARROW_PERIOD;
                     request_offset = (case_reversal - case_new_rise) / NARROW_PERIOD;
-                    if (cycles > worst_reversal_first) begin
-                        worst_reversal_first = cycles;
-                    end
-                    if (cycles > COMPLETION_LIMIT) begin
-                        fail("first switch too slow (adc_n cycles)", cycles);
-                    end
+                    judge("first switch too slow (adc_n cycles)", cycles, COMPLETION_LIMIT, worst_reversal_first);
                     if (case_reversal < case_new_rise) begin
                         return_cases = return_cases + 1;
-                        if (return_cycles > worst_return) begin
-                            worst_return = return_cycles;
-                        end
-                        if (return_cycles > COMPLETION_LIMIT) begin
-                            fail("return too slow (adc_n cycles)", return_cycles);
-                        end
+                        judge("return too slow (adc_n cycles)", return_cycles, COMPLETION_LIMIT, worst_return);
                     end else begin
                         after_switch_cases = after_switch_cases + 1;
-                        if (return_cycles > worst_after_switch) begin
-                            worst_after_switch = return_cycles;
-                        end
-                        if (return_cycles > COMPLETION_LIMIT) begin
-                            fail("switch after a switch too slow (adc_n cycles)", return_cycles);
-                        end
+                        judge("switch after a switch too slow (adc_n cycles)", return_cycles, COMPLETION_LIMIT, worst_after_switch);
                     end
                 end
                 if (case_flaps > (case_new_seen ? 1 : 0)) begin
@@ -527,12 +519,7 @@ module tb_switch;
             end else begin
                 start_cases = start_cases + 1;
                 cycles = (case_settle_rise - case_time) / (2.0 * half_period(case_target));
-                if (cycles > worst_startup) begin
-                    worst_startup = cycles;
-                end
-                if (cycles > STARTUP_LIMIT) begin
-                    fail("start too slow (own cycles)", cycles);
-                end
+                judge("start too slow (own cycles)", cycles, STARTUP_LIMIT, worst_startup);
                 if (reset_edges != 16) begin
                     fail("core reset edges", reset_edges);
                 end
