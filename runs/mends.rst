@@ -118,8 +118,9 @@ edges 0 to 3 of a set write and of a write-back, restarts it under reset, and re
 Bench figures
 -------------
 
-``make check-cases unit-tests bench SIGNOFF_CORES=4`` on the merged tests passed. The twelve bench
-runs took 3.26 s of simulation together (2.71 s before). Coverage is 99.57% of lines (931 of 935)
+``make check-cases unit-tests bench SIGNOFF_CORES=4`` passed on the tests' own branch (580cffd),
+where the twelve bench runs took 3.26 s of simulation together (2.71 s before), and again on the
+merged main line (0b38977), with the switch checks, where they took 3.78 s. Coverage is 99.57% of lines (931 of 935)
 and 98.41% of branches (494 of 502). The mutant draw is caught 28 of 30 and 19 of 20 in control
 logic, with the three survivors that runs/mutants.rst argues. The new estimator logic's mutants
 are caught.

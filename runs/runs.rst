@@ -964,3 +964,24 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - integration.rst (scan): 40 buffer stages, latest 5,025.0 ps
+   * - tests and bench on the merged main line (the mends' cases and the switch checks together)
+     - 0b38977
+     - make check-cases unit-tests bench SIGNOFF_CORES=4
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - mends.rst: lock, design, bench 18 of 18, coverage and mutants pass
+   * - CI on a clean clone with an empty HOME and an environment cleared to PATH, FLOW_HOME and
+       PYTHON_EXE, a short single-thread timing session beside it
+     - a07dc82
+     - .ci/run (make ci)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - README (19.4 minutes, pass)
