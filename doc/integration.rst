@@ -552,9 +552,12 @@ in views/ with the rebuilt ones.
 Each view is then read back as integration would (flow/views_check.py): the GDS in KLayout, the LEF
 and netlist in OpenROAD with the SPEF and each mode's SDC, and each Liberty model in OpenSTA with a
 short timing report against its mode's SDC. The Liberty boundary reports are a check that the model
-reads. Their slacks were not compared with sign-off's port paths.
+reads. Their slacks were not compared with sign-off's port paths. On the source run they read
+negative at the boundary (``wide`` at SS: setup -0.7 ps, hold -12.0 ps; ``shift`` at SS: hold
+-246.0 ps), where sign-off's port paths pass; the cause was not found, so the models' hold arcs
+should not be taken as the block's margin.
 
-Hold inside the block is +0.39 ps at FF (into an SRAM write-data pin, an estimate). ``signoff help
+Hold inside the block is +0.34 ps at FF (into an SRAM write-data pin, an estimate). ``signoff help
 closing`` (asap7, at 20,000 cells and more) reports hold inside a block reading 4 to 6 ps worse in
 flat timing at a top (both netlists, their SPEF) than in the block alone, which is more than this
 block keeps. The Liberty views were written one corner a session (flow/views.tcl), as that note

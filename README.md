@@ -81,6 +81,9 @@ Weaknesses seen and left, with figures from the run above:
   the final database at SS (`make scan-en-timing`) it has up to 40 stages, and the latest of its
   16,272 pins arrives at 5,025.0 ps from the `scan_clk` edge, meeting the flow's 2000 ps budget by
   146.8 ps. doc/integration.rst asks the tester for two `scan_clk` periods after a change.
+- **Liberty views.** Read back against their SDCs (flow/views_check.py), the models show negative
+  boundary slack where sign-off's port paths pass: `wide` at SS setup -0.7 ps and hold -12.0 ps,
+  `shift` hold -246.0 ps. The cause was not found (doc/integration.rst).
 - **Capture mode** is not timed.
 - **Detection test level.** At the depth scenario's 330 LSB RMS on the complex sample the earlier
   detection rule did not fail, so the two detection cases use 330 LSB RMS on each rail (runs/mends.rst).
