@@ -985,3 +985,14 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - README (19.4 minutes, pass)
+   * - CI on a clean clone with an empty HOME and an environment cleared to PATH, FLOW_HOME and
+       PYTHON_EXE, nothing else running
+     - 5f7a1e3
+     - .ci/run (make ci)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - README (18.0 minutes, pass)
