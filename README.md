@@ -58,7 +58,7 @@ Open:
 | item | figure | cause | in `signoff/pending` |
 |---|---|---|---|
 | register skew | 83.5 ps at SS in `wide` and `narrow`, 104.2 ps at FF in `shift` over both trees (limit 80) | the level-5 clock net `clknet_5_14_0_core_regs` runs 102 um to 8 leaves with 52 to 60 ps of wire delay, and the registers behind it arrive last (p99 of the register arrivals 322.4 ps, latest 347.3 ps at SS in `wide`) | yes (the project's own row; sign-off's clocks check passes) |
-| desired tone | -22.6 dB at +140 MHz | the channel filter's transition band overlaps the desired channel's outer 40 MHz | yes (the project's own row; no sign-off check reads it) |
+| desired tone | -22.6 dB at +140 MHz (`make desired-tone` on 290ac2d) | the channel filter's transition band overlaps the desired channel's outer 40 MHz | yes (the project's own row; no sign-off check reads it) |
 
 The skew miss needs a new clock tree or an ECO that buffers that net, and neither was run. Release
 1.1's tree, on release 1.1's placement, met the limit (54.1 ps and 73.5 ps). No ECO script or patch of
