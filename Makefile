@@ -131,6 +131,9 @@ ECO_REPORTS = $(WORK_HOME)/reports/asap7/aci/eco
 # -0.4 ps, runs/eco.rst); on a5ab68a's routed database the rounds from the fifth on each swapped one
 # launch register and still gained 0.8 to 4 ps at the eighth (runs/signoff.rst), so twelve
 ECO_ROUNDS = 12
+# register skew the rounds aim at: the requirements' 80 ps less 4 ps for what the final stage's own
+# extraction and fill may move between the rounds' arrivals and the clock tree check's
+ECO_SKEW_TARGET = 76
 
 .PHONY: eco eco-timing eco-swap shift-gap scan-en-timing report-path clock-nets clock-breakdown
 
@@ -141,7 +144,7 @@ eco: route
 	cd $(RESULTS) && cp -p $$(ls | grep -v -e '^5_3_' -e '^5_route' -e '^6_') $(abspath $(ECO_RESULTS))
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/extract_spef.tcl RUN_LOG_NAME_STEM=5_2_extract \
 		ODB=$(ECO_RESULTS)/5_2_route.odb SPEF=$(ECO_RESULTS)/5_2_route.spef
-	flow/eco_rounds.sh $(ECO_ROUNDS) $(abspath $(ECO_RESULTS)) $(abspath $(ECO_REPORTS))
+	flow/eco_rounds.sh $(ECO_ROUNDS) $(abspath $(ECO_RESULTS)) $(abspath $(ECO_REPORTS)) $(ECO_SKEW_TARGET)
 	$(ORFS) FLOW_VARIANT=eco finish
 
 # per-cell slack and failing paths of one mode at one corner (CORNER_NAME slow, typical or fast) with
@@ -205,7 +208,8 @@ clock-breakdown:
 		BREAKDOWN_WORK=$(abspath $(BREAKDOWN_WORK))
 
 eco-swap:
-	$(ORFS) run RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=eco_swap ECO_ODB=$(ECO_ODB) ECO_TIMING="$(ECO_TIMING)"
+	$(ORFS) run RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=eco_swap ECO_ODB=$(ECO_ODB) ECO_TIMING="$(ECO_TIMING)" \
+		ECO_SKEW_TARGET=$(ECO_SKEW_TARGET)
 
 # the whole run from a clean checkout with the eco, then sign-off and the own checks on the eco's database
 .PHONY: signoff

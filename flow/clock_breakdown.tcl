@@ -15,25 +15,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock [dict get {wide core narrow core shift scan_clk} $mode]
 
-proc arrival {pin} {
-  set latest ""
-  set vertex [lindex [$pin vertices] end]
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {\(clock prop\)} [$path tag]]} {
-      continue
-    }
-    set name [lindex [$path tag] 3]
-    set time [expr {([$path arrival] - [[sta::find_clock $name] time rise]) * 1e12}]
-    if {$latest eq "" || $time > $latest} {
-      set latest $time
-    }
-  }
-  $paths finish
-  return $latest
-}
-
 proc sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -53,7 +34,7 @@ proc breakdown {sink_iterm} {
     if {$net eq "NULL"} {
       break
     }
-    set load_time [arrival [sta_pin $load]]
+    set load_time [clock_arrival [sta_pin $load]]
     lassign [xy $load] lx ly
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -61,7 +42,7 @@ proc breakdown {sink_iterm} {
       break
     }
     set inst [$driver getInst]
-    set out_time [arrival [sta_pin $driver]]
+    set out_time [clock_arrival [sta_pin $driver]]
     lassign [xy $driver] dx dy
     set distance [expr {double(abs($dx - $lx) + abs($dy - $ly)) / $dbu}]
     # the clock input of the driver: the one with the latest clock arrival
@@ -71,7 +52,7 @@ proc breakdown {sink_iterm} {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
         continue
       }
-      set time [arrival [sta_pin $iterm]]
+      set time [clock_arrival [sta_pin $iterm]]
       if {$time ne "" && ($in_time eq "" || $time > $in_time)} {
         set in_time $time
         set input $iterm
@@ -103,7 +84,7 @@ foreach pin [all_registers -clock_pins] {
   if {[string match ICG* $reference]} {
     continue
   }
-  set value [arrival $pin]
+  set value [clock_arrival $pin]
   if {$value eq ""} {
     continue
   }
@@ -166,7 +147,7 @@ dict for {gate values} $gate_sinks {
   if {$gate eq ""} {
     set at "-"
   } else {
-    set at [format %.1f [arrival [get_pins "$gate/CLK"]]]
+    set at [format %.1f [clock_arrival [get_pins "$gate/CLK"]]]
   }
   puts [format "  gate %-70s at %6s  registers %5d  min %6.1f  max %6.1f" [string map {\\ ""} $gate] $at \
     [llength $values] [lindex $values 0] [lindex $values end]]

@@ -1,7 +1,9 @@
 # threshold-voltage eco on the routed database: cells on failing hold paths take the next slower
 # flavor and cells on failing setup paths the next faster, where the other check leaves room. The
 # flavors share footprint and pins and differ only in their implant layers, so no wire moves.
-#   ECO_ODB (read and written), ECO_TIMING (files of flow/eco_timing.tcl, one per mode and corner)
+# A tree whose registers spread over more than the skew target takes slower leaf buffers at its early end.
+#   ECO_ODB (read and written), ECO_TIMING (files of flow/eco_timing.tcl, one per mode and corner, named
+#   *_MODE_CORNER.txt), ECO_SKEW_TARGET (ps)
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -23,7 +25,18 @@ set hold {}
 set input_hold {}
 set paths {}
 set slews {}
+# register arrival bounds {earliest latest} by file and tree, and each leaf buffer's
+# {corner file tree earliest latest} for each file
+set tree_bounds {}
+set leaf_bounds {}
+# the least setup room at each cell's outputs and hold room at its data inputs, by corner, for the skew rule
+set corner_setup {}
+set corner_input_hold {}
 foreach name $::env(ECO_TIMING) {
+  set corner [lindex [split [file rootname [file tail $name]] _] end]
+  if {$corner ni {slow fast}} {
+    utl::error FLW 34 "eco: no corner in the timing file name $name"
+  }
   set file [open $name]
   while {[gets $file line] >= 0} {
     switch [lindex $line 0] {
@@ -42,6 +55,11 @@ foreach name $::env(ECO_TIMING) {
         if {$min ne "" && (![dict exists $hold $inst] || $min < [dict get $hold $inst])} {
           dict set hold $inst $min
         }
+        foreach table {corner_setup corner_input_hold} value [list $max $input_min] {
+          if {$value ne "" && (![dict exists [set $table] $corner $inst] || $value < [dict get [set $table] $corner $inst])} {
+            dict set $table $corner $inst $value
+          }
+        }
       }
       slew {
         lassign $line - inst slack
@@ -55,6 +73,14 @@ foreach name $::env(ECO_TIMING) {
         if {![dict exists $paths $key] || [lindex $line 2] < [lindex [dict get $paths $key] 1]} {
           dict set paths $key [lrange $line 1 end]
         }
+      }
+      tree {
+        lassign $line - tree earliest latest
+        dict set tree_bounds $name $tree [list $earliest $latest]
+      }
+      leaf {
+        lassign $line - tree leaf earliest latest
+        dict lappend leaf_bounds $leaf [list $corner $name $tree $earliest $latest]
       }
       default {
         utl::error FLW 30 "eco: unread line in $name: $line"
@@ -151,8 +177,8 @@ proc slower_leaf {register role side endpoint slack} {
 
 # worst paths first; each cell moves one flavor per round
 set swapped {}
-set counts {min 0 max 0 slew 0}
-set stuck {min 0 max 0 slew 0}
+set counts {min 0 max 0 slew 0 skew 0}
+set stuck {min 0 max 0 slew 0 skew 0}
 foreach path [lsort -real -index 1 [dict values $paths]] {
   lassign $path side slack endpoint
   set need [expr {-$slack + 2.0}]
@@ -222,6 +248,116 @@ foreach path [lsort -real -index 1 [dict values $paths]] {
   }
 }
 
+# register skew: in each tree that spreads over the target, the leaf buffers of registers that arrive
+# more than the target ahead of the tree's latest take the next slower flavor, where the buffer's own
+# latest register stays ahead of its tree's latest by more than the step in every mode and corner, so
+# that no tree's latest arrival moves. The step of BUFx16f at 46 fF is 6.0 ps from SLVT to LVT and 9.8
+# from LVT to RVT at SS, 2.6 and 4.0 at FF (the platform's Liberty tables, 20 ps input slew); each
+# corner's step is the larger of its two. The step delays the leaf's registers at their outputs and
+# their clock: at each corner their setup room at the outputs must exceed the step by 5 ps, and their
+# hold room at the data inputs by 3 ps.
+set skew_target $::env(ECO_SKEW_TARGET)
+set skew_step {slow 10.0 fast 4.0}
+set skew_setup_margin 5.0
+set skew_hold_margin 3.0
+
+# {corner setup hold ...}: the least setup room at the outputs and hold room at the data inputs of a
+# leaf's registers at each corner, -1 where a corner leaves one of them untimed
+proc leaf_corner_rooms {leaf} {
+  global corner_setup corner_input_hold skew_step
+  set rooms {}
+  foreach corner [dict keys $skew_step] {
+    set least {}
+    foreach table [list $corner_setup $corner_input_hold] {
+      set value ""
+      if {[dict exists $table $corner]} {
+        set slacks [dict get $table $corner]
+        foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+          # the tree's dummy loads (clkload*) have no timed output
+          if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+            set room [room $slacks [[$iterm getInst] getName]]
+            if {$value eq "" || $room < $value} {
+              set value $room
+            }
+          }
+        }
+      }
+      lappend least [format %.1f [expr {$value eq "" ? -1 : $value}]]
+    }
+    lappend rooms $corner {*}$least
+  }
+  return $rooms
+}
+
+proc leaf_skew_room {rooms} {
+  global skew_step skew_setup_margin skew_hold_margin
+  foreach {corner setup hold} $rooms {
+    set step [dict get $skew_step $corner]
+    if {$setup <= $step + $skew_setup_margin || $hold <= $step + $skew_hold_margin} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set early {}
+dict for {name trees} $tree_bounds {
+  dict for {tree bounds} $trees {
+    lassign $bounds earliest latest
+    if {$latest - $earliest > $skew_target} {
+      utl::report [format "eco: %s tree %s spreads over %.1f ps, over the target of %s" \
+        [file rootname [file tail $name]] $tree [expr {$latest - $earliest}] $skew_target]
+    }
+  }
+}
+dict for {leaf entries} $leaf_bounds {
+  # how far the leaf's earliest register arrives ahead of the latest one that the target allows, the
+  # most in any mode and corner, and whether the step leaves every tree's latest register where it is
+  set lead 0
+  set clear 1
+  foreach entry $entries {
+    lassign $entry corner name tree earliest latest
+    lassign [dict get $tree_bounds $name $tree] tree_earliest tree_latest
+    if {$tree_latest - $tree_earliest > $skew_target} {
+      set lead [expr {max($lead, $tree_latest - $skew_target - $earliest)}]
+    }
+    if {$latest + [dict get $skew_step $corner] >= $tree_latest} {
+      set clear 0
+    }
+  }
+  if {$lead > 0} {
+    lappend early [list $lead $leaf $clear]
+  }
+}
+foreach candidate [lsort -real -decreasing -index 0 $early] {
+  lassign $candidate lead name clear
+  if {[dict exists $swapped $name]} {
+    continue
+  }
+  set leaf [$block findInst $name]
+  set master NULL
+  if {$leaf ne "NULL" && [string match BUF* [[$leaf getMaster] getName]]} {
+    set master [flavor [$leaf getMaster] 1]
+  }
+  if {$master eq "NULL"} {
+    set reason "no slower flavor of its cell"
+  } elseif {!$clear} {
+    set reason "its latest register would reach its tree's latest"
+  } elseif {![leaf_skew_room [set rooms [leaf_corner_rooms $leaf]]]} {
+    set reason "its registers lack the timing room (least setup and hold room by corner: $rooms)"
+  } else {
+    set reason ""
+  }
+  if {$reason ne ""} {
+    dict incr stuck skew
+    utl::report [format "eco: early leaf %s (%.1f ps ahead) not swapped: %s" $name $lead $reason]
+    continue
+  }
+  swap $leaf $master [format "as an early leaf for register skew (%.1f ps ahead)" $lead]
+  dict set swapped $name 1
+  dict incr counts skew
+}
+
 # drivers of nets over the slew limit take the next faster flavor, a stronger output stage
 dict for {name slack} $slews {
   set inst [$block findInst $name]
@@ -237,7 +373,8 @@ dict for {name slack} $slews {
 }
 
 utl::report "eco: [dict get $counts min] cells slower for hold, [dict get $counts max] faster for setup,\
-  [dict get $counts slew] faster for slew; [dict get $stuck min] hold and [dict get $stuck max] setup paths\
-  and [dict get $stuck slew] slew drivers without a candidate"
+  [dict get $counts slew] faster for slew, [dict get $counts skew] slower for skew; [dict get $stuck min] hold\
+  and [dict get $stuck max] setup paths, [dict get $stuck slew] slew drivers and [dict get $stuck skew] early\
+  leaves without a candidate"
 
 write_db $::env(ECO_ODB)

@@ -8,6 +8,7 @@
 # registers untimed; the hand-off sessions' library copies without the gate condition serve here too
 # (flow/timing_session.tcl loads them)
 source flow/timing_session.tcl
+source flow/lookup.tcl
 timing_load $::env(TIMING_CORNER) $::env(ODB) [file dirname $::env(TIMING_OUT)]
 timing_parasitics $::env(SPEF)
 
@@ -106,5 +107,49 @@ foreach side {max min} {
     }
     puts $out [concat [list path $side [sta::format_time [$end slack] 4] [get_full_name [$end pin]]] $cells]
   }
+}
+# register clock arrivals for the skew rule of flow/eco_swap.tcl, without the derates, as the
+# requirements' register skew is read: the bounds of each tree (the core and the baseband tree, or both
+# as one in shift, where scan_clk drives them) and of the registers on each leaf, by the cell that drives
+# their clock pins. Clock gates and srams are not registers here.
+unset_timing_derate
+sta::arrivals_invalid
+sta::find_timing_cmd 1
+set trees {}
+set leaves {}
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![[$inst getMaster] isSequential]
+      || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set tree [dict get {u_clock_mux.u_or core u_bb_clock.u_mux baseband "" ""} [clock_root $clock]]
+  if {$tree eq ""} {
+    continue
+  }
+  if {$::env(MODE) eq "shift"} {
+    set tree both
+  }
+  set arrival [clock_arrival [get_pins "[$inst getName]/CLK"]]
+  if {$arrival eq ""} {
+    continue
+  }
+  set leaf [[[$clock getNet] getFirstOutput] getInst]
+  foreach {table key} [list trees $tree leaves [list $tree [$leaf getName]]] {
+    if {[dict exists [set $table] $key]} {
+      lassign [dict get [set $table] $key] earliest latest count
+      dict set $table $key [list [expr {min($earliest, $arrival)}] [expr {max($latest, $arrival)}] [incr count]]
+    } else {
+      dict set $table $key [list $arrival $arrival 1]
+    }
+  }
+}
+dict for {tree bounds} $trees {
+  lassign $bounds earliest latest count
+  puts $out [list tree $tree [format %.2f $earliest] [format %.2f $latest] $count]
+}
+dict for {key bounds} $leaves {
+  lassign $bounds earliest latest count
+  puts $out [list leaf {*}$key [format %.2f $earliest] [format %.2f $latest] $count]
 }
 close $out

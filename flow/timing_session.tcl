@@ -1,5 +1,6 @@
 # one corner's libraries (flow/views_libraries.tcl), a database and its parasitics, for the probe
-# sessions (flow/shift_gap.tcl, flow/scan_en_timing.tcl, flow/report_path.tcl) and the eco (flow/eco_timing.tcl)
+# sessions (flow/shift_gap.tcl, flow/scan_en_timing.tcl, flow/report_path.tcl, flow/clock_breakdown.tcl) and
+# the eco (flow/eco_timing.tcl)
 source $::env(PLATFORM_TCL)
 source flow/views_libraries.tcl
 
@@ -37,4 +38,25 @@ proc timing_parasitics {spef} {
   }
   read_spef $spef
   return [file tail $spef]
+}
+
+# the latest rising clock arrival at a pin, in ps from its clock's edge, or "" where no clock reaches it;
+# data arrivals at the pin, such as an input delay through a gate's enable, do not count
+proc clock_arrival {pin} {
+  set latest ""
+  set vertex [lindex [$pin vertices] end]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {\(clock prop\)} [$path tag]]} {
+      continue
+    }
+    set name [lindex [$path tag] 3]
+    set time [expr {([$path arrival] - [[sta::find_clock $name] time rise]) * 1e12}]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  return $latest
 }

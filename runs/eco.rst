@@ -466,6 +466,67 @@ Seen and left: the 15 ps guard and the 2 ps count come from the kit's tables and
 from a measurement over many leaves. The margins stay thin, +0.06 ps of setup and +0.33 ps of hold,
 because the stage stops as soon as nothing fails.
 
+Early leaves for register skew (trial on 4fa9276's routed database)
+-------------------------------------------------------------------
+
+The layout of 4fa9276 signed off and missed the requirements' register skew of 80 ps in the own
+clock-tree check (runs/clock_tree.rst). Its trees are balanced in the body and spread at both ends,
+and an early register can be moved later without any wire: its leaf clock buffer takes a slower
+flavor. Since the stage of this change, each round's timing session also reads the rising clock
+arrival at every register, without the derates as the check reads it, and writes the bounds of each
+tree (core and baseband in ``wide`` and ``narrow``, both as one in ``shift``) and of each leaf's
+registers. A tree that spreads over ``ECO_SKEW_TARGET`` (76 ps, the Makefile) gives the next slower
+flavor to every leaf buffer whose earliest register arrives more than the target ahead of the tree's
+latest, where:
+
+* the leaf's own latest register stays more than one step ahead of its tree's latest in every mode
+  and corner, so no tree's latest arrival moves. The step is the larger of a BUFx16f's two flavor
+  changes at 46 fF in the platform's Liberty tables: 6.0 and 9.8 ps at SS, 2.6 and 4.0 ps at FF;
+* at each corner the leaf's registers keep 5 ps more than the step of setup room at their outputs,
+  and 3 ps more of hold room at their data inputs. A register that a corner leaves untimed blocks the
+  swap; the tree's dummy loads (``clkload*``) do not count.
+
+The rounds now also go on while a tree spreads over the target, and stop when a round swaps nothing.
+
+Trial: three rounds of ``flow/eco_rounds.sh`` on a copy of the ECO's routed database of 4fa9276 (after
+its timing swaps) with its SPEF, the flow of this change, 2 threads a session. Register skew over each
+tree, ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - ``wide`` core SS / FF
+     - ``shift`` SS / FF
+     - worst setup ``wide`` SS / hold FF
+     - skew swaps after it
+   * - 1
+     - 83.5 / 82.3
+     - 97.6 / 104.2
+     - +0.06 / +0.33
+     - 58 (9 leaves without a candidate)
+   * - 2
+     - 78.3 / 80.3
+     - 94.3 / 103.1
+     - +0.06 / +0.31
+     - 16 (26 without)
+   * - 3
+     - 78.3 / 77.1
+     - 88.3 / 101.0
+     - +0.06 / +0.31
+     - not run
+
+The round 1 figures equal the check's on that run's final database (83.5 ps at SS in ``wide``, 104.2
+ps at FF in ``shift``). Of the 74 swaps, 25 were baseband leaves. In ``wide`` at SS the earliest leaf
+left, ``clkbuf_leaf_189_core_regs`` (268.96 ps), has 9.7 ps of setup room at its registers' outputs,
+less than the step and margin. In ``shift`` at FF the baseband tree arrives up to 28 ps ahead of the
+core tree's early end, which steps of 2.6 and 4.0 ps cannot close: that skew is the tree stage's
+(runs/clock_tree.rst). Worst hold at SS fell from 23.8 to 20.2 ps in every mode.
+
+Seen and left: the step and margins come from the kit's tables for one cell at one load, not from a
+measurement over the leaves moved; the rule never makes a leaf faster, so a tree whose latest leaf
+sets the skew is not helped.
+
 Earlier forms
 -------------
 
