@@ -28,6 +28,9 @@ for round in $(seq 1 "$rounds"); do
     done
 
     files=$(ls "$reports"/timing_${round}_*.txt | tr '\n' ' ')
+    count=$(echo $files | wc -w)
+    [ "$count" -eq $(( $(echo $modes | wc -w) * $(echo $corners | wc -w) )) ] \
+        || { echo "eco: round $round wrote $count timing files, not one per mode and corner"; exit 1; }
     for file in $files; do
         grep -q '^worst min' "$file" || { echo "eco: $file is incomplete"; exit 1; }
         grep -q '^tree ' "$file" || { echo "eco: $file has no register arrivals"; exit 1; }
@@ -50,7 +53,7 @@ for round in $(seq 1 "$rounds"); do
     summary=$(grep '^eco: [0-9]* cells slower' "$reports/swap_$round.log")
     [ -n "$summary" ] || { echo "eco: no summary in $reports/swap_$round.log"; exit 1; }
     echo "$summary"
-    if echo "$summary" | grep -q '^eco: 0 cells slower for hold, 0 faster for setup, 0 faster for slew, 0 slower for skew'; then
+    if echo "$summary" | grep -q '^eco: 0 cells slower for hold, 0 faster for setup, 0 faster for slew, 0 for skew'; then
         echo "eco: no cell left to swap after round $round"
         exit 0
     fi

@@ -1,7 +1,8 @@
 # threshold-voltage eco on the routed database: cells on failing hold paths take the next slower
 # flavor and cells on failing setup paths the next faster, where the other check leaves room. The
 # flavors share footprint and pins and differ only in their implant layers, so no wire moves.
-# A tree whose registers spread over more than the skew target takes slower leaf buffers at its early end.
+# A tree whose registers spread over more than the skew target takes slower leaf buffers at its early
+# end, and in shift a stage of the baseband delay chain moves that tree against the core tree.
 #   ECO_ODB (read and written), ECO_TIMING (files of flow/eco_timing.tcl, one per mode and corner, named
 #   *_MODE_CORNER.txt), ECO_SKEW_TARGET (ps)
 read_db $::env(ECO_ODB)
@@ -25,9 +26,10 @@ set hold {}
 set input_hold {}
 set paths {}
 set slews {}
-# register arrival bounds {earliest latest} by file and tree, and each leaf buffer's
-# {corner file tree earliest latest} for each file
+# register arrival bounds {earliest latest} by file and tree, by file and root (core or baseband), and
+# each leaf buffer's {corner file tree root earliest latest} for each file
 set tree_bounds {}
+set root_bounds {}
 set leaf_bounds {}
 # the least setup room at each cell's outputs and hold room at its data inputs, by corner, for the skew rule
 set corner_setup {}
@@ -78,9 +80,13 @@ foreach name $::env(ECO_TIMING) {
         lassign $line - tree earliest latest
         dict set tree_bounds $name $tree [list $earliest $latest]
       }
+      root {
+        lassign $line - root earliest latest
+        dict set root_bounds $name $root [list $earliest $latest]
+      }
       leaf {
-        lassign $line - tree leaf earliest latest
-        dict lappend leaf_bounds $leaf [list $corner $name $tree $earliest $latest]
+        lassign $line - tree root leaf earliest latest
+        dict lappend leaf_bounds $leaf [list $corner $name $tree $root $earliest $latest]
       }
       default {
         utl::error FLW 30 "eco: unread line in $name: $line"
@@ -251,22 +257,24 @@ foreach path [lsort -real -index 1 [dict values $paths]] {
 # register skew: in each tree that spreads over the target, the leaf buffers of registers that arrive
 # more than the target ahead of the tree's latest take the next slower flavor, where the buffer's own
 # latest register stays ahead of its tree's latest by more than the step in every mode and corner, so
-# that no tree's latest arrival moves. The step of BUFx16f at 46 fF is 6.0 ps from SLVT to LVT and 9.8
-# from LVT to RVT at SS, 2.6 and 4.0 at FF (the platform's Liberty tables, 20 ps input slew); each
-# corner's step is the larger of its two. The step delays the leaf's registers at their outputs and
-# their clock: at each corner their setup room at the outputs must exceed the step by 5 ps, and their
-# hold room at the data inputs by 3 ps.
+# that no tree's latest arrival moves. The step of BUFx16f at 92 fF is 8.2 ps from SLVT to LVT and 13.6
+# from LVT to RVT at SS, 3.2 and 4.9 at FF (the platform's Liberty tables, 20 ps input slew), taken
+# rounded up, since the leaves' input slews are longer: on 4fa9276's routed database, leaves from LVT to
+# RVT took 11.6 ps off the worst hold in shift at SS. The step delays the leaf's registers at their
+# outputs and their clock: at each corner their setup room at the outputs must exceed the step by 5 ps,
+# and their hold room at the data inputs by 3 ps.
 set skew_target $::env(ECO_SKEW_TARGET)
-set skew_step {slow 10.0 fast 4.0}
+# by the flavor the leaf goes to
+set skew_steps {L {slow 10.0 fast 4.0} R {slow 14.0 fast 5.0}}
 set skew_setup_margin 5.0
 set skew_hold_margin 3.0
 
 # {corner setup hold ...}: the least setup room at the outputs and hold room at the data inputs of a
 # leaf's registers at each corner, -1 where a corner leaves one of them untimed
 proc leaf_corner_rooms {leaf} {
-  global corner_setup corner_input_hold skew_step
+  global corner_setup corner_input_hold
   set rooms {}
-  foreach corner [dict keys $skew_step] {
+  foreach corner {slow fast} {
     set least {}
     foreach table [list $corner_setup $corner_input_hold] {
       set value ""
@@ -289,10 +297,11 @@ proc leaf_corner_rooms {leaf} {
   return $rooms
 }
 
-proc leaf_skew_room {rooms} {
-  global skew_step skew_setup_margin skew_hold_margin
+# rooms from leaf_corner_rooms, steps {corner ps}
+proc leaf_skew_room {rooms steps} {
+  global skew_setup_margin skew_hold_margin
   foreach {corner setup hold} $rooms {
-    set step [dict get $skew_step $corner]
+    set step [dict get $steps $corner]
     if {$setup <= $step + $skew_setup_margin || $hold <= $step + $skew_hold_margin} {
       return 0
     }
@@ -300,7 +309,6 @@ proc leaf_skew_room {rooms} {
   return 1
 }
 
-set early {}
 dict for {name trees} $tree_bounds {
   dict for {tree bounds} $trees {
     lassign $bounds earliest latest
@@ -310,27 +318,122 @@ dict for {name trees} $tree_bounds {
     }
   }
 }
+
+# shift: the delay chain on the baseband selector's scan input (flow/shift_balance.tcl) moves the
+# baseband tree against the core tree in shift alone. Where the skew over both trees at the worse
+# corner is over the target and would fall by more than 0.5 ps, the stages that leave it least take the
+# next slower or faster flavor. BUFx4 at
+# 5.76 fF and 40 ps input slew moves 9.6 ps at SS and 4.0 at FF from LVT to RVT, and -5.7 and -2.5 ps
+# from LVT to SLVT (the platform's Liberty tables). The chain moves one way only: slower while no stage
+# is SLVT, faster while none is RVT. The leaf rule below then reads the baseband arrivals in shift as
+# moved by that step.
+set chain_steps {1 {slow 9.6 fast 4.0} -1 {slow -5.7 fast -2.5}}
+set chain {}
+foreach inst [$block getInsts] {
+  if {[string match scan_delay* [$inst getName]]} {
+    lappend chain $inst
+  }
+}
+set chain [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $chain]
+set flavors [lmap inst $chain {lindex [split [[$inst getMaster] getName] _] end}]
+# {corner {core earliest, latest, baseband earliest, latest}} of the shift files, and the skew over
+# both trees with the baseband tree moved by a step {corner shift}
+set shift_parts {}
+dict for {name roots} $root_bounds {
+  if {[string match *_shift_* [file tail $name]]} {
+    set corner [lindex [split [file rootname [file tail $name]] _] end]
+    dict set shift_parts $corner [concat [dict get $roots core] [dict get $roots baseband]]
+  }
+}
+proc shift_skew {parts step} {
+  set worst 0
+  dict for {corner bounds} $parts {
+    lassign $bounds core_earliest core_latest baseband_earliest baseband_latest
+    set shift [expr {$step eq "" ? 0 : [dict get $step $corner]}]
+    set skew [expr {max($core_latest, $baseband_latest + $shift) - min($core_earliest, $baseband_earliest + $shift)}]
+    set worst [expr {max($worst, $skew)}]
+  }
+  return $worst
+}
+set chain_step ""
+set chain_now [expr {[dict size $shift_parts] > 0 ? [shift_skew $shift_parts ""] : 0}]
+if {[llength $chain] > 0 && $chain_now > $skew_target} {
+  set now $chain_now
+  set best $now
+  set pick ""
+  foreach direction {1 -1} barred {SL R} {
+    set stages {}
+    foreach inst $chain flavor $flavors {
+      if {$flavor eq $barred} {
+        set stages {}
+        break
+      }
+      if {[flavor [$inst getMaster] $direction] ne "NULL"} {
+        lappend stages $inst
+      }
+    }
+    # as many stages as leave the least skew, the steps taken as adding up
+    for {set count 1} {$count <= [llength $stages]} {incr count} {
+      set step [dict map {corner shift} [dict get $chain_steps $direction] {expr {$shift * $count}}]
+      set skew [shift_skew $shift_parts $step]
+      utl::report [format "eco: shift delay chain, %d stages (%s): skew over both trees %.1f ps, %.1f ps with %d %s" \
+        [llength $chain] [join $flavors " "] $now $skew $count [expr {$direction > 0 ? "slower" : "faster"}]]
+      if {$skew < $best - 0.5} {
+        set best $skew
+        set pick [list [lrange $stages 0 [expr {$count - 1}]] $direction $step]
+      }
+    }
+  }
+  if {$pick ne ""} {
+    lassign $pick stages direction chain_step
+    foreach stage $stages {
+      swap $stage [flavor [$stage getMaster] $direction] [format "as a shift delay stage for register skew (%.1f to %.1f ps)" $now $best]
+      dict set swapped [$stage getName] 1
+      dict incr counts skew
+    }
+    # the shift files' baseband arrivals as the step moves them
+    dict for {name roots} $root_bounds {
+      if {[string match *_shift_* [file tail $name]]} {
+        set corner [lindex [split [file rootname [file tail $name]] _] end]
+        set shift [dict get $chain_step $corner]
+        lassign [dict get $roots core] core_earliest core_latest
+        lassign [dict get $roots baseband] baseband_earliest baseband_latest
+        dict set tree_bounds $name both [list [expr {min($core_earliest, $baseband_earliest + $shift)}] \
+          [expr {max($core_latest, $baseband_latest + $shift)}]]
+      }
+    }
+    dict for {leaf entries} $leaf_bounds {
+      dict set leaf_bounds $leaf [lmap entry $entries {
+        lassign $entry corner name tree root earliest latest
+        if {$root eq "baseband" && [string match *_shift_* [file tail $name]]} {
+          set shift [dict get $chain_step $corner]
+          list $corner $name $tree $root [expr {$earliest + $shift}] [expr {$latest + $shift}]
+        } else {
+          set entry
+        }
+      }]
+    }
+  }
+}
+
+set early {}
 dict for {leaf entries} $leaf_bounds {
   # how far the leaf's earliest register arrives ahead of the latest one that the target allows, the
-  # most in any mode and corner, and whether the step leaves every tree's latest register where it is
+  # most in any mode and corner
   set lead 0
-  set clear 1
   foreach entry $entries {
-    lassign $entry corner name tree earliest latest
+    lassign $entry corner name tree root earliest latest
     lassign [dict get $tree_bounds $name $tree] tree_earliest tree_latest
     if {$tree_latest - $tree_earliest > $skew_target} {
       set lead [expr {max($lead, $tree_latest - $skew_target - $earliest)}]
     }
-    if {$latest + [dict get $skew_step $corner] >= $tree_latest} {
-      set clear 0
-    }
   }
   if {$lead > 0} {
-    lappend early [list $lead $leaf $clear]
+    lappend early [list $lead $leaf $entries]
   }
 }
 foreach candidate [lsort -real -decreasing -index 0 $early] {
-  lassign $candidate lead name clear
+  lassign $candidate lead name entries
   if {[dict exists $swapped $name]} {
     continue
   }
@@ -339,14 +442,21 @@ foreach candidate [lsort -real -decreasing -index 0 $early] {
   if {$leaf ne "NULL" && [string match BUF* [[$leaf getMaster] getName]]} {
     set master [flavor [$leaf getMaster] 1]
   }
+  set reason ""
   if {$master eq "NULL"} {
     set reason "no slower flavor of its cell"
-  } elseif {!$clear} {
-    set reason "its latest register would reach its tree's latest"
-  } elseif {![leaf_skew_room [set rooms [leaf_corner_rooms $leaf]]]} {
-    set reason "its registers lack the timing room (least setup and hold room by corner: $rooms)"
   } else {
-    set reason ""
+    set step [dict get $skew_steps [lindex [split [$master getName] _] end]]
+    # whether the step leaves every tree's latest register where it is
+    foreach entry $entries {
+      lassign $entry corner file tree root earliest latest
+      if {$latest + [dict get $step $corner] >= [lindex [dict get $tree_bounds $file $tree] 1]} {
+        set reason "its latest register would reach its tree's latest"
+      }
+    }
+    if {$reason eq "" && ![leaf_skew_room [set rooms [leaf_corner_rooms $leaf]] $step]} {
+      set reason "its registers lack the timing room (least setup and hold room by corner: $rooms)"
+    }
   }
   if {$reason ne ""} {
     dict incr stuck skew
@@ -373,7 +483,7 @@ dict for {name slack} $slews {
 }
 
 utl::report "eco: [dict get $counts min] cells slower for hold, [dict get $counts max] faster for setup,\
-  [dict get $counts slew] faster for slew, [dict get $counts skew] slower for skew; [dict get $stuck min] hold\
+  [dict get $counts slew] faster for slew, [dict get $counts skew] for skew; [dict get $stuck min] hold\
   and [dict get $stuck max] setup paths, [dict get $stuck slew] slew drivers and [dict get $stuck skew] early\
   leaves without a candidate"
 

@@ -108,48 +108,43 @@ foreach side {max min} {
     puts $out [concat [list path $side [sta::format_time [$end slack] 4] [get_full_name [$end pin]]] $cells]
   }
 }
-# register clock arrivals for the skew rule of flow/eco_swap.tcl, without the derates, as the
-# requirements' register skew is read: the bounds of each tree (the core and the baseband tree, or both
-# as one in shift, where scan_clk drives them) and of the registers on each leaf, by the cell that drives
-# their clock pins. Clock gates and srams are not registers here.
+
+# register clock arrivals for the skew rules of flow/eco_swap.tcl, without the derates, as the
+# requirements' register skew is read: the bounds of each tree as the skew is judged (the core and the
+# baseband tree, or both as one in shift, where scan_clk drives them), of each root's registers (core or
+# baseband), and of the registers on each leaf, by the cell that drives their clock pins. Clock gates and
+# srams are not registers here.
 unset_timing_derate
 sta::arrivals_invalid
 sta::find_timing_cmd 1
-set trees {}
-set leaves {}
+set bounds {}
 foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
   if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![[$inst getMaster] isSequential]
       || [string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  set tree [dict get {u_clock_mux.u_or core u_bb_clock.u_mux baseband "" ""} [clock_root $clock]]
-  if {$tree eq ""} {
+  set root [dict get {u_clock_mux.u_or core u_bb_clock.u_mux baseband "" ""} [clock_root $clock]]
+  if {$root eq ""} {
     continue
   }
-  if {$::env(MODE) eq "shift"} {
-    set tree both
-  }
+  set tree [expr {$::env(MODE) eq "shift" ? "both" : $root}]
   set arrival [clock_arrival [get_pins "[$inst getName]/CLK"]]
   if {$arrival eq ""} {
     continue
   }
   set leaf [[[$clock getNet] getFirstOutput] getInst]
-  foreach {table key} [list trees $tree leaves [list $tree [$leaf getName]]] {
-    if {[dict exists [set $table] $key]} {
-      lassign [dict get [set $table] $key] earliest latest count
-      dict set $table $key [list [expr {min($earliest, $arrival)}] [expr {max($latest, $arrival)}] [incr count]]
+  foreach key [list [list tree $tree] [list root $root] [list leaf $tree $root [$leaf getName]]] {
+    if {[dict exists $bounds $key]} {
+      lassign [dict get $bounds $key] earliest latest count
+      dict set bounds $key [list [expr {min($earliest, $arrival)}] [expr {max($latest, $arrival)}] [incr count]]
     } else {
-      dict set $table $key [list $arrival $arrival 1]
+      dict set bounds $key [list $arrival $arrival 1]
     }
   }
 }
-dict for {tree bounds} $trees {
-  lassign $bounds earliest latest count
-  puts $out [list tree $tree [format %.2f $earliest] [format %.2f $latest] $count]
-}
-dict for {key bounds} $leaves {
-  lassign $bounds earliest latest count
-  puts $out [list leaf {*}$key [format %.2f $earliest] [format %.2f $latest] $count]
+dict for {key value} $bounds {
+  lassign $value earliest latest count
+  puts $out [list {*}$key [format %.2f $earliest] [format %.2f $latest] $count]
 }
 close $out

@@ -24,7 +24,8 @@
 # -64.8 ps of hold into the synchronizers from the baseband tree.
 # The arrivals are read with scan_clk alone, test_mode and scan_en left free, because OpenSTA passes
 # no rising edge through a clock gate whose ENA or SE is held at 1; shift hold itself is judged by
-# sign-off. The caller loads the constraints again afterwards.
+# sign-off. The caller loads the constraints again afterwards. The ECO stage may give the stages another
+# flavor where the extracted skew asks for it (flow/eco_swap.tcl).
 # parasitics: a command that sets the parasitics after each edit (placement estimate or extracted)
 proc balance_shift_trees {parasitics} {
   set block [ord::get_db_block]

@@ -466,31 +466,41 @@ Seen and left: the 15 ps guard and the 2 ps count come from the kit's tables and
 from a measurement over many leaves. The margins stay thin, +0.06 ps of setup and +0.33 ps of hold,
 because the stage stops as soon as nothing fails.
 
-Early leaves for register skew (trial on 4fa9276's routed database)
--------------------------------------------------------------------
+Register skew rules (trial on 4fa9276's routed database)
+--------------------------------------------------------
 
 The layout of 4fa9276 signed off and missed the requirements' register skew of 80 ps in the own
 clock-tree check (runs/clock_tree.rst). Its trees are balanced in the body and spread at both ends,
-and an early register can be moved later without any wire: its leaf clock buffer takes a slower
-flavor. Since the stage of this change, each round's timing session also reads the rising clock
-arrival at every register, without the derates as the check reads it, and writes the bounds of each
-tree (core and baseband in ``wide`` and ``narrow``, both as one in ``shift``) and of each leaf's
-registers. A tree that spreads over ``ECO_SKEW_TARGET`` (76 ps, the Makefile) gives the next slower
-flavor to every leaf buffer whose earliest register arrives more than the target ahead of the tree's
-latest, where:
+and in ``shift`` the baseband tree arrives early at FF. Both can be moved without any wire, by
+flavor. Each round's timing session now also reads the rising clock arrival at every register,
+without the derates as the check reads it, and writes the bounds of each tree as the skew is judged
+(core and baseband in ``wide`` and ``narrow``, both as one in ``shift``), of each root's registers
+(core or baseband) and of each leaf's registers. While a tree spreads over ``ECO_SKEW_TARGET`` (76
+ps, the Makefile: the requirements' 80 ps less 4 for what the final stage's extraction and fill may
+move), the swap stage applies two rules after the timing swaps:
 
-* the leaf's own latest register stays more than one step ahead of its tree's latest in every mode
-  and corner, so no tree's latest arrival moves. The step is the larger of a BUFx16f's two flavor
-  changes at 46 fF in the platform's Liberty tables: 6.0 and 9.8 ps at SS, 2.6 and 4.0 ps at FF;
-* at each corner the leaf's registers keep 5 ps more than the step of setup room at their outputs,
-  and 3 ps more of hold room at their data inputs. A register that a corner leaves untimed blocks the
-  swap; the tree's dummy loads (``clkload*``) do not count.
+* **Shift delay chain.** Where the skew over both trees in ``shift`` at the worse corner is over
+  the target, the stages of the delay chain on the baseband selector's scan input
+  (flow/shift_balance.tcl) take the next slower or faster flavor, as many as leave the least skew,
+  with BUFx4's flavor steps from the platform's Liberty tables (5.76 fF, 40 ps input slew: 9.6 ps at
+  SS and 4.0 at FF from LVT to RVT, -5.7 and -2.5 ps to SLVT). The chain moves one way only. The
+  chain acts in ``shift`` alone.
+* **Early leaves.** A leaf buffer whose earliest register arrives more than the target ahead of its
+  tree's latest takes the next slower flavor, where its own latest register stays more than one step
+  ahead of its tree's latest in every mode and corner (so no tree's latest arrival moves), and its
+  registers keep the step plus 5 ps of setup room at their outputs and plus 3 ps of hold room at
+  their data inputs at each corner. The steps are BUFx16f's at 92 fF in the tables, rounded up: 10
+  ps at SS and 4 at FF to LVT, 14 and 5 to RVT. A register that a corner leaves untimed blocks the
+  swap; the tree's dummy loads (``clkload*``) do not count. In ``shift`` the rule reads the baseband
+  arrivals as the chain's step of that round moves them.
 
-The rounds now also go on while a tree spreads over the target, and stop when a round swaps nothing.
+The rounds go on while a tree spreads over the target, and stop when a round swaps nothing. A round
+whose sessions leave a mode and corner without its file now stops the stage (seen to fail with five
+of six files from a stand-in for ``make``).
 
-Trial: three rounds of ``flow/eco_rounds.sh`` on a copy of the ECO's routed database of 4fa9276 (after
-its timing swaps) with its SPEF, the flow of this change, 2 threads a session. Register skew over each
-tree, ps:
+Trial: ``flow/eco_rounds.sh`` on a copy of the ECO's routed database of 4fa9276 (after its timing
+swaps) with its SPEF, the flow of this change, 2 threads a session, 9.9 minutes. Register skew over
+each tree, ps:
 
 .. list-table::
    :header-rows: 1
@@ -498,34 +508,41 @@ tree, ps:
    * - round
      - ``wide`` core SS / FF
      - ``shift`` SS / FF
-     - worst setup ``wide`` SS / hold FF
+     - worst setup ``wide`` SS / hold FF, SS
      - skew swaps after it
    * - 1
      - 83.5 / 82.3
      - 97.6 / 104.2
-     - +0.06 / +0.33
-     - 58 (9 leaves without a candidate)
+     - +0.06 / +0.33, +23.8
+     - 5 chain stages to RVT, 38 leaves (3 without a candidate)
    * - 2
      - 78.3 / 80.3
-     - 94.3 / 103.1
-     - +0.06 / +0.31
-     - 16 (26 without)
+     - 78.3 / 90.9
+     - +0.06 / +0.31, +23.8
+     - the last chain stage, 15 leaves (4 without)
    * - 3
+     - 78.3 / 80.3
+     - 78.3 / 86.7
+     - +0.06 / +0.31, +20.6
+     - 4 leaves (7 without)
+   * - 4
      - 78.3 / 77.1
-     - 88.3 / 101.0
-     - +0.06 / +0.31
-     - not run
+     - 78.3 / 86.7
+     - +0.06 / +0.31, +18.9
+     - none; the stage stops
 
 The round 1 figures equal the check's on that run's final database (83.5 ps at SS in ``wide``, 104.2
-ps at FF in ``shift``). Of the 74 swaps, 25 were baseband leaves. In ``wide`` at SS the earliest leaf
-left, ``clkbuf_leaf_189_core_regs`` (268.96 ps), has 9.7 ps of setup room at its registers' outputs,
-less than the step and margin. In ``shift`` at FF the baseband tree arrives up to 28 ps ahead of the
-core tree's early end, which steps of 2.6 and 4.0 ps cannot close: that skew is the tree stage's
-(runs/clock_tree.rst). Worst hold at SS fell from 23.8 to 20.2 ps in every mode.
+ps at FF in ``shift``). Five chain stages moved the baseband tree 41.2 ps at SS and 13.2 ps at FF
+(with that round's leaf swaps), where the tables gave 48 and 20: the chain scales about three times
+as much at SS as at FF, and the core tree 1.4 times, so once the baseband tree sits inside the core
+tree at SS (412.1 to 443.8 ps against 377.2 to 455.5) the chain can no longer lift its early end at FF
+(243.8 ps, against the core tree's 253.4). In ``wide`` at SS the earliest leaf left,
+``clkbuf_leaf_189_core_regs`` (268.96 ps), has 9.7 ps of setup room at its registers' outputs, less
+than the step and margin.
 
-Seen and left: the step and margins come from the kit's tables for one cell at one load, not from a
-measurement over the leaves moved; the rule never makes a leaf faster, so a tree whose latest leaf
-sets the skew is not helped.
+Seen and left: the steps and margins come from the kit's tables for one cell at one load and from
+this one trial, not from a measurement over the leaves moved; the leaf rule never makes a leaf
+faster, so a tree whose latest leaf sets the skew is helped only from its early end.
 
 Earlier forms
 -------------

@@ -152,7 +152,7 @@ rumur (Debian package `rumur`) runs the protocol models.
 | `make place-paths MODE=wide` | the worst setup paths of a mode after placement |
 | `make picture` | the layout picture `runs/layout.png` from the ECO's final database |
 | `make signoff` | the whole flow to GDS, the ECO stage, `make views`, `signoff run` on the ECO's database in every mode with `--record`, then the own checks: LMS loop latency, clock switch in RTL, checks/run_all.sh (scan shift, four-state reset, clock switch on the netlist with SDF at the slow and fast corners, skew and insertion, SLVT share, utilization and keep-out) |
-| `make eco` | the ECO stage on the routed database, as the flow variant `eco`: parasitics extracted in a session of their own, then rounds of timing in every mode at the slow and fast corners and threshold-voltage swaps on the failing paths (their cells, then a faster capture register where hold allows, then a slower leaf clock buffer at the launch or capture register where that leaf's registers leave room) and slew drivers, and slower leaf clock buffers at the early end of a tree that spreads over the skew target, which move no wire, then fill and the final stage (runs/eco.rst) |
+| `make eco` | the ECO stage on the routed database, as the flow variant `eco`: parasitics extracted in a session of their own, then rounds of timing in every mode at the slow and fast corners and threshold-voltage swaps on the failing paths (their cells, then a faster capture register where hold allows, then a slower leaf clock buffer at the launch or capture register where that leaf's registers leave room) and slew drivers, and, while a tree spreads over the skew target, slower leaf clock buffers at its early end and in `shift` flavors of the baseband delay chain, which move no wire, then fill and the final stage (runs/eco.rst) |
 | `make eco-timing MODE=m CORNER_NAME=c` | per-cell slack and failing paths of one mode at one corner, on any database with a clock tree |
 | `make shift-gap GAP_ODB=db GAP_PARASITICS=p CORNER_NAME=c` | how far the baseband tree's mean arrival is ahead of the core tree's in `shift`, and the arrivals at both roots, under the placement estimate, the global-route estimate or a SPEF |
 | `make scan-en-timing SPEF=f CORNER_NAME=c` | `scan_en`'s buffer stages and its slack against the flow's budget, on the ECO's final database |
