@@ -1089,3 +1089,15 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - README (19.9 minutes, pass)
+   * - the ECO rounds with the register skew rules on a copy of the ECO's routed database of the
+       layout of 4fa9276 with its SPEF, 2 threads a session
+     - c44dbc7
+     - flow/eco_rounds.sh (four rounds; no swap left after the fourth)
+     - +0.06 (``wide``)
+     - not recorded
+     - +0.31 ps at FF, +18.9 ps at SS
+     - not run
+     - not run
+     - not recorded
+     - eco.rst (register skew rules): ``wide`` 78.3 and 77.1 ps, ``shift`` 78.3 and 86.7 ps (SS, FF),
+       from 83.5, 82.3, 97.6 and 104.2
