@@ -41,8 +41,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 # port drive and load
 set_load 10 [all_outputs]
 
-# bb_clk: reference pin u_config_parser.u_fifo.storage[6][0]$_DFFE_PP_/CLK, mean register arrival 144.7, 108.1, 88.7 ps at SS, TT, FF
-# core: reference pin u_band_splitter.u_filter_q.history[235]$_SDFF_PN0_/CLK, mean register arrival 268.1, 219.4, 192.6 ps at SS, TT, FF
+# bb_clk: reference pin u_config_parser.u_fifo.storage[0][1]$_DFFE_PP_/CLK, mean register arrival 146.7, 109.5, 89.9 ps at SS, TT, FF
+# core: reference pin u_canceller.u_fir.g_tap[0].u_multiplier.u_pair_iq_q.g_bit[4].g_live.held_q$_DFF_P_/CLK, mean register arrival 269.3, 220.3, 193.4 ps at SS, TT, FF
 
 # adc data, at the pin
 set adc_ports [get_ports {adc_i[*] adc_q[*] adc_valid}]
@@ -51,33 +51,33 @@ set_input_delay -clock adc_n -min 30 $adc_ports
 
 # gain backoff
 set backoff_ports [get_ports {backoff_code[*] backoff_strobe}]
-set_output_delay -clock core -reference_pin [get_pins {u_band_splitter.u_filter_q.history[235]$_SDFF_PN0_/CLK}] -max 833.333 $backoff_ports
-set_output_delay -clock core -reference_pin [get_pins {u_band_splitter.u_filter_q.history[235]$_SDFF_PN0_/CLK}] -min 0 $backoff_ports
+set_output_delay -clock core -reference_pin [get_pins {u_canceller.u_fir.g_tap[0].u_multiplier.u_pair_iq_q.g_bit[4].g_live.held_q$_DFF_P_/CLK}] -max 833.333 $backoff_ports
+set_output_delay -clock core -reference_pin [get_pins {u_canceller.u_fir.g_tap[0].u_multiplier.u_pair_iq_q.g_bit[4].g_live.held_q$_DFF_P_/CLK}] -min 0 $backoff_ports
 
 # baseband link
 set baseband_inputs [get_ports {smp_ready cfg_data[*] cfg_valid}]
-set_input_delay -clock bb_clk -reference_pin [get_pins {u_config_parser.u_fifo.storage[6][0]$_DFFE_PP_/CLK}] -max 625 $baseband_inputs
-set_input_delay -clock bb_clk -reference_pin [get_pins {u_config_parser.u_fifo.storage[6][0]$_DFFE_PP_/CLK}] -min 0 $baseband_inputs
+set_input_delay -clock bb_clk -reference_pin [get_pins {u_config_parser.u_fifo.storage[0][1]$_DFFE_PP_/CLK}] -max 625 $baseband_inputs
+set_input_delay -clock bb_clk -reference_pin [get_pins {u_config_parser.u_fifo.storage[0][1]$_DFFE_PP_/CLK}] -min 0 $baseband_inputs
 
 set baseband_outputs [get_ports {smp_data[*] smp_valid cfg_ready}]
-set_output_delay -clock bb_clk -reference_pin [get_pins {u_config_parser.u_fifo.storage[6][0]$_DFFE_PP_/CLK}] -max 687.5 $baseband_outputs
-set_output_delay -clock bb_clk -reference_pin [get_pins {u_config_parser.u_fifo.storage[6][0]$_DFFE_PP_/CLK}] -min 0 $baseband_outputs
+set_output_delay -clock bb_clk -reference_pin [get_pins {u_config_parser.u_fifo.storage[0][1]$_DFFE_PP_/CLK}] -max 687.5 $baseband_outputs
+set_output_delay -clock bb_clk -reference_pin [get_pins {u_config_parser.u_fifo.storage[0][1]$_DFFE_PP_/CLK}] -min 0 $baseband_outputs
 
 # scan ports
 # chains 0 to 6 hold core registers and chain 7 the baseband registers
 # scan_clk is gated off by test_mode and only a data input here
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en test_mode scan_clk}]
-set_input_delay -clock core -reference_pin [get_pins {u_band_splitter.u_filter_q.history[235]$_SDFF_PN0_/CLK}] -max 666.667 $core_scan_inputs
-set_input_delay -clock core -reference_pin [get_pins {u_band_splitter.u_filter_q.history[235]$_SDFF_PN0_/CLK}] -min 0 $core_scan_inputs
+set_input_delay -clock core -reference_pin [get_pins {u_canceller.u_fir.g_tap[0].u_multiplier.u_pair_iq_q.g_bit[4].g_live.held_q$_DFF_P_/CLK}] -max 666.667 $core_scan_inputs
+set_input_delay -clock core -reference_pin [get_pins {u_canceller.u_fir.g_tap[0].u_multiplier.u_pair_iq_q.g_bit[4].g_live.held_q$_DFF_P_/CLK}] -min 0 $core_scan_inputs
 
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock core -reference_pin [get_pins {u_band_splitter.u_filter_q.history[235]$_SDFF_PN0_/CLK}] -max 666.667 $core_scan_outputs
-set_output_delay -clock core -reference_pin [get_pins {u_band_splitter.u_filter_q.history[235]$_SDFF_PN0_/CLK}] -min 0 $core_scan_outputs
+set_output_delay -clock core -reference_pin [get_pins {u_canceller.u_fir.g_tap[0].u_multiplier.u_pair_iq_q.g_bit[4].g_live.held_q$_DFF_P_/CLK}] -max 666.667 $core_scan_outputs
+set_output_delay -clock core -reference_pin [get_pins {u_canceller.u_fir.g_tap[0].u_multiplier.u_pair_iq_q.g_bit[4].g_live.held_q$_DFF_P_/CLK}] -min 0 $core_scan_outputs
 
-set_input_delay -clock bb_clk -reference_pin [get_pins {u_config_parser.u_fifo.storage[6][0]$_DFFE_PP_/CLK}] -max 500 [get_ports {scan_in[7]}]
-set_input_delay -clock bb_clk -reference_pin [get_pins {u_config_parser.u_fifo.storage[6][0]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[7]}]
-set_output_delay -clock bb_clk -reference_pin [get_pins {u_config_parser.u_fifo.storage[6][0]$_DFFE_PP_/CLK}] -max 500 [get_ports {scan_out[7]}]
-set_output_delay -clock bb_clk -reference_pin [get_pins {u_config_parser.u_fifo.storage[6][0]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[7]}]
+set_input_delay -clock bb_clk -reference_pin [get_pins {u_config_parser.u_fifo.storage[0][1]$_DFFE_PP_/CLK}] -max 500 [get_ports {scan_in[7]}]
+set_input_delay -clock bb_clk -reference_pin [get_pins {u_config_parser.u_fifo.storage[0][1]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[7]}]
+set_output_delay -clock bb_clk -reference_pin [get_pins {u_config_parser.u_fifo.storage[0][1]$_DFFE_PP_/CLK}] -max 500 [get_ports {scan_out[7]}]
+set_output_delay -clock bb_clk -reference_pin [get_pins {u_config_parser.u_fifo.storage[0][1]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[7]}]
 
 # asynchronous inputs
 # these inputs carry no budget; a zero delay on the clock of their synchronizers lets OpenSTA time the bounds

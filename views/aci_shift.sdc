@@ -35,17 +35,17 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 # port drive and load
 set_load 10 [all_outputs]
 
-# scan_clk: reference pin u_band_splitter.u_filter_i.folded[91]$_DFF_P_/CLK, mean register arrival 384.5, 297.4, 250.1 ps at SS, TT, FF
+# scan_clk: reference pin u_band_splitter.u_filter_i.u_sum.u_partial_q.g_bit[116].g_live.held_q$_DFF_P_/CLK, mean register arrival 388.1, 300.0, 252.1 ps at SS, TT, FF
 
 # ports
 # the tester times every port against scan_clk
 set tester_inputs [get_ports {adc_i[*] adc_q[*] adc_valid smp_ready cfg_data[*] cfg_valid scan_in[*] scan_en test_mode}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_band_splitter.u_filter_i.folded[91]$_DFF_P_/CLK}] -max 2000 $tester_inputs
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_band_splitter.u_filter_i.folded[91]$_DFF_P_/CLK}] -min 0 $tester_inputs
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_band_splitter.u_filter_i.u_sum.u_partial_q.g_bit[116].g_live.held_q$_DFF_P_/CLK}] -max 2000 $tester_inputs
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_band_splitter.u_filter_i.u_sum.u_partial_q.g_bit[116].g_live.held_q$_DFF_P_/CLK}] -min 0 $tester_inputs
 
 set tester_outputs [get_ports {backoff_code[*] backoff_strobe smp_data[*] smp_valid cfg_ready scan_out[*]}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_band_splitter.u_filter_i.folded[91]$_DFF_P_/CLK}] -max 2000 $tester_outputs
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_band_splitter.u_filter_i.folded[91]$_DFF_P_/CLK}] -min 0 $tester_outputs
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_band_splitter.u_filter_i.u_sum.u_partial_q.g_bit[116].g_live.held_q$_DFF_P_/CLK}] -max 2000 $tester_outputs
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_band_splitter.u_filter_i.u_sum.u_partial_q.g_bit[116].g_live.held_q$_DFF_P_/CLK}] -min 0 $tester_outputs
 
 # asynchronous inputs
 # these inputs carry no budget; a zero delay on scan_clk lets OpenSTA time the bounds below
