@@ -12,13 +12,14 @@ Source run
 ----------
 
 Every figure from a layout run stands in the tables under Figures, each naming the run that made it,
-so that a new run replaces them in one place. The source run is the layout of 4fa9276
-(runs/signoff.rst): ``make signoff`` from a clean checkout of that commit with an empty build
-folder, whose ECO stage was run again with the script of 951aacd, then the views, sign-off and the
-own checks on its final database. Sign-off gives SIGNOFF PASS on it, and the views under views/ are
-from it, with sign-off's ``rebuilt`` check passing. The own clock-tree check fails on register skew
-(Figures), so this layout is not a release. Release 1.1 (e7ec661, doc/release.rst) has the four
-faults that 4fa9276 mends, and release 1.0 (768b8de) is superseded; neither should be integrated.
+so that a new run replaces them in one place. The source run is the layout of 59ac61e
+(runs/signoff.rst), whose RTL is that of 4fa9276: ``make eco`` from a clean checkout of that commit
+with an empty build folder, whose ECO stage was run again at 6c8582b, then the views, sign-off and
+the own checks on its final database. Sign-off gives SIGNOFF PASS on it, the own checks pass, and
+the views under views/ are from it, with sign-off's ``rebuilt`` check passing. No release has been
+made from it, since a clean ``make signoff`` of the final commit has not been run. Release 1.1
+(e7ec661, doc/release.rst) has the four faults that 4fa9276 mends, and release 1.0 (768b8de) is
+superseded; neither should be integrated.
 
 Outline and layers
 ------------------
@@ -500,9 +501,9 @@ is low and samples ``scan_out`` just before the rising edge. shift.sdc times eve
 No sign-off mode times ``scan_en`` itself either. The flow does: its SDC budgets ``scan_en`` 2000 ps
 of the 5000 ps ``scan_clk`` period against the core registers' mean arrival, and repairs it. On the
 source run's final database, with its SPEF at SS (``make scan-en-timing``), ``scan_en`` reaches the
-16,272 scan enables through up to 40 buffer stages, the latest at 5,025.0 ps from the ``scan_clk``
+16,272 scan enables through up to 40 buffer stages, the latest at 4,993.2 ps from the ``scan_clk``
 edge at the port (the reference register's clock latency and the 2000 ps budget included), and
-meets that budget by 146.8 ps.
+meets that budget by 190.1 ps.
 A tester that changes ``scan_en`` should still leave at least two ``scan_clk`` periods (10 ns) before
 the next ``scan_clk`` rising edge, since no sign-off check holds the block to the flow's budget.
 
@@ -553,11 +554,11 @@ Each view is then read back as integration would (flow/views_check.py): the GDS 
 and netlist in OpenROAD with the SPEF and each mode's SDC, and each Liberty model in OpenSTA with a
 short timing report against its mode's SDC. The Liberty boundary reports are a check that the model
 reads. Their slacks were not compared with sign-off's port paths. On the source run they read
-negative at the boundary (``wide`` at SS: setup -0.7 ps, hold -12.0 ps; ``shift`` at SS: hold
--246.0 ps), where sign-off's port paths pass; the cause was not found, so the models' hold arcs
+negative at the boundary (``wide`` at SS: setup -10.9 ps, hold -14.0 ps; ``shift`` at SS: hold
+-234.3 ps), where sign-off's port paths pass; the cause was not found, so the models' hold arcs
 should not be taken as the block's margin.
 
-Hold inside the block is +0.34 ps at FF (into an SRAM write-data pin, an estimate). ``signoff help
+Hold inside the block is +1.38 ps at FF (into an SRAM write-data pin, an estimate). ``signoff help
 closing`` (asap7, at 20,000 cells and more) reports hold inside a block reading 4 to 6 ps worse in
 flat timing at a top (both netlists, their SPEF) than in the block alone, which is more than this
 block keeps. The Liberty views were written one corner a session (flow/views.tcl), as that note
@@ -571,7 +572,7 @@ the layout leaves it empty below M5.
 Figures
 -------
 
-All figures from layout runs stand here, from the layout of 4fa9276 (Source run above, runs/signoff.rst):
+All figures from layout runs stand here, from the layout of 59ac61e (Source run above, runs/signoff.rst):
 ``signoff run`` on its final database, and the own checks on it. Figures that rest on the
 typical-only fakeram Liberty model (with 10% derates) are marked as estimates: the SRAM clock pins
 and SRAM paths at the slow and fast corners, the SRAM power, and the drop taken at that power.
@@ -584,13 +585,13 @@ and SRAM paths at the slow and fast corners, the SRAM power, and the drop taken 
    * - verdict
      - SIGNOFF PASS: 29 checks pass, the specification's lock among them
    * - setup, SS / TT / FF
-     - ``wide`` +0.06 / +191.8 / +250.7 ps, ``narrow`` +68.1 / +216.6 / +291.6 ps, ``shift`` +618.0
-       / +672.6 / +703.1 ps
+     - ``wide`` +0.02 / +195.3 / +246.8 ps, ``narrow`` +38.3 / +206.2 / +285.1 ps, ``shift`` +618.0
+       / +672.6 / +703.1 ps (the worse of setup and output setup)
    * - hold, SS / TT / FF
-     - +23.8 / +13.2 / +0.34 ps in every mode; the FF figure is into an SRAM write-data pin (an
+     - +22.6 / +13.6 / +1.38 ps in every mode; the FF figure is into an SRAM write-data pin (an
        estimate)
    * - data slew
-     - 281.9 ps worst at SS, against 320
+     - 238.2 ps worst at SS, against 320
    * - rtl
      - every register matched; 17 of 50,471 compare points rest on 20,000 random cycles
    * - routing, DRC, LVS
@@ -606,33 +607,35 @@ and SRAM paths at the slow and fast corners, the SRAM power, and the drop taken 
      - TT
      - FF
    * - ``core`` in ``wide``, insertion from ``adc_w``
-     - 347.3 ps
-     - 286.0 ps
-     - 256.2 ps
+     - 330.6 ps
+     - 265.1 ps
+     - 236.8 ps
    * - ``core`` in ``narrow``, insertion from ``adc_n``
-     - 348.1 ps
-     - 286.6 ps
-     - 256.8 ps
-   * - ``core``, register skew in ``wide`` and ``narrow`` (limit 80 ps, missed)
-     - 83.5 ps
-     - 82.0 ps
-     - 82.3 ps
-   * - SRAM clock pins in ``wide``, latest
-     - 345.3 ps, capture bank 3 (estimate)
+     - 331.4 ps
+     - 265.8 ps
+     - 237.4 ps
+   * - ``core``, register skew in ``wide`` and ``narrow`` (limit 80 ps)
+     - 66.1 ps
+     - 60.5 ps
+     - 62.4 ps
+   * - SRAM clock pins in ``wide``, earliest and latest
+     - 275.7 ps, capture bank 6; 309.2 ps, coefficient SRAM 1 (estimate)
      -
      -
    * - ``bb_clk``, insertion and register skew
-     - 163.1 ps, 41.0 ps
-     - 127.4 ps, 35.4 ps
-     - 109.9 ps, 33.3 ps
-   * - ``scan_clk`` in ``shift``, insertion and register skew over both trees (limit 80 ps, missed)
-     - 455.5 ps, 97.6 ps
-     - 371.5 ps, 98.7 ps
-     - 330.5 ps, 104.2 ps
+     - 167.3 ps, 43.9 ps
+     - 130.9 ps, 38.0 ps
+     - 113.2 ps, 35.9 ps
+   * - ``scan_clk`` in ``shift``, insertion and register skew over both trees (limit 80 ps)
+     - 440.2 ps, 66.1 ps
+     - 351.4 ps, 60.5 ps
+     - 311.6 ps, 70.8 ps
 
-The latest registers hang on the level-5 net ``clknet_5_14_0_core_regs``, which runs 102 um to 8
-leaves with 52 to 60 ps of wire delay at SS (``make clock-breakdown``). 99% of the registers arrive
-by 322.4 ps at SS in ``wide``, the earliest at 263.8 ps.
+In ``wide`` at SS the registers arrive from 264.4 to 330.6 ps, 99% of them by 321.3 ps (``make
+clock-breakdown``); the latest hang on a leaf of the LMS datapath clock that the ECO slowed for
+setup. Each SRAM's clock buffer hangs on a tap of its own beside the driver of its branch, so the
+SRAMs sit within 28.2 ps of their neighbouring registers at SS. In ``shift`` at FF the baseband
+registers arrive from 240.8 to 276.7 ps and the core registers from 249.3 to 311.6 ps.
 
 .. list-table:: Mean register clock arrival that the port budgets count from (sign-off)
    :header-rows: 1
@@ -642,21 +645,21 @@ by 322.4 ps at SS in ``wide``, the earliest at 263.8 ps.
      - TT
      - FF
    * - ``core``, ``wide``
-     - 277.0 ps
-     - 218.3 ps
-     - 188.9 ps
-   * - ``core``, ``narrow``
      - 278.1 ps
-     - 219.2 ps
-     - 189.8 ps
+     - 219.3 ps
+     - 189.9 ps
+   * - ``core``, ``narrow``
+     - 279.2 ps
+     - 220.3 ps
+     - 190.8 ps
    * - ``bb_clk``
-     - 144.7 ps
-     - 110.3 ps
-     - 93.1 ps
+     - 146.7 ps
+     - 111.8 ps
+     - 94.3 ps
    * - ``scan_clk``, ``shift``
-     - 384.5 ps
-     - 302.6 ps
-     - 261.6 ps
+     - 388.1 ps
+     - 305.3 ps
+     - 263.8 ps
 
 .. list-table:: Clock figures of sign-off's clocks check
    :header-rows: 1
@@ -664,12 +667,12 @@ by 322.4 ps at SS in ``wide``, the earliest at 263.8 ps.
    * - figure
      - value
    * - clock slew at TT
-     - 45.1 ps worst, none of 16,366 clock pins over the specification's 60 ps
+     - 42.6 ps worst, none of 16,366 clock pins over the specification's 60 ps
    * - port skew, registers on port paths against their clock's mean arrival, SS
-     - ``core`` 32.8 ps (limit 41.7 ps in ``wide``; 38.6 ps at FF), ``bb_clk`` 25.6 ps, ``scan_clk``
-       33.2 ps (limit 250 ps)
+     - ``core`` 32.0 ps (limit 41.7 ps in ``wide``; 37.7 ps at FF), ``bb_clk`` 26.3 ps, ``scan_clk``
+       31.2 ps (limit 250 ps)
    * - clock skew, sign-off's figure
-     - 99.6 ps (reported; sign-off sets no bar on it)
+     - 64.9 ps (reported; sign-off sets no bar on it)
 
 .. list-table:: Power and static IR drop (sign-off power and ir)
    :header-rows: 1
@@ -677,7 +680,7 @@ by 322.4 ps at SS in ``wide``, the earliest at 263.8 ps.
    * - figure
      - value
    * - power, workload, ``wide``, TT
-     - 114.9 mW (estimate)
+     - 115.0 mW (estimate)
    * - SRAMs
      - 72.8 mW (estimate)
    * - sequential, combinational, clock tree, leakage
@@ -732,7 +735,7 @@ first request to 3 ``adc_n`` cycles past the first switch's completion, in steps
 came before the select had changed, and ``core`` stayed on its clock. The shortest phase at ``core``
 and at the port register is 416.7 ps (limit 391.7 ps).
 
-.. list-table:: Clock switch on the netlist with SDF (checks/switch_sdf on the final database of the layout of 4fa9276)
+.. list-table:: Clock switch on the netlist with SDF (checks/switch_sdf on the final database of the layout of 59ac61e)
    :header-rows: 1
 
    * - switch
@@ -740,7 +743,7 @@ and at the port register is 416.7 ps (limit 391.7 ps).
      - fast corner
    * - ``wide`` to ``narrow``, alone
      - 5.12
-     - 5.27
+     - 5.12
    * - ``narrow`` to ``wide``, alone
      - 6.22
      - 6.22
@@ -758,4 +761,4 @@ and at the port register is 416.7 ps (limit 391.7 ps).
      - 594
 
 The netlist sweep steps by a quarter of the ``adc_w`` period. The shortest phase at the mux output is
-391.1 ps at the slow corner and 403.6 ps at the fast, at the leaves 360.3 and 382.8 ps.
+391.1 ps at the slow corner and 403.6 ps at the fast, at the leaves 363.9 and 386.2 ps.

@@ -109,7 +109,7 @@ a reversal of ``mode_narrow``, waits for that switch because the select holds, a
 In RTL the slowest switch takes 6.47 ``adc_n`` cycles, a switch requested just after another
 (``tests/switch/run.sh`` on c2cb75f, whose RTL is that of 4fa9276). The figures for each kind of
 switch are in the integration notes, under Figures. On the netlist with SDF (checks/switch_sdf) of
-the layout of 4fa9276 the slowest switch takes 6.42 cycles at the slow corner and 6.34 at the fast.
+the layout of 59ac61e the slowest switch takes 6.42 cycles at the slow corner and 6.34 at the fast.
 
 Samples that arrive during the gap are not taken. The sample index and the mixing phases continue
 with the ``core`` cycles, and a switch aborts a training in progress.

@@ -5,8 +5,9 @@ Release 1.1 has four faults that the main line has mended since in 4fa9276: a ``
 data bit above bit 3 was ignored, a packet that stayed present started one training after another,
 a clock switch asked for just after another took up to 8.47 ``adc_n`` cycles, and a core reset
 between the two SRAM words of a set write left the set torn (runs/mends.rst, runs/clock_switch.rst).
-The layout of 4fa9276 signs off but misses the requirements' register skew (runs/signoff.rst), so no
-later release has been made, and release 1.1 should not be integrated.
+The layout of 59ac61e, with the RTL of 4fa9276, signs off and passes the own checks
+(runs/signoff.rst), but it was not made by one clean ``make signoff``, so no later release has been
+made, and release 1.1 should not be integrated.
 
 Release 1.1
 -----------

@@ -540,6 +540,9 @@ tree at SS (412.1 to 443.8 ps against 377.2 to 455.5) the chain can no longer li
 ``clkbuf_leaf_189_core_regs`` (268.96 ps), has 9.7 ps of setup room at its registers' outputs, less
 than the step and margin.
 
+On the layout of 59ac61e the rules found no tree over the target in any round and swapped nothing
+(runs/signoff.rst).
+
 Seen and left: the steps and margins come from the kit's tables for one cell at one load and from
 this one trial, not from a measurement over the leaves moved; the leaf rule never makes a leaf
 faster, so a tree whose latest leaf sets the skew is helped only from its early end.

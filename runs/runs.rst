@@ -1101,3 +1101,39 @@ synthesized standard-cell and SRAM area.
      - not recorded
      - eco.rst (register skew rules): ``wide`` 78.3 and 77.1 ps, ``shift`` 78.3 and 86.7 ps (SS, FF),
        from 83.5, 82.3, 97.6 and 104.2
+   * - CI on a clean clone with an empty HOME and an environment cleared to PATH, FLOW_HOME and
+       PYTHON_EXE, beside the ECO rounds and the final stage of the layout run below
+     - 6c8582b
+     - .ci/run (make ci)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - README (13.9 minutes, pass)
+   * - layout with the SRAM taps and the shift chain judged by skew: clean run of 59ac61e beside the
+       specification's lock, empty build folder, 8 threads; its ECO stopped as it began and run again
+       at 6c8582b
+     - 59ac61e, ECO 6c8582b, sign-off c4412e6
+     - make eco, make views, signoff run
+     - +0.02 (wide, SS, sign-off after five ECO rounds); -20.4 routed before the ECO
+     - 0
+     - +1.38 ps at FF (estimate, SRAM pin)
+     - 0
+     - 0 router violations; drc PASS
+     - cell area 17,307
+     - signoff.rst (layout of 59ac61e): SIGNOFF PASS, 29 passed; checks/run_all.sh 6 of 6, register
+       skew 66.1 ps (wide, SS) and 70.8 ps (shift, FF); LMS loop 8 cycles
+   * - clock arrivals and nets, and ``scan_en`` against the flow's budget, on that run's final
+       database with its SPEF
+     - 59ac61e, ECO 6c8582b
+     - make clock-breakdown (wide SS, shift FF), make clock-nets (SS), make scan-en-timing (SS)
+     - +190.1 (``scan_en`` budget)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not recorded
+     - clock_tree.rst (register skew on the layout of 59ac61e): ``clknet_5_14_0_core_regs`` 68.0 ps
+       of sink slew; integration.rst (scan): 40 buffer stages, latest 4,993.2 ps

@@ -10,7 +10,7 @@ clips. The block is flat, in ASAP7, with ten SRAM macros, built with OpenROAD-fl
 
 ![layout](runs/layout.png)
 
-The picture is drawn from the final database of the run of 4fa9276 (runs/signoff.rst): placed cells in grey,
+The picture is drawn from the final database of the run of 59ac61e (runs/signoff.rst): placed cells in grey,
 the ten SRAMs in blue, the keep-out for the RF synthesizer in the south-east corner in pink, the M8
 and M9 supply straps in orange and green, and the signal pins in black on the north and south edges.
 
@@ -22,17 +22,21 @@ views. `doc/design_review.rst` keeps the review findings and the tests that cove
 
 ## Status
 
-The design on the main line is the RTL of 4fa9276, laid out from it by one `make signoff` run with
-the ECO of 951aacd (runs/signoff.rst, runs/mends.rst). **Sign-off gives SIGNOFF PASS: 29 passed** in
-`wide`, `narrow` and `shift` at SS, TT and FF on that run's final database. The own checks pass
-five of six: **checks/clock_tree fails on register skew**, 83.5 ps at SS in `wide` and `narrow` and
-104.2 ps at FF in `shift` over both trees, against the requirements' 80 ps. The design is therefore
-not a release. The flow on the main line has since changed its clock tree stage to answer that miss
-(SRAM taps, and the shift delay chain judged by skew; runs/clock_tree.rst, Register skew on the
-layout of 4fa9276). Those changes were tried at the tree stage only; the next `make signoff` builds a
-new layout, and until then the views, the picture and the figures here are those of the layout of
-4fa9276. Release 1.1 (e7ec661, doc/release.rst) is the last release, and it has the four faults below,
-so it should not be integrated either.
+The design on the main line is the RTL of 4fa9276, laid out by the run of 59ac61e with the ECO of
+6c8582b (runs/signoff.rst). **Sign-off gives SIGNOFF PASS: 29 passed** in `wide`, `narrow` and
+`shift` at SS, TT and FF on that run's final database, and **the own checks pass six of six**,
+checks/clock_tree among them: register skew is 66.1 ps at SS in `wide` and `narrow` and 70.8 ps at FF
+in `shift` over both trees, against the requirements' 80 ps, and the latest register clock arrives at
+331.4 ps at SS, against 350. The skew miss of the layout of 4fa9276 (83.5 and 104.2 ps) is gone: each
+SRAM's clock buffer now hangs on a tap of its own, which took capture bank 3's buffer, 99 um away, off
+the level-5 net behind the latest registers (its wire fell from 191 to 127 um and its worst sink slew
+from 190.9 to 68.0 ps at SS), and the shift delay chain stops by the skew over both trees
+(runs/clock_tree.rst, Register skew on the layout of 59ac61e). The run was `make eco` from a clean
+clone, not one clean `make signoff`: its ECO stage was stopped as it began and run again after the checkout moved to 6c8582b,
+whose ECO adds the register skew rules (runs/eco.rst); synthesis, placement, the tree and routing
+read the same scripts at both commits. No release has been made from it, since a clean `make
+signoff` of the final commit has not been run. Release 1.1 (e7ec661, doc/release.rst) is the last
+release, and it has the four faults below, so it should not be integrated.
 
 4fa9276 mends four faults of release 1.1, each with a test that fails on release 1.1's RTL and passes
 now (runs/mends.rst, runs/clock_switch.rst):
@@ -52,58 +56,50 @@ now (runs/mends.rst, runs/clock_switch.rst):
   set half old and half new (visible from `TAPS` 5). The first word is now dropped under the reset
   and the second written, so the set is whole.
 
-The layout run was not a repeat of release 1.1's. Its ECO of 4fa9276 left hold at FF at -0.74 ps into
-capture bank 2's write-data pins and setup in `wide` at SS at -9.5 ps with the paths' cells spent.
-The ECO of 951aacd also slows a leaf clock buffer where a path has no other candidate, and closed
-both in five rounds (runs/eco.rst).
+The ECO of this run closed setup in `wide` at SS from -20.4 ps in five rounds of swaps, hold at FF
+standing at +1.38 ps from the start. Its register skew rules found no tree over their 76 ps target
+and swapped nothing; on the routed database of 4fa9276 they took `wide` from 83.5 to 78.3 ps and
+`shift` from 104.2 to 86.7 ps (runs/eco.rst). No ECO script or patch of release 1.1 is left unused:
+the ECO stage runs in every `make signoff`.
 
 Open:
 
 | item | figure | cause | in `signoff/pending` |
 |---|---|---|---|
-| register skew | 83.5 ps at SS in `wide` and `narrow`, 104.2 ps at FF in `shift` over both trees (limit 80) | the level-5 clock net `clknet_5_14_0_core_regs` carries 191 um of wire, mostly on M5, to 7 leaves and capture bank 3's SRAM buffer 99.3 um away, with 52 to 60 ps of wire delay, and the registers behind it arrive last (p99 of the register arrivals 322.4 ps, latest 347.3 ps at SS in `wide`); in `shift` the baseband tree also comes early at FF | yes (the project's own row; sign-off's clocks check passes) |
 | desired tone | -22.6 dB at +140 MHz (`make desired-tone` on 290ac2d) | the channel filter's transition band overlaps the desired channel's outer 40 MHz | yes (the project's own row; no sign-off check reads it) |
-
-A reroute of the trunk nets at 0.16 um on M6 and M7 and a split of wide trunk nets were tried and
-rejected (runs/clock_tree.rst). The flow now feeds each SRAM's buffer through a tap of its own and
-stops the shift delay chain by the skew over both trees. `make cts` of f3a96fe on the placed
-database of the run above, read with `make clock-breakdown` under the placement estimate, left the
-`wide` register arrivals as they were, brought the SRAM pins 11.5 to 25.5 ps earlier at FF, and took
-the `shift` skew from 86.0 and 93.0 ps to 62.9 and 78.6 ps (SS and FF). The estimates did not show the
-extracted tail, so only a routed run can tell whether the miss is gone. Release 1.1's tree, on release 1.1's placement, met the limit (54.1 ps and 73.5
-ps). No ECO script or patch of release 1.1 is left unused: the ECO stage of 042758d runs in every
-`make signoff`.
 
 Weaknesses seen and left, with figures from the run above:
 
-- **Setup margin.** Setup in `wide` at SS closes by +0.06 ps. The ECO stops as soon as no path
-  fails.
-- **Hold margin.** Hold is +0.34 ps at FF, into capture bank 0's write-data pin `wd_in[32]` (an
+- **Setup margin.** Setup in `wide` at SS closes by +0.02 ps, from a lower-reference tap register
+  into the FIR's tap 3 multiplier. The ECO stops as soon as no path fails.
+- **Hold margin.** Hold is +1.38 ps at FF, into capture bank 7's write-data pin `wd_in[2]` (an
   estimate). `signoff help closing` (asap7, at 20,000 cells and more) reports hold inside a block
-  reading 4 to 6 ps worse in flat timing at a top than alone. This block keeps less than that, so chip integration should time it flat at FF
-  (doc/integration.rst).
-- **Insertion margin.** The latest register's clock arrives at 348.1 ps at SS in `narrow`, against 350.
-- **Port skew margin.** `core`'s port registers lie 38.6 ps from the mean arrival at FF in `wide`,
+  reading 4 to 6 ps worse in flat timing at a top than alone. This block keeps less than that, so
+  chip integration should time it flat at FF (doc/integration.rst).
+- **Port skew margin.** `core`'s port registers lie 37.7 ps from the mean arrival at FF in `wide`,
   against 41.7 ps.
+- **ECO skew rules.** The register skew rules of the ECO were tried on the routed database of
+  4fa9276 only, judged by the rounds' own timing, and have not been taken through fill and sign-off;
+  their steps come from the kit's tables and that one trial (runs/eco.rst).
 - **rtl proof.** 17 of 50,471 compare points of sign-off's rtl check rest on 20,000 random cycles
   rather than a proof: squares' rows of the canceller's basis.
 - **`scan_en`** reaches the scan enables through a tree of buffers that no sign-off mode times. On
   the final database at SS (`make scan-en-timing`) it has up to 40 stages, and the latest of its
-  16,272 pins arrives at 5,025.0 ps from the `scan_clk` edge, meeting the flow's 2000 ps budget by
-  146.8 ps. doc/integration.rst asks the tester for two `scan_clk` periods after a change.
+  16,272 pins arrives at 4,993.2 ps from the `scan_clk` edge, meeting the flow's 2000 ps budget by
+  190.1 ps. doc/integration.rst asks the tester for two `scan_clk` periods after a change.
 - **Liberty views.** Read back against their SDCs (flow/views_check.py), the models show negative
-  boundary slack where sign-off's port paths pass: `wide` at SS setup -0.7 ps and hold -12.0 ps,
-  `shift` hold -246.0 ps. The cause was not found (doc/integration.rst).
+  boundary slack where sign-off's port paths pass: `wide` at SS setup -10.9 ps and hold -14.0 ps,
+  `shift` at SS hold -234.3 ps. The cause was not found (doc/integration.rst).
 - **Capture mode** is not timed.
 - **Detection test level.** At the depth scenario's 330 LSB RMS on the complex sample the earlier
   detection rule did not fail, so the two detection cases use 330 LSB RMS on each rail (runs/mends.rst).
 
 ## Targets and results
 
-Figures from the run of the design above (runs/signoff.rst): `make signoff` on 4fa9276 from a clean
-clone with an empty build folder beside the specification's lock, whose ECO was stopped and run again
-with the script of 951aacd, then `make views`, `signoff run` with `--record` and the own checks on
-the ECO's final database, in the same checkout at 951aacd and c57b51a. SRAM paths and power rest on
+Figures from the run of the design above (runs/signoff.rst): `make eco` on 59ac61e from a clean
+clone with an empty build folder beside the specification's lock, whose ECO stage was stopped as it
+began and run again at 6c8582b, then `make views`, `signoff run` with `--record` and the own checks on
+the ECO's final database, in the same checkout at 6c8582b and c4412e6. SRAM paths and power rest on
 the fakeram typical-only Liberty model with 10% derates, so their slow and fast figures are
 estimates.
 
@@ -114,24 +110,24 @@ estimates.
 | LMS loop latency | 9 cycles at most | 8 cycles | tests/units/lms_loop |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants |
 | coverage | 90% of lines and branches | 99.6% and 98.4% | sign-off coverage |
-| setup, SS | met | wide +0.06 ps, narrow +68.1 ps, shift +618.0 ps; TNS 0 | sign-off slack |
-| setup, TT and FF | met | wide +191.8 and +250.7 ps, narrow +216.6 and +291.6 ps, shift +672.6 and +703.1 ps | sign-off slack |
-| hold, every mode | met | +23.8 ps (SS), +13.2 ps (TT), +0.34 ps (FF, into an SRAM pin, an estimate) | sign-off slack |
-| insertion delay, SS | 350 ps at most in wide and narrow | 347.3 ps wide, 348.1 ps narrow, at a register; latest SRAM clock pin 345.3 ps (an estimate); shift 455.5 ps reported | checks/clock_tree |
-| skew | 80 ps at most | **missed**: 83.5 ps in wide and narrow (SS), 104.2 ps in shift over both trees (FF); sign-off's clock_skew figure 99.6 ps | checks/clock_tree (fails) and sign-off clocks |
-| clock slew | 60 ps at TT | 45.1 ps worst of 16,366 clock pins | sign-off clocks |
-| data slew | 320 ps | 281.9 ps worst (SS) | sign-off electrical |
+| setup, SS | met | wide +0.02 ps, narrow +38.3 ps, shift +618.0 ps (worst of setup and output setup); TNS 0 | sign-off slack |
+| setup, TT and FF | met | wide +195.3 and +246.8 ps, narrow +206.2 and +285.1 ps, shift +672.6 and +703.1 ps | sign-off slack |
+| hold, every mode | met | +22.6 ps (SS), +13.6 ps (TT), +1.38 ps (FF, into an SRAM pin, an estimate) | sign-off slack |
+| insertion delay, SS | 350 ps at most in wide and narrow | 330.6 ps wide, 331.4 ps narrow, at a register; latest SRAM clock pin 310.0 ps in narrow (an estimate); shift 440.2 ps reported | checks/clock_tree |
+| skew | 80 ps at most | 66.1 ps in wide and narrow (SS), 70.8 ps in shift over both trees (FF); sign-off's clock_skew figure 64.9 ps | checks/clock_tree and sign-off clocks |
+| clock slew | 60 ps at TT | 42.6 ps worst of 16,366 clock pins | sign-off clocks |
+| data slew | 320 ps | 238.2 ps worst (SS) | sign-off electrical |
 | clock switch | 8 slow cycles for every switch, no clipped pulse | RTL 6.47 `adc_n` cycles worst (a switch just after another; alone 6.42); netlist with SDF 6.42 at SS and 6.34 at FF (562 and 594 cases); no short pulse | `tests/switch/run.sh` and checks/switch_sdf |
 | scan shift | every chain shifts | 8 chains, 16,272 flops, core chains 2,217 or 2,218, chain 7 751 on `bb_clk` | checks/scan |
 | four-state reset | no unknown control output | RTL and netlist pass, 7,198 output samples | checks/xprop |
 | routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | sign-off |
-| static IR drop | 3% per rail | 2.01% (estimate) | sign-off ir |
-| power | not bounded | 114.9 mW, workload in wide at TT (SRAMs 72.8 mW, an estimate; clock 8.9 mW) | sign-off power |
-| SLVT share | 32% at most | 9.5% of 121,507 placed cells | checks/layout |
-| cells | 115,000 (specification's limit); about 50,000 in the requirements' estimate | 114,541 at synthesis, 121,507 placed (TAPS 4) | sign-off size |
+| static IR drop | 3% per rail | 2.01% on `VDD`, 1.98% on `VSS` (estimate) | sign-off ir |
+| power | not bounded | 115.0 mW, workload in wide at TT (SRAMs 72.8 mW, an estimate; clock 8.9 mW) | sign-off power |
+| SLVT share | 32% at most | 10.2% of 119,875 placed cells | checks/layout |
+| cells | 115,000 (specification's limit); about 50,000 in the requirements' estimate | 114,541 at synthesis, 119,875 placed (TAPS 4) | sign-off size |
 | die area | 45,000 um2 at most | 259.20 x 173.34 um, 44,930 um2 | sign-off size |
-| utilization | 54% at synthesis | 54.2% at synthesis, 59.1% routed | checks/layout |
-| CI time | 20 minutes | 19.9 minutes on fdd17bc and 18.0 minutes on 5f7a1e3 with nothing else running; 21.2 minutes on 6198ffa and 22.4 minutes on f3a96fe beside 8-thread clock tree runs; 19.4 minutes on a07dc82 with a short timing session beside it; 20.4 minutes on 02196fc beside a detailed route | `.ci/run` on clean clones with an empty HOME |
+| utilization | 54% at synthesis | 54.2% at synthesis, 58.8% routed | checks/layout |
+| CI time | 20 minutes | 13.9 minutes on 6c8582b beside the ECO rounds of the layout run; 19.9 minutes on fdd17bc and 18.0 minutes on 5f7a1e3 with nothing else running; 21.2 minutes on 6198ffa and 22.4 minutes on f3a96fe beside 8-thread clock tree runs | `.ci/run` on clean clones with an empty HOME |
 
 The requirements estimated about 50,000 cells; the measured count at the lowest accepted tap count
 is 114,541 in the run above, broken down by unit in `doc/plan.rst` (from an earlier synthesis of
@@ -163,7 +159,8 @@ rumur (Debian package `rumur`) runs the protocol models.
 | `make unit-place UNIT=name`, `make unit-timing UNIT=name` | one unit placed alone and timed, for quick timing work |
 
 `.ci/run` on a clean clone with an empty HOME and an environment cleared to PATH, FLOW_HOME and
-PYTHON_EXE passed on fdd17bc in **19.9 minutes** (1,195 s) with nothing else running, on f3a96fe in
+PYTHON_EXE passed on 6c8582b in **13.9 minutes** (833 s) beside the ECO rounds and the final stage of
+the layout run, on fdd17bc in **19.9 minutes** (1,195 s) with nothing else running, on f3a96fe in
 22.4 minutes (1,343 s) beside an 8-thread clock tree stage, and on
 6198ffa in 21.2 minutes (1,271 s) beside 8-thread clock tree trials, both over the 20-minute aim;
 before that, on 5f7a1e3 in **18.0 minutes** (1,081 s) with nothing else running, on a07dc82 in
