@@ -71,7 +71,8 @@ Open:
 Weaknesses seen and left, with figures from the run above:
 
 - **Setup margin.** Setup in `wide` at SS closes by +0.02 ps, from a lower-reference tap register
-  into the FIR's tap 3 multiplier. The ECO stops as soon as no path fails.
+  into the FIR's tap 3 multiplier, inside the SDC's 25 ps setup uncertainty and 5% late derate. The
+  ECO stops as soon as no path fails.
 - **Hold margin.** Hold is +1.38 ps at FF, into capture bank 7's write-data pin `wd_in[2]` (an
   estimate). `signoff help closing` (asap7, at 20,000 cells and more) reports hold inside a block
   reading 4 to 6 ps worse in flat timing at a top than alone. This block keeps less than that, so
