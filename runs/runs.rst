@@ -1137,3 +1137,14 @@ synthesized standard-cell and SRAM area.
      - not recorded
      - clock_tree.rst (register skew on the layout of 59ac61e): ``clknet_5_14_0_core_regs`` 68.0 ps
        of sink slew; integration.rst (scan): 40 buffer stages, latest 4,993.2 ps
+   * - CI on a clean clone with an empty HOME and an environment cleared to PATH, FLOW_HOME and
+       PYTHON_EXE, beside the synthesis and placement of a repeat of the layout run
+     - ef0b384
+     - .ci/run (make ci)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - README (13.2 minutes, pass)

@@ -128,7 +128,7 @@ estimates.
 | cells | 115,000 (specification's limit); about 50,000 in the requirements' estimate | 114,541 at synthesis, 119,875 placed (TAPS 4) | sign-off size |
 | die area | 45,000 um2 at most | 259.20 x 173.34 um, 44,930 um2 | sign-off size |
 | utilization | 54% at synthesis | 54.2% at synthesis, 58.8% routed | checks/layout |
-| CI time | 20 minutes | 13.9 minutes on 6c8582b beside the ECO rounds of the layout run; 19.9 minutes on fdd17bc and 18.0 minutes on 5f7a1e3 with nothing else running; 21.2 minutes on 6198ffa and 22.4 minutes on f3a96fe beside 8-thread clock tree runs | `.ci/run` on clean clones with an empty HOME |
+| CI time | 20 minutes | 13.2 minutes on ef0b384 and 13.9 minutes on 6c8582b beside flow runs; 19.9 minutes on fdd17bc and 18.0 minutes on 5f7a1e3 with nothing else running; 21.2 minutes on 6198ffa and 22.4 minutes on f3a96fe beside 8-thread clock tree runs | `.ci/run` on clean clones with an empty HOME |
 
 The requirements estimated about 50,000 cells; the measured count at the lowest accepted tap count
 is 114,541 in the run above, broken down by unit in `doc/plan.rst` (from an earlier synthesis of
@@ -160,8 +160,9 @@ rumur (Debian package `rumur`) runs the protocol models.
 | `make unit-place UNIT=name`, `make unit-timing UNIT=name` | one unit placed alone and timed, for quick timing work |
 
 `.ci/run` on a clean clone with an empty HOME and an environment cleared to PATH, FLOW_HOME and
-PYTHON_EXE passed on 6c8582b in **13.9 minutes** (833 s) beside the ECO rounds and the final stage of
-the layout run, on fdd17bc in **19.9 minutes** (1,195 s) with nothing else running, on f3a96fe in
+PYTHON_EXE passed on ef0b384 in **13.2 minutes** (789 s) beside the synthesis and placement of a
+repeat of the layout run, on 6c8582b in 13.9 minutes (833 s) beside the ECO rounds and the final stage
+of the layout run, on fdd17bc in **19.9 minutes** (1,195 s) with nothing else running, on f3a96fe in
 22.4 minutes (1,343 s) beside an 8-thread clock tree stage, and on
 6198ffa in 21.2 minutes (1,271 s) beside 8-thread clock tree trials, both over the 20-minute aim;
 before that, on 5f7a1e3 in **18.0 minutes** (1,081 s) with nothing else running, on a07dc82 in
