@@ -16,10 +16,10 @@ so that a new run replaces them in one place. The source run is the layout of 59
 (runs/signoff.rst), whose RTL is that of 4fa9276: ``make eco`` from a clean checkout of that commit
 with an empty build folder, whose ECO stage was run again at 6c8582b, then the views, sign-off and
 the own checks on its final database. Sign-off gives SIGNOFF PASS on it, the own checks pass, and
-the views under views/ are from it, with sign-off's ``rebuilt`` check passing. No release has been
-made from it, since a clean ``make signoff`` of the final commit has not been run. Release 1.1
-(e7ec661, doc/release.rst) has the four faults that 4fa9276 mends, and release 1.0 (768b8de) is
-superseded; neither should be integrated.
+the views under views/ are from it, with sign-off's ``rebuilt`` check passing. A clean ``make
+signoff`` of 930af09 repeated it byte for byte in its final database and views, and 930af09 is
+release 1.2 (doc/release.rst). Release 1.1 (e7ec661) has the four faults that 4fa9276 mends, and
+release 1.0 (768b8de) is superseded; neither should be integrated.
 
 Outline and layers
 ------------------

@@ -1,13 +1,98 @@
 Releases
 ========
 
-Release 1.1 has four faults that the main line has mended since in 4fa9276: a ``PLAN`` write with a
-data bit above bit 3 was ignored, a packet that stayed present started one training after another,
-a clock switch asked for just after another took up to 8.47 ``adc_n`` cycles, and a core reset
-between the two SRAM words of a set write left the set torn (runs/mends.rst, runs/clock_switch.rst).
-The layout of 59ac61e, with the RTL of 4fa9276, signs off and passes the own checks
-(runs/signoff.rst), but it was not made by one clean ``make signoff``, so no later release has been
-made, and release 1.1 should not be integrated.
+Release 1.2 (930af09) is the current release. Release 1.1 has four faults that the main line has
+mended since in 4fa9276: a ``PLAN`` write with a data bit above bit 3 was ignored, a packet that
+stayed present started one training after another, a clock switch asked for just after another took
+up to 8.47 ``adc_n`` cycles, and a core reset between the two SRAM words of a set write left the set
+torn (runs/mends.rst, runs/clock_switch.rst). Release 1.1 should not be integrated.
+
+Release 1.2
+-----------
+
+Release 1.2 of ``aci`` is commit 930af09. The block is **signed off**: SIGNOFF PASS in ``wide``,
+``narrow`` and ``shift`` at SS, TT and FF, with the own checks passing in the same run. 930af09 holds
+the RTL of 4fa9276, which mends the four faults of release 1.1 (runs/mends.rst), the clock tree
+stage of f3a96fe (SRAM taps, and the shift delay chain judged by skew) and the ECO of 6c8582b. The
+commits after it are record commits, and nothing that the flow reads changed in them. Integration
+receives the views of the release run, built from its final database; its SDCs and Liberty models
+equal those committed under ``views/`` byte for byte. Release 1.1 is superseded.
+
+``make signoff`` ran from a clean clone of 930af09 with an empty build folder beside the
+specification's lock, every flow stage on 8 threads, on 27 December 2026 from 17:57 to 20:35,
+exit 0. It repeated the layout of 59ac61e stage for stage: the floorplan, placement, tree,
+global-route, routed and final databases have the same checksums, so the ECO made the same swaps,
+and the GDS differs only in its timestamps. The record is runs/signoff.rst (Clean
+make signoff of 930af09, and Layout of 59ac61e for the figures), and runs/runs.rst has its row.
+
+.. list-table:: Stages of the release run
+   :header-rows: 1
+
+   * - stage
+     - from
+     - to
+   * - synthesis
+     - 17:57
+     - 18:01
+   * - floorplan and placement
+     - 18:01
+     - 18:08
+   * - clock tree
+     - 18:08
+     - 18:22
+   * - global route
+     - 18:22
+     - 18:32
+   * - detailed route (0 violations)
+     - 18:32
+     - 19:24
+   * - ECO, fill and final
+     - 19:24
+     - 19:41
+   * - views
+     - 19:42
+     - 19:59
+   * - sign-off with ``--record``
+     - 20:00
+     - 20:19
+   * - LMS loop, clock switch in RTL, checks/run_all.sh
+     - 20:19
+     - 20:35
+
+.. list-table:: Figures of the release run (runs/signoff.rst, doc/integration.rst)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup WNS, SS / TT / FF
+     - ``wide`` +0.02 / +195.3 / +246.8 ps, ``narrow`` +38.3 / +206.2 / +285.1 ps, ``shift`` +618.0 /
+       +672.6 / +703.1 ps (the worse of setup and output setup)
+   * - hold WNS, SS / TT / FF
+     - +22.6 / +13.6 / +1.38 ps in every mode; the FF figure is into SRAM bank 7's write-data pin (an
+       estimate)
+   * - insertion delay, SS (checks/clock_tree)
+     - ``wide`` 330.6 ps, ``narrow`` 331.4 ps (limit 350); ``shift`` 440.2 ps, reported
+   * - register skew (checks/clock_tree)
+     - 66.1 ps in ``wide`` and ``narrow`` at SS, 70.8 ps in ``shift`` over both trees at FF (limit 80)
+   * - clock slew, TT
+     - 42.6 ps (limit 60)
+   * - data slew, SS
+     - 238.2 ps (limit 320)
+   * - clock switch, netlist with SDF
+     - 6.42 ``adc_n`` cycles worst at SS, 6.34 at FF (limit 8); RTL 6.47
+   * - power, workload, ``wide``, TT
+     - 115.0 mW (estimate)
+   * - static IR drop
+     - 2.01% on ``VDD``, 1.98% on ``VSS`` (estimate, limit 3%)
+   * - cells
+     - 114,541 at synthesis, 119,875 placed; SLVT 10.2%
+   * - die
+     - 259.20 x 173.34 um, 44,930 um²
+
+Known weaknesses of the release are those of the README (Status): setup in ``wide`` at SS closes by
++0.02 ps and hold at FF by +1.38 ps, the desired-tone miss stays in signoff/pending, the Liberty
+views read negative boundary slack, 17 compare points of sign-off's rtl check rest on random
+cycles, capture mode is not timed, and no sign-off mode times ``scan_en``.
 
 Release 1.1
 -----------

@@ -1148,3 +1148,15 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - README (13.2 minutes, pass)
+   * - release 1.2: clean make signoff of 930af09 beside the specification's lock, empty build folder,
+       8 threads
+     - 930af09
+     - make signoff (exit 0)
+     - +0.02 (wide, SS, sign-off after five ECO rounds); -20.4 routed before the ECO
+     - 0
+     - +1.38 ps at FF (estimate, SRAM pin)
+     - 0
+     - 0 router violations; drc PASS
+     - cell area 17,307
+     - signoff.rst (clean make signoff of 930af09): the layout of 59ac61e repeated, final database
+       and views byte for byte; SIGNOFF PASS, 29 passed; checks/run_all.sh 6 of 6

@@ -15,8 +15,9 @@ the ten SRAMs in blue, the keep-out for the RF synthesizer in the south-east cor
 and M9 supply straps in orange and green, and the signal pins in black on the north and south edges.
 
 The specification is in `doc/plan.rst` (structure, arithmetic, clocking, resets, floorplan) and
-`doc/interface.rst` (ports, packets, registers, collisions). `doc/release.rst` records release 1.1,
-the last release, which has the four faults mended since (Status), and the superseded release 1.0.
+`doc/interface.rst` (ports, packets, registers, collisions). `doc/release.rst` records release 1.2,
+the current release, and the superseded releases 1.1, which has the four faults mended since
+(Status), and 1.0.
 `doc/integration.rst` gives chip integration the clocks, budgets, pins, power, scan protocol and
 views. `doc/design_review.rst` keeps the review findings and the tests that cover them.
 
@@ -31,12 +32,12 @@ in `shift` over both trees, against the requirements' 80 ps, and the latest regi
 SRAM's clock buffer now hangs on a tap of its own, which took capture bank 3's buffer, 99 um away, off
 the level-5 net behind the latest registers (its wire fell from 191 to 127 um and its worst sink slew
 from 190.9 to 68.0 ps at SS), and the shift delay chain stops by the skew over both trees
-(runs/clock_tree.rst, Register skew on the layout of 59ac61e). The run was `make eco` from a clean
-clone, not one clean `make signoff`: its ECO stage was stopped as it began and run again after the checkout moved to 6c8582b,
-whose ECO adds the register skew rules (runs/eco.rst); synthesis, placement, the tree and routing
-read the same scripts at both commits. No release has been made from it, since a clean `make
-signoff` of the final commit has not been run. Release 1.1 (e7ec661, doc/release.rst) is the last
-release, and it has the four faults below, so it should not be integrated.
+(runs/clock_tree.rst, Register skew on the layout of 59ac61e). That run was `make eco` from a clean
+clone, whose ECO stage was stopped as it began and run again after the checkout moved to 6c8582b,
+which adds the register skew rules (runs/eco.rst). **A clean `make signoff` of 930af09 then repeated
+it** stage for stage, the final database and the views byte for byte, with SIGNOFF PASS and the own
+checks passing, exit 0 (runs/signoff.rst). **930af09 is release 1.2** (doc/release.rst); release 1.1
+(e7ec661) has the four faults below and is superseded.
 
 4fa9276 mends four faults of release 1.1, each with a test that fails on release 1.1's RTL and passes
 now (runs/mends.rst, runs/clock_switch.rst):
@@ -59,7 +60,7 @@ now (runs/mends.rst, runs/clock_switch.rst):
 The ECO of this run closed setup in `wide` at SS from -20.4 ps in five rounds of swaps, hold at FF
 standing at +1.38 ps from the start. Its register skew rules found no tree over their 76 ps target
 and swapped nothing; on the routed database of 4fa9276 they took `wide` from 83.5 to 78.3 ps and
-`shift` from 104.2 to 86.7 ps (runs/eco.rst). No ECO script or patch of release 1.1 is left unused:
+`shift` from 104.2 to 86.7 ps (runs/eco.rst). No ECO script or patch of an earlier layout is left unused:
 the ECO stage runs in every `make signoff`.
 
 Open:
