@@ -531,6 +531,10 @@ each tree, ps:
      - +0.06 / +0.31, +18.9
      - none; the stage stops
 
+An earlier form of the leaf rule alone, without the chain rule and with one step of 10 ps at SS and
+4 at FF for both flavors (22774fd), took ``wide`` to 78.3 and 77.1 ps in the same trial but left
+``shift`` at 88.3 and 101.0 ps after two rounds of swaps; that gap led to the chain rule.
+
 The round 1 figures equal the check's on that run's final database (83.5 ps at SS in ``wide``, 104.2
 ps at FF in ``shift``). Five chain stages moved the baseband tree 41.2 ps at SS and 13.2 ps at FF
 (with that round's leaf swaps), where the tables gave 48 and 20: the chain scales about three times

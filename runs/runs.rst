@@ -1089,6 +1089,18 @@ synthesized standard-cell and SRAM area.
      - not run
      - not recorded
      - README (19.9 minutes, pass)
+   * - the ECO rounds with the early-leaf rule alone on a copy of the ECO's routed database of the
+       layout of 4fa9276 with its SPEF, 2 threads a session
+     - 22774fd
+     - flow/eco_rounds.sh (three rounds)
+     - +0.06 (``wide``)
+     - not recorded
+     - +0.31 ps at FF, +20.2 ps at SS
+     - not run
+     - not run
+     - not recorded
+     - eco.rst (register skew rules): ``wide`` 78.3 and 77.1 ps, ``shift`` 88.3 and 101.0 ps (SS, FF);
+       the chain rule followed
    * - the ECO rounds with the register skew rules on a copy of the ECO's routed database of the
        layout of 4fa9276 with its SPEF, 2 threads a session
      - c44dbc7
